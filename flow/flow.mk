@@ -19,7 +19,7 @@ define openroad_stage
 endef
 
 .PHONY: FORCE bank-synth bank-floorplan bank-global-place bank-place bank-checks bank-image \
-	bank-check-floorplan ci-bank-place scan-sim-bank clean-bank
+	bank-check-floorplan ci-bank-place bank-cts bank-global-route bank-route bank-final bank-gds scan-sim-bank clean-bank
 
 # icache_bank
 BANK := build/icache_bank
@@ -56,6 +56,61 @@ $(BANK)/.inputs/place: FORCE $(BANK)/3_1_global_place.odb $(FLOW_COMMON) $(FLOW_
 
 $(BANK)/3_place.odb: $(BANK)/.inputs/place
 	$(call openroad_stage,icache_bank,place,3_place,$(BANK_SDC))
+
+BANK_ROUTE_SETUP := flow/icache_bank/route.tcl
+BANK_LATE := $(FLOW_COMMON) $(BANK_SETUP) $(BANK_ROUTE_SETUP) $(BANK_SDC)
+
+$(BANK)/.inputs/cts: FORCE $(BANK)/3_place.odb $(BANK_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/report.tcl \
+		flow/icache_bank/clock.tcl
+	$(input_stamp)
+
+$(BANK)/4_cts.odb: $(BANK)/.inputs/cts
+	$(call openroad_stage,icache_bank,cts,4_cts,$(BANK_SDC))
+
+$(BANK)/.inputs/global_route: FORCE $(BANK)/4_cts.odb $(BANK_LATE) $(FLOW_LIB)/global_route.tcl \
+		$(FLOW_LIB)/report.tcl
+	$(input_stamp)
+
+$(BANK)/5_1_global_route.odb: $(BANK)/.inputs/global_route
+	$(call openroad_stage,icache_bank,global_route,5_1_global_route,$(BANK_SDC))
+
+$(BANK)/.inputs/detail_route: FORCE $(BANK)/5_1_global_route.odb $(BANK_LATE) $(FLOW_LIB)/detail_route.tcl
+	$(input_stamp)
+
+$(BANK)/5_2_route.odb: $(BANK)/.inputs/detail_route
+	$(call openroad_stage,icache_bank,detail_route,5_2_route,$(BANK_SDC))
+
+$(BANK)/.inputs/final: FORCE $(BANK)/5_2_route.odb $(BANK_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
+	$(input_stamp)
+
+$(BANK)/6_final.odb: $(BANK)/.inputs/final
+	$(call openroad_stage,icache_bank,final,6_final,$(BANK_SDC))
+
+# GDS: the routed DEF with the cells' layouts. The SRAM models have no layout and stay empty cells.
+# KLayout reads the LEFs from paths relative to the DEF's folder, so the technology file is written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(1)
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(3) -rd in_def=$(1)/6_final.def \
+		-rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(1)/6_final.gds \
+		-rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
+		| tee $(1)/logs/6_gds.log
+endef
+
+BANK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(BANK)/6_final.gds: $(BANK)/6_final.odb
+	$(call stream_gds,$(BANK),$(BANK_MACRO_LEFS),icache_bank,)
+
+bank-cts: $(BANK)/4_cts.odb
+bank-global-route: $(BANK)/5_1_global_route.odb
+bank-route: $(BANK)/5_2_route.odb
+bank-final: $(BANK)/6_final.odb
+bank-gds: $(BANK)/6_final.gds
 
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/2_floorplan.odb

@@ -1,12 +1,13 @@
 # Top level and the bank's views for it, included by the top Makefile after flow/flow.mk
 
-.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-global-route top-image \
+.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route \
+	top-final top-gds top-trial-route top-image \
 	top-checks top-check-floorplan clean-top
 
 # Bank views
 # The top reads the bank as an abstract LEF and one Liberty a corner, each written in a session of its
-# own. BANK_VIEW_DB moves to the routed bank once it exists.
-BANK_VIEW_DB ?= $(BANK)/3_place.odb
+# own, from the routed bank with its extracted parasitics.
+BANK_VIEW_DB ?= $(BANK)/6_final.odb
 BANK_VIEWS := $(BANK)/views/icache_bank.lef $(BANK)/views/icache_bank_slow.lib \
 	$(BANK)/views/icache_bank_typical.lib $(BANK)/views/icache_bank_fast.lib
 
@@ -16,6 +17,7 @@ $(BANK)/.inputs/views: FORCE $(BANK_VIEW_DB) $(FLOW_COMMON) $(FLOW_LIB)/abstract
 define bank_view
 	@mkdir -p $(BANK)/views/logs
 	BLOCK=icache_bank VIEW=$(1) FLOW_DB=$(BANK_VIEW_DB) FLOW_SDC=$(BANK_SDC) \
+		FLOW_SPEF=$(if $(filter %6_final.odb,$(BANK_VIEW_DB)),$(BANK)/6_final.spef) \
 		openroad -no_init -no_splash -exit $(FLOW_LIB)/abstract.tcl > $(BANK)/views/logs/$(1).log 2>&1 \
 		|| { tail -20 $(BANK)/views/logs/$(1).log; exit 1; }
 endef
@@ -72,21 +74,54 @@ $(TOP)/.inputs/place: FORCE $(TOP)/3_1_global_place.odb $(TOP_OPENROAD) $(FLOW_L
 $(TOP)/3_place.odb: $(TOP)/.inputs/place
 	$(call openroad_stage,icache_top,place,3_place,$(TOP_SDC))
 
-# A first global route of the placed top, for the overflow in the strips and channels. There is no clock
-# tree yet, and nothing is routed in detail.
-$(TOP)/.inputs/global_route: FORCE $(TOP)/3_place.odb $(TOP_OPENROAD) flow/icache_top/global_route.tcl
+TOP_ROUTE_SETUP := flow/icache_top/route.tcl
+TOP_LATE := $(TOP_OPENROAD) $(TOP_ROUTE_SETUP) $(BANK)/views/icache_bank_fast.lib
+
+$(TOP)/.inputs/cts: FORCE $(TOP)/3_place.odb $(TOP_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl \
+		$(FLOW_LIB)/report.tcl flow/icache_top/clock.tcl
+	$(input_stamp)
+
+$(TOP)/4_cts.odb: $(TOP)/.inputs/cts
+	$(call openroad_stage,icache_top,cts,4_cts,$(TOP_SDC))
+
+$(TOP)/.inputs/global_route: FORCE $(TOP)/4_cts.odb $(TOP_LATE) $(FLOW_LIB)/global_route.tcl \
+		$(FLOW_LIB)/report.tcl flow/icache_top/global_route_setup.tcl flow/icache_top/global_route_report.tcl
 	$(input_stamp)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/.inputs/global_route
+	$(call openroad_stage,icache_top,global_route,5_1_global_route,$(TOP_SDC))
+
+$(TOP)/.inputs/detail_route: FORCE $(TOP)/5_1_global_route.odb $(TOP_LATE) $(FLOW_LIB)/detail_route.tcl
+	$(input_stamp)
+
+$(TOP)/5_2_route.odb: $(TOP)/.inputs/detail_route
+	$(call openroad_stage,icache_top,detail_route,5_2_route,$(TOP_SDC))
+
+$(TOP)/.inputs/final: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
+	$(input_stamp)
+
+$(TOP)/6_final.odb: $(TOP)/.inputs/final
+	$(call openroad_stage,icache_top,final,6_final,$(TOP_SDC))
+
+# The banks' layout comes from their own GDS.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds
+	$(call stream_gds,$(TOP),$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(BANK)/views/icache_bank.lef,icache_top,$(BANK)/6_final.gds)
+
+# Trial global route of the placed top, before the clock tree, for the congestion of a floorplan
+top-trial-route: $(TOP)/3_place.odb
 	@mkdir -p $(TOP)/logs
-	set -o pipefail; BLOCK=icache_top FLOW_SDC=$(TOP_SDC) openroad -no_init -no_splash -exit \
-		flow/icache_top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global_route.log
+	set -o pipefail; BLOCK=icache_top FLOW_SDC=$(TOP_SDC) FLOW_TRIAL=1 openroad -no_init -no_splash -exit \
+		$(FLOW_LIB)/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_trial_route.log
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-global-place: $(TOP)/3_1_global_place.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
 top-global-route: $(TOP)/5_1_global_route.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # Constraints of both modes, macros and supplies of the globally placed top
 top-checks: $(TOP)/3_1_global_place.odb

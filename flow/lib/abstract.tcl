@@ -20,10 +20,18 @@ read_views $view
 read_db $::env(FLOW_DB)
 
 # The clock ports keep no driving cell here, because write_timing_model would add its delay to every arc.
+# A routed block has its tree, and its views carry the tree's insertion delay and extracted parasitics.
 set ::views_sdc 1
+set routed [expr {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_constraints
 source $layer_rc_tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set view_file [block_lib $root $design $view]
 write_timing_model -library_name [file rootname [file tail $view_file]] -cell_name $design $view_file

@@ -17,10 +17,8 @@ if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
     set sdc_file $root/$sdc_file
 }
 
-proc read_views {corner} {
+proc read_lefs {} {
     global tech_lef vt_flavours macros root
-    # Liberty timing groups on output pins, harmless
-    suppress_message STA 1212
     read_lef $tech_lef
     foreach lef [stdcell_lefs $vt_flavours] {
         read_lef $lef
@@ -28,18 +26,52 @@ proc read_views {corner} {
     foreach name $macros {
         read_lef [macro_lef $name]
     }
-    foreach lib [stdcell_libs $corner $vt_flavours] {
-        read_liberty $lib
-    }
-    foreach name $macros {
-        read_liberty [macro_lib $name]
-    }
     if {[info exists ::hardened_blocks]} {
         foreach name $::hardened_blocks {
             read_lef [block_lef $root $name]
-            read_liberty [block_lib $root $name $corner]
         }
     }
+}
+
+# Liberty of one corner (SS, TT or FF), for every cell, macro and hardened block. With a corner name,
+# the views are read into that corner of a multi-corner session.
+proc read_libs {lib_corner {corner ""}} {
+    global vt_flavours macros root
+    set files [stdcell_libs $lib_corner $vt_flavours]
+    foreach name $macros {
+        lappend files [macro_lib $name]
+    }
+    if {[info exists ::hardened_blocks]} {
+        foreach name $::hardened_blocks {
+            lappend files [block_lib $root $name $lib_corner]
+        }
+    }
+    foreach lib $files {
+        if {$corner eq ""} {
+            read_liberty $lib
+        } else {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# One corner: synthesis checks, placement and the views of a block
+proc read_views {corner} {
+    # Liberty timing groups on output pins, harmless
+    suppress_message STA 1212
+    read_lefs
+    read_libs $corner
+}
+
+# The slow and the fast corner in one session, from the clock tree on, so that hold is repaired at the
+# fast corner while setup is repaired at the slow one. A block's timing views are never written from such
+# a session (flow/lib/abstract.tcl).
+proc read_views_corners {} {
+    suppress_message STA 1212
+    define_corners slow fast
+    read_lefs
+    read_libs SS slow
+    read_libs FF fast
 }
 
 # A pattern in the SDC that matches nothing stops the stage.

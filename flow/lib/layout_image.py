@@ -1,7 +1,10 @@
 # Picture of a placed block from its DEF, by KLayout:
 #   klayout -zz -r flow/lib/layout_image.py -rd layout=BLOCK.def -rd image=BLOCK.png
 # with the LEF files listed one a line in BLOCK.lefs. Cells are grey, taps pale, macros blue,
-# M5 straps red, M6 straps orange and pins green.
+# M5 straps red, M6 straps orange and pins green. With -rd congestion=REPORT, the congested gcells of a
+# global route's congestion report are drawn in purple over the layout.
+
+import re
 
 import pya
 
@@ -31,6 +34,7 @@ styles = {
     "M5": (0xd0312d, 0),
     "M6": (0xf39c12, 0),
     "pins": (0x1e9e4a, 0),
+    "congestion": (0x8e24aa, 0),
 }
 layers = {name: picture.layer(pya.LayerInfo(index + 1, 0, name)) for index, name in enumerate(styles)}
 
@@ -60,6 +64,17 @@ for index in placed.layer_indexes():
             canvas.shapes(layers["pins"]).insert(box)
         elif metal in ("M5", "M6"):
             canvas.shapes(layers[metal]).insert(box)
+
+# Congested gcells, as "bbox = (x0, y0) - (x1, y1)" lines in microns
+report = globals().get("congestion", "")
+if report:
+    pattern = re.compile(r"bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)")
+    with open(report) as markers:
+        for line in markers:
+            found = pattern.search(line)
+            if found:
+                x0, y0, x1, y1 = (round(float(value) * micron) for value in found.groups())
+                canvas.shapes(layers["congestion"]).insert(pya.Box(x0, y0, x1, y1))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -1,4 +1,4 @@
-# Stage reports: slow-corner timing, cell counts, Vt mix and utilization
+# Stage reports: timing (setup at the slow corner, hold at every corner loaded), cell counts, Vt mix and utilization
 
 proc report_stage {stage} {
     global build vt_flavours
@@ -10,6 +10,8 @@ proc report_stage {stage} {
         -fields {slew cap fanout input_pin} -digits 1 > $build/reports/${stage}_paths.rpt
     report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end \
         > $build/reports/${stage}_endpoints.rpt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout input_pin} -digits 1 > $build/reports/${stage}_hold_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_drv.rpt
 
     # Cells as placed, without fill, taps or decap
@@ -53,6 +55,8 @@ proc report_stage {stage} {
     set summary [open $build/reports/${stage}_summary.txt w]
     puts $summary [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $summary [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
     puts $summary "cells $cells"
     puts $summary "flops $flops"
     puts $summary "buffers $buffers"

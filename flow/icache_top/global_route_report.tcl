@@ -1,29 +1,4 @@
-# First global route of the placed top, before the clock tree: overflow by layer and region
-
-source [file join [file dirname [info script]] .. lib common.tcl]
-
-read_views SS
-read_db $build/3_place.odb
-read_constraints
-source $layer_rc_tcl
-
-# The router treats the top routing layer as blocked wherever a block obstructs the layer below it, so
-# with M7 on top it would find no track over the banks, which route to M6. The route therefore reaches
-# M8, and an obstruction over the whole die keeps signals off M8, which carries power only.
-set block_db [ord::get_db_block]
-set die [$block_db getDieArea]
-set power_layer [[ord::get_db_tech] findLayer M8]
-odb::dbObstruction_create $block_db $power_layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
-set_routing_layers -signal $min_routing_layer-[$power_layer getName] -clock M4-$max_routing_layer
-
-# The route is kept with its overflow, so that the report shows where the strips and channels fall short,
-# and the rip-up rounds are bounded, since each takes about a minute on this die.
-set route_iterations 5
-tee -variable route_log [list global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
-    -congestion_report_file $build/reports/global_route_congestion.rpt]
-
+# Congested gcells of the first global route by region of the floorplan
 set report [open $build/reports/global_route.txt w]
 set in_table 0
 foreach line [split $route_log "\n"] {
@@ -39,6 +14,7 @@ foreach line [split $route_log "\n"] {
 }
 
 # Overflow by region of the floorplan
+set block_db [ord::get_db_block]
 set dbu [$block_db getDbUnitsPerMicron]
 proc box_of {name} {
     global block_db
@@ -84,9 +60,3 @@ foreach key [lsort [dict keys $markers]] {
 }
 close $report
 
-# Slack on the global routes
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-
-write_db $build/5_1_global_route.odb

@@ -1,0 +1,18 @@
+# icache_bank settings from the clock tree on (read by the stages after placement only, so that a change
+# here leaves synthesis and placement as they are)
+
+# Thread count of the clock tree, routing and final stages, pinned so that runs repeat
+set threads 8
+
+# Hold inside a block reads a few ps worse in flat timing than alone, so the bank keeps a margin.
+set hold_margin 10
+
+# Routing layers: the bank routes to M6, and clock nets start on M4.
+set clock_min_layer M4
+set route_layer_adjustment 0.25
+
+# Antenna repair rounds after detailed routing
+set antenna_rounds 3
+
+# Fill
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}

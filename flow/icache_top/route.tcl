@@ -1,0 +1,13 @@
+# icache_top settings from the clock tree on (read by the stages after placement only)
+
+set threads 8
+
+# Hold is repaired with a margin for the difference between the banks' timing views and flat timing.
+set hold_margin 10
+
+set clock_min_layer M4
+set route_layer_adjustment 0.25
+
+set antenna_rounds 3
+
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}

@@ -1,0 +1,49 @@
+# Final stage: fill, the database, DEF and netlist for the GDS and sign-off, and a report on extracted
+# parasitics at both corners
+
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/$block/route.tcl
+set_thread_count $threads
+
+read_views_corners
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $layer_rc_tcl
+set_propagated_clock [all_clocks]
+
+# Decap first, then fillers in what is left, in the flavour of the flops
+set fill_masters {}
+foreach name $fill_cells {
+    lappend fill_masters $name[cell_suffix [lindex $vt_flavours 0]]
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [list {*}$fill_masters TAPCELL[cell_suffix [lindex $vt_flavours 0]]] $build/6_final.v
+
+# Extraction with the platform's rules, for this report and the block's timing views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+source $flow_lib/report.tcl
+report_stage final
+
+# Detailed-route violations left, from the router's last report
+set violations 0
+if {[file exists $build/reports/detail_route_drc.rpt]} {
+    set drc [open $build/reports/detail_route_drc.rpt r]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $drc
+}
+set summary [open $build/reports/final_summary.txt a]
+puts $summary "route_violations $violations"
+close $summary
