@@ -153,11 +153,19 @@ for {set p 0} {$p < 8} {incr p} {
     set_io_pin_constraint -pin_names $names -region [pin_region bottom $from [expr {$from + $slice}]]
 }
 
-# North: each half of the line above its SRAM pair, mask and address over the east part
-set_io_pin_constraint -pin_names [bus_bits rsp_data 0 255] -region [pin_region top $pair_west $pair_west_end]
-set_io_pin_constraint -pin_names [bus_bits rsp_data 256 511] -region [pin_region top $pair_east $pair_east_end]
-set_io_pin_constraint -pin_names [port_names {rsp_valid rsp_line* rsp_mask*}] \
-    -region [pin_region top $pair_east_end $core_right]
+# North: the return channel spread evenly over the whole edge, line first, then mask, address and valid.
+# At the top, the south banks' return wires cross the north banks on M7 and must pass between the north
+# banks' own return pins, so neither bank's pins may crowd one part of the edge.
+set rsp_pins [concat [bus_bits rsp_data 0 511] [bus_bits rsp_mask 0 127] [bus_bits rsp_line 0 39] rsp_valid]
+set m5_offset 0.012
+set m5_pitch 0.048
+set rsp_pitch [expr {floor(($core_right - $core_left) / [llength $rsp_pins] / $m5_pitch) * $m5_pitch}]
+set x [expr {$m5_offset + ceil(($core_left - $m5_offset) / $m5_pitch) * $m5_pitch}]
+foreach name $rsp_pins {
+    place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.084} \
+        -force_to_die_boundary
+    set x [expr {$x + $rsp_pitch}]
+}
 
 # West: miss, ring, clocks, resets and scan beside the merge logic, fill beside the SRAMs
 set_io_pin_constraint -pin_names [port_names {miss_* ring_* clk rst_n scan_* cfg_ready}] \
@@ -165,7 +173,9 @@ set_io_pin_constraint -pin_names [port_names {miss_* ring_* clk rst_n scan_* cfg
 set_io_pin_constraint -pin_names [port_names {fill_*}] \
     -region [pin_region left $data_bottom $core_top]
 
-place_pins -hor_layers {M4 M6} -ver_layers M5
+# West-edge pins stand on M6 only. At the top, the fill-buffer macros beside the south banks block M4, and
+# the top reaches these pins over them on M6.
+place_pins -hor_layers M6 -ver_layers M5
 
 # Power grid
 # M1 and M2 rails, M5 and M6 straps. M5 crosses the SRAMs' M4 supply pins, and the M6 straps are
