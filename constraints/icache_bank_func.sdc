@@ -35,22 +35,47 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# Every bank port is registered inside. The first split gives the top and the channel 600 ps of the core
-# cycle and the bank 313 ps after uncertainty. On the ring, 4000 ps outside leaves 970 ps inside, and a
-# bank-to-bank hop gets the remaining 3 ns. Both are re-derived from the worst of the four placements.
-set core_outside 600
-set ring_outside 4000
+# Every bank port is registered inside. Each core budget is the worst delay outside the bank over the four
+# placements in the top, plus 50 ps for the clock tree and 15% of that delay for routing, rounded up to
+# 10 ps. The ring keeps 4000 ps outside and 970 ps inside, because a hop from one bank to the next must
+# also hold the sending bank's own 970 ps.
 
 # Core ports
 # rst_n and ring_rst_n come from the top's reset pipelines, so each is an ordinary input of its clock.
-set core_inputs [get_ports {rst_n req_valid* req_line* req_slot* miss_ready fill_valid fill_entry* fill_data*}]
-set core_outputs [get_ports {req_taken* rsp_valid rsp_data* rsp_line* rsp_mask* miss_valid miss_line* miss_entry* fill_ready cfg_ready}]
-set_input_delay {*}$core_clock -max $core_outside $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
-set_output_delay {*}$core_clock -max $core_outside $core_outputs
-set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# Requests, south edge
+set request_inputs [get_ports {req_valid* req_line* req_slot*}]
+set_input_delay {*}$core_clock -max 590 $request_inputs
+set_input_delay {*}$core_clock -min 0 $request_inputs
+set_output_delay {*}$core_clock -max 550 [get_ports req_taken*]
+set_output_delay {*}$core_clock -min 0 [get_ports req_taken*]
+
+# Returns, north edge
+set_output_delay {*}$core_clock -max 360 [get_ports rsp_*]
+set_output_delay {*}$core_clock -min 0 [get_ports rsp_*]
+
+# Misses, west edge
+set miss_outputs [get_ports {miss_valid miss_line* miss_entry*}]
+set_input_delay {*}$core_clock -max 420 [get_ports miss_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports miss_ready]
+set_output_delay {*}$core_clock -max 640 $miss_outputs
+set_output_delay {*}$core_clock -min 0 $miss_outputs
+
+# Fills, west edge
+set fill_inputs [get_ports {fill_valid fill_entry* fill_data*}]
+set_input_delay {*}$core_clock -max 330 $fill_inputs
+set_input_delay {*}$core_clock -min 0 $fill_inputs
+set_output_delay {*}$core_clock -max 170 [get_ports fill_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports fill_ready]
+
+# Reset and configuration status, west edge
+set_input_delay {*}$core_clock -max 480 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_output_delay {*}$core_clock -max 370 [get_ports cfg_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports cfg_ready]
 
 # Ring ports
+set ring_outside 4000
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_input_delay {*}$ring_clock -max $ring_outside $ring_inputs
@@ -59,6 +84,7 @@ set_output_delay {*}$ring_clock -max $ring_outside $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # Scan ports, chain 0 on ring_clk and chains 1 to 7 on clk
+# The top does not stitch its chains yet, so chains 1 to 7 keep the first split of 600 ps outside.
 set ring_scan_inputs [get_ports {scan_in[0]}]
 set ring_scan_outputs [get_ports {scan_out[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
@@ -67,9 +93,9 @@ set_input_delay {*}$ring_clock -max $ring_outside $ring_scan_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_clock -max $ring_outside $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
-set_input_delay {*}$core_clock -max $core_outside $core_scan_inputs
+set_input_delay {*}$core_clock -max 600 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max $core_outside $core_scan_outputs
+set_output_delay {*}$core_clock -max 600 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
 # Crossings between ring_clk and clk

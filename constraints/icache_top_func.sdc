@@ -22,6 +22,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 set_load 4 [all_outputs]
 
+# The banks' timing views give their inputs no transition limit, so the kit's 320 ps is set on the whole
+# design. Without it the fetch wires that cross a bank on M7 reach the next bank unbuffered.
+set_max_transition 320 [current_design]
+
 # Scan enable is held low, so the shift path and the clock gates' test enable take no part in this mode.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -23,6 +23,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 set_load 4 [all_outputs]
 
+# The banks' timing views give their inputs no transition limit, so the kit's 320 ps is set on the whole
+# design.
+set_max_transition 320 [current_design]
+
 # Scan enable is held high, so every scan flop takes its scan input and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
 

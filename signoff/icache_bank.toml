@@ -17,42 +17,43 @@ name = "scan_shift"
 sdc = ["constraints/icache_bank_scan_shift.sdc"]
 
 # Port budgets of the bank
-# Every port is registered inside the bank. The first split gives the top and the channel 600 ps of the core
-# cycle and the bank 313 ps after uncertainty. A ring hop between nodes gets 4.0 ns outside, which leaves
-# 970 ps inside. Both figures are re-derived from the worst of the four placements.
+# Every port is registered inside the bank. A core budget is the worst delay outside the bank over the four
+# placements in the top, plus 50 ps for the clock tree and 15% of that delay for routing, rounded up to
+# 10 ps. A ring hop between nodes keeps 4.0 ns outside, which leaves 970 ps inside. The scan pins keep the
+# first split of 0.6 ns on clk until the top stitches its chains.
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "miss_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.17]
 
 [[timing.port]]
 name = "cfg_ready"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.37]
 
 # The bank's resets come from the top's reset pipelines, one register stage before the bank.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "ring_rst_n"
