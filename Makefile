@@ -9,7 +9,7 @@ RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 MODELS := $(sort $(wildcard models/*.sv))
 KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: help lint model check signoff-function
+.PHONY: help lint model xprop check signoff-function
 
 help:
 	@echo "make lint | model | check | signoff-function | flow targets from flow/flow.mk and flow/top.mk"
@@ -22,6 +22,10 @@ lint:
 model:
 	$(MAKE) -C model
 
+# four-state simulation of the top after each reset: no control output may be unknown
+xprop:
+	tests/xprop/run.sh
+
 # sign-off function checks on both levels
 signoff-function:
 	signoff run signoff/icache_bank.toml --only lock,design,bench --out build/ci/bank_function
@@ -31,12 +35,14 @@ signoff-function:
 # floorplan check, and early sign-off on every level
 check:
 	@mkdir -p build/ci
-	signoff run signoff/icache_bank.toml --only lock,design,bench,mutants --out build/ci/bank_function
-	signoff run signoff/icache_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+	tests/xprop/run.sh
+	signoff run signoff/icache_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function
+	signoff run signoff/icache_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	$(MAKE) ci-bank-place
 	signoff run signoff/icache_bank.toml --early build/icache_bank/3_1_global_place.odb --out build/ci/bank_early
-	$(MAKE) bank-views top-synth
+	$(MAKE) bank-views top-synth BANK_VIEW_DB=build/icache_bank/3_place.odb
 	signoff run signoff/icache_top.toml --early build/icache_top/1_synth.v --out build/ci/top_early
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/checks.mk

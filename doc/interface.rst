@@ -8,6 +8,9 @@ cache and reads its counters. This document gives what is seen at the top's port
 ports and in the ring registers, in enough detail to build a testbench from it.
 
 All signals are active high unless their name ends in ``_n``. Cycle numbers count rising edges of ``clk``.
+Every valid, ready and reset output is known from the first edge of its clock after its reset ends. A payload
+output (``ret_data``, ``ret_mask``, ``l2_req_addr`` and the like, at the top and at the bank) has a meaning
+only while its valid is high, and is undefined otherwise, unknown after power-up until its first use.
 "Transfers at edge t" means that valid and ready are both high just before rising edge t.
 
 Addresses
@@ -146,7 +149,8 @@ Fetch ports
 ~~~~~~~~~~~
 
 Each port is a valid/ready interface. ``fetch_addr`` and ``fetch_slot`` are sampled only at a transfer, and
-a core may change or withdraw a fetch that has not transferred. A wave slot has at most one fetch waiting in
+a core may change or withdraw a fetch that has not transferred. Both may be unknown while ``fetch_valid`` is
+low. A wave slot has at most one fetch waiting in
 a bank at a time (see `Where requests meet`_).
 
 Every fetch that transfers is returned exactly once, on the return channel of its bank, with its slot's bit

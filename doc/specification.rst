@@ -84,9 +84,74 @@ after the external delay and the setup uncertainty is the budget inside the cach
      - 7.97 ns
      - ``scan_shift``
 
-Each bank port is registered inside the bank. The first split gives each bank port 313 ps inside the bank
-and 600 ps outside it (313 + 600 + 30 = 943 ps). The final bank budgets are derived from the worst of the
-four placements, because one set of budgets must hold for all four banks.
+Each bank port is registered inside the bank. The first split gave each bank port 313 ps inside the bank
+and 600 ps outside it (313 + 600 + 30 = 943 ps). One set of budgets must hold for all four banks, so each
+group's budget outside the bank is now the worst delay that the top spends outside the bank over the four
+placements, plus 50 ps for the clock tree and 15% of that delay for routing, rounded up to 10 ps. The 50 ps
+covers a port register that sits up to 5% of the period from the mean clock arrival that the budgets count
+from. The delays were measured on the placed top at the slow corner with ideal clocks
+(``scripts/bank_budgets.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Bank ports
+     - Direction
+     - Worst outside
+     - Budget outside
+     - Worst inside
+   * - ``req_valid``, ``req_line``, ``req_slot``
+     - in
+     - 464 ps
+     - 590 ps
+     - 196 ps
+   * - ``req_taken``
+     - out
+     - 430 ps
+     - 550 ps
+     - 292 ps
+   * - ``rsp_*``
+     - out
+     - 265 ps
+     - 360 ps
+     - 287 ps
+   * - ``miss_ready``
+     - in
+     - 320 ps
+     - 420 ps
+     - 133 ps
+   * - ``miss_valid``, ``miss_line``, ``miss_entry``
+     - out
+     - 505 ps
+     - 640 ps
+     - 215 ps
+   * - ``fill_valid``, ``fill_entry``, ``fill_data``
+     - in
+     - 237 ps
+     - 330 ps
+     - 210 ps
+   * - ``fill_ready``
+     - out
+     - 97 ps
+     - 170 ps
+     - 240 ps
+   * - ``cfg_ready``
+     - out
+     - 273 ps
+     - 370 ps
+     - 216 ps
+   * - ``rst_n``
+     - in
+     - 366 ps
+     - 480 ps
+     - 74 ps
+
+The ring ports keep 4.0 ns outside and 970 ps inside, because a hop from one ring node to the next also
+holds the sending node's own delay. The scan pins of chains 1 to 7 keep the first split of 600 ps until the
+top's chains are stitched, and chain 0 takes the ring's budget. The budgets are measured again on the
+first routed top, since the global route of an overflowing top stretched some outside delays by up to a
+factor of two.
 
 The data paths of each ring-to-core crossing carry a maximum delay of one core period (0.9434 ns) instead
 of a false path. The send and holding registers only change while the other side is not sampling them, so
@@ -231,7 +296,7 @@ A fetch that allocates an entry on its first send and hits therefore returns 8 c
 and two of the 10 allowed cycles stay in reserve. Every bank has the same stages in the same places, so the
 latency is the same in all four. Only the cross stage differs between banks, because the return of a south
 bank climbs the channel and crosses the north bank on M7 (about 134 um) before it reaches the north strip.
-That wire lies in the 600 ps outside the bank. If a stage cannot close timing, it gets a register in all
+That wire lies in the 360 ps outside the bank that the ``rsp_*`` budget leaves. If a stage cannot close timing, it gets a register in all
 four banks alike and the latency of all banks moves by one.
 
 The merge decision is registered before it drives the tag SRAM. Done in one cycle, the path from the
@@ -698,3 +763,14 @@ configuration. The project's own scripts add flat timing across both levels, a s
 every chain, a four-state simulation that checks that no control output is unknown after reset, and the
 targets that the command does not measure. The faults found in the plan, and the test or run that covers each,
 are listed in *Getafe-IC design review*.
+
+The project's scripts measure as follows. The bank's starting utilization is the synthesized cells and the
+macros over the core area on the floorplan database, before taps, with each scan flop counted at the area of
+the flop it replaces, and must lie within half a point of 52% (``scripts/check_targets.py``). The SLVT share
+counts cells at each level, without fill, taps or decap, and must be at most 35%. Each plain channel between
+banks must be at most 12 um; the spine is a logic region and is reported, not held to that limit. Flat timing
+(``scripts/flat_timing.py``) links each bank's netlist under its instance in the top's netlist, reads each
+level's extracted parasitics by instance, and applies the bank's crossing exceptions and the SRAMs' 10%
+derate under each bank instance again, because the top's constraints name only the top's own paths. The
+four-state simulation (``tests/xprop/run.sh``) runs the top's RTL in Icarus, where every register starts
+unknown, and fails on any unknown valid, ready or reset output from the first clock edge after each reset.
