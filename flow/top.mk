@@ -100,7 +100,16 @@ top-checks: $(TOP)/3_1_global_place.odb
 # Floorplan and pin-side targets of the placed top
 top-check-floorplan: $(TOP)/3_place.odb
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py -- --db $< \
-		--setup $(TOP_SETUP) --scan unstitched
+		--setup $(TOP_SETUP) --scan stitched
+
+# Scan flops are swapped in at the floorplan and stitched in global placement.
+$(TOP)/.inputs/floorplan $(TOP)/.inputs/global_place: $(FLOW_LIB)/scan.tcl
+
+# Scan shift through every chain of the placed top, with the netlist of the bank's view database in each bank
+.PHONY: scan-sim-top
+scan-sim-top: $(TOP)/3_place.odb $(BANK_VIEW_DB)
+	python3 tests/scan/scan_sim.py --design icache_top --db $< --chains $(TOP)/scan_chains.txt \
+		--block icache_bank $(BANK_VIEW_DB) $(BANK)/scan_chains.txt --work build/scan/icache_top
 
 # Picture of the placed top
 top-image: $(TOP)/3_place.odb

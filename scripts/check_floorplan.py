@@ -176,7 +176,8 @@ def trace_chain(block, start):
     index = start.getName()[len("scan_in"):]
     stages = []
     net = start.getNet()
-    while len(stages) <= len(list(block.getInsts())):
+    limit = len(list(block.getInsts()))
+    while len(stages) <= limit:
         loads = scan_loads(net) if net is not None else []
         if len(loads) != 1:
             where = stages[-1].getName() if stages else start.getName()
@@ -349,6 +350,7 @@ def main():
         problems.append(f"{len(scan_ins)} scan_in and {len(scan_outs)} scan_out ports, "
                         f"expected {targets['chains']}")
     scan_flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDF")]
+    scan_blocks = sorted(inst.getName() for inst in macros if inst.findITerm("scan_in[0]") is not None)
     if args.scan == "unstitched":
         if scan_flops:
             problems.append(f"{len(scan_flops)} scan flops in a database checked as unstitched")
@@ -375,8 +377,14 @@ def main():
                 if inst.getName() in chained:
                     problems.append(f"{inst.getName()} in chains {chained[inst.getName()]} and {k}")
                 chained[inst.getName()] = k
-            if flops and stages[-1] is flops[-1] and SYNC_FIRST_STAGE.search(flops[-1].getName()):
-                problems.append(f"chain {k} ends on synchronizer first stage {flops[-1].getName()}")
+            # A segment of this level's flops ends where a block or the scan_out port follows.
+            for position, inst in enumerate(stages):
+                segment_end = position + 1 == len(stages) or stages[position + 1].getMaster().isBlock()
+                if not inst.getMaster().isBlock() and segment_end and SYNC_FIRST_STAGE.search(inst.getName()):
+                    problems.append(f"chain {k} segment ends on synchronizer first stage {inst.getName()}")
+            if sorted(blocks) != scan_blocks:
+                problems.append(f"chain {k} passes through {', '.join(blocks) or 'no block'}, "
+                                f"expected each of {', '.join(scan_blocks)} once")
             if k > 0:
                 lengths.append(len(flops))
             print(f"    chain {k} ({clock}): {len(flops)} flops"

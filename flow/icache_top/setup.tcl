@@ -36,6 +36,9 @@ set strip_track_share 0.75
 # West-edge pins stand on every other track of M4 and M6.
 set pin_spacing_tracks 2
 
+# Scan, chain 0 on ring_clk and chains 1 to 7 on clk, each through the same chain of the four banks
+set scan_chains 8
+
 # Placement
 set place_density 0.60
 set setup_margin 20

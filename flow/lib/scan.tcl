@@ -57,7 +57,8 @@ proc remove_constant_driver {net} {
 
 # Swap
 # Every DFFHQN becomes the SDFH of the same drive and flavour. The SDFH has two pins more, which
-# swapMaster refuses, so each flop is made again under its own name.
+# swapMaster refuses, so each flop is made again under its own name. It goes back into its placement
+# group, or global placement would take it out of its region.
 proc insert_scan_flops {} {
     global scan_kept_out
     set block [ord::get_db_block]
@@ -100,9 +101,13 @@ proc insert_scan_flops {} {
         set status [$inst getPlacementStatus]
         set location [$inst getLocation]
         set orient [$inst getOrient]
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
 
         set scan_inst [odb::dbInst_create $block $scan_master $name]
+        if {$group ne "NULL"} {
+            $group addInst $scan_inst
+        }
         foreach {pin net} $nets {
             if {$net ne "NULL"} {
                 [$scan_inst findITerm $pin] connect $net
@@ -148,10 +153,54 @@ proc scan_output_net {inst} {
     return $net
 }
 
+# Centre of a box, and the Manhattan distance between two points
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+            lappend result [linsert $rest 0 $item]
+        }
+    }
+    return $result
+}
+
+# Order of the blocks in chain k with the shortest wire from start through every block to finish. Each
+# block is entered at its scan_in[k] pin and left at its scan_out[k] pin.
+proc block_order {blocks k start finish} {
+    set best {}
+    set best_length 0
+    foreach order [permutations $blocks] {
+        set point $start
+        set length 0
+        foreach inst $order {
+            set length [expr {$length + [distance $point [box_centre [[$inst findITerm "scan_in\[$k\]"] getBBox]]]}]
+            set point [box_centre [[$inst findITerm "scan_out\[$k\]"] getBBox]]
+        }
+        set length [expr {$length + [distance $point $finish]}]
+        if {$best eq {} || $length < $best_length} {
+            set best $order
+            set best_length $length
+        }
+    }
+    return $best
+}
+
 # Stitch
 # Chain 0 holds the ring_clk flops and chains 1 to count-1 the clk flops, balanced and cut by height.
 # At a level with hardened blocks, each chain runs through this level's own flops first and then through
-# the same chain of every block in name order. Writes build/BLOCK/scan_chains.txt.
+# the same chain of every block, in the order with the shortest wire to the scan_out port. Writes
+# build/BLOCK/scan_chains.txt.
 proc stitch_scan_chains {count} {
     global build sync_first_stage
     set block [ord::get_db_block]
@@ -228,13 +277,21 @@ proc stitch_scan_chains {count} {
             incr position
             set net [scan_output_net $inst]
         }
-        foreach inst $scan_blocks {
+
+        # Blocks, from where this level's segment ends
+        if {[llength $chain] > 0} {
+            set segment_end [box_centre [[lindex $chain end] getBBox]]
+        } else {
+            set segment_end [box_centre [$scan_in getBBox]]
+        }
+        set blocks_in_order [block_order $scan_blocks $k $segment_end [box_centre [$scan_out getBBox]]]
+        foreach inst $blocks_in_order {
             set block_in [$inst findITerm "scan_in\[$k\]"]
             set tie [$block_in getNet]
             $block_in disconnect
             remove_constant_driver $tie
             $block_in connect $net
-            puts $listing "$k $position [$inst getName] block"
+            puts $listing "$k $position [$inst getName] block [[$inst getMaster] getName]"
             incr position
             set block_out [$inst findITerm "scan_out\[$k\]"]
             set net [$block_out getNet]

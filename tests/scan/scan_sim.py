@@ -3,6 +3,14 @@
 
     tests/scan/scan_sim.py --design icache_bank --db build/icache_bank/3_place.odb \\
         --chains build/icache_bank/scan_chains.txt --work build/scan/icache_bank
+
+A hardened block in the chains is simulated from its own database's netlist, and its chain table gives
+the flops inside it:
+
+    tests/scan/scan_sim.py --design icache_top --db build/icache_top/3_place.odb \\
+        --chains build/icache_top/scan_chains.txt \\
+        --block icache_bank build/icache_bank/3_place.odb build/icache_bank/scan_chains.txt \\
+        --work build/scan/icache_top
 """
 
 import argparse
@@ -43,8 +51,9 @@ def run(command, log, env=None):
         fail(f"{command[0]} stopped with exit code {result.returncode} (see {log})")
 
 
-def read_chains(path):
-    """Flops of each chain in order from scan_in, as named in the database."""
+def read_chains(path, blocks):
+    """Flops of each chain in order from scan_in, each as its instance path from the top of the
+    netlist. A block's stage is replaced by that block's own chain of the same number."""
     if not os.path.exists(path):
         fail(f"no chain table {path}")
     chains = {}
@@ -52,25 +61,36 @@ def read_chains(path):
         for line in table:
             if line.startswith("#") or not line.strip():
                 continue
-            chain, position, name, clock = line.split()
-            if clock.startswith("block"):
-                fail(f"chain {chain} passes through block {name}, which this bench does not expand")
-            chains.setdefault(int(chain), []).append((int(position), name))
+            fields = line.split()
+            chain, position, name = int(fields[0]), int(fields[1]), fields[2]
+            if fields[3] == "block":
+                if len(fields) != 5 or fields[4] not in blocks:
+                    fail(f"chain {chain} passes through block {name}, and no --block gives its chains")
+                stage = [(name, *path) for path in blocks[fields[4]]["chains"][chain]]
+            else:
+                stage = [(name,)]
+            chains.setdefault(chain, []).append((position, stage))
     for chain in range(CHAINS):
         if not chains.get(chain):
             fail(f"chain {chain} is missing from {path}")
     ordered = {}
-    for chain, flops in chains.items():
-        flops.sort()
-        if [position for position, _ in flops] != list(range(len(flops))):
-            fail(f"positions of chain {chain} are not 0 to {len(flops) - 1}")
-        ordered[chain] = [name for _, name in flops]
+    for chain, stages in chains.items():
+        stages.sort()
+        if [position for position, _ in stages] != list(range(len(stages))):
+            fail(f"positions of chain {chain} are not 0 to {len(stages) - 1}")
+        ordered[chain] = [path for _, stage in stages for path in stage]
+        if not ordered[chain]:
+            fail(f"chain {chain} holds no flop")
     return ordered
 
 
 def verilog_name(name):
     """Escaped Verilog identifier of a database instance name."""
     return "\\" + re.sub(r"\\(.)", r"\1", name) + " "
+
+
+def verilog_path(path):
+    return ".".join(verilog_name(name) for name in path)
 
 
 def write_chain_table(chains, path):
@@ -83,9 +103,9 @@ def write_chain_table(chains, path):
         table.write("    default: return 0;\n  endcase\nendfunction\n\n")
         table.write("task automatic check_chain_flops();\n")
         for chain in range(CHAINS):
-            for position, name in enumerate(chains[chain]):
-                label = re.sub(r"\\(.)", r"\1", name).replace('"', "")
-                table.write(f'  check_flop({chain}, {position}, dut.{verilog_name(name)}.QN, "{label}");\n')
+            for position, path in enumerate(chains[chain]):
+                label = "/".join(re.sub(r"\\(.)", r"\1", name) for name in path).replace('"', "")
+                table.write(f'  check_flop({chain}, {position}, dut.{verilog_path(path)}.QN, "{label}");\n')
         table.write("endtask\n")
 
 
@@ -118,12 +138,22 @@ def write_cell_models(work):
     return models
 
 
+def write_netlist(database, design, work):
+    netlist = os.path.join(work, f"{design}.v")
+    env = dict(os.environ, SCAN_DB=os.path.abspath(database), SCAN_NETLIST=netlist)
+    run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "write_netlist.tcl")],
+        os.path.join(work, f"netlist_{design}.log"), env)
+    return netlist
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True)
     parser.add_argument("--db", help="database to write the netlist from")
     parser.add_argument("--netlist", help="netlist to simulate in place of one written from --db")
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--block", nargs=3, action="append", default=[], metavar=("MASTER", "DB", "CHAINS"),
+                        help="hardened block in the chains: its master, database and chain table")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     if not args.db and not args.netlist:
@@ -132,23 +162,23 @@ def main():
     os.makedirs(work, exist_ok=True)
     start = time.time()
 
-    chains = read_chains(args.chains)
+    blocks = {}
+    for master, database, table in args.block:
+        blocks[master] = {"chains": read_chains(table, {}), "netlist": write_netlist(database, master, work)}
+    chains = read_chains(args.chains, blocks)
     write_chain_table(chains, os.path.join(work, "scan_chains.svh"))
 
-    netlist = args.netlist
-    if not netlist:
-        netlist = os.path.join(work, f"{args.design}.v")
-        env = dict(os.environ, SCAN_DB=os.path.abspath(args.db), SCAN_NETLIST=netlist)
-        run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "write_netlist.tcl")],
-            os.path.join(work, "netlist.log"), env)
-    if not os.path.exists(netlist):
-        fail(f"no netlist {netlist}")
+    netlist = args.netlist or write_netlist(args.db, args.design, work)
+    for path in [netlist] + [block["netlist"] for block in blocks.values()]:
+        if not os.path.exists(path):
+            fail(f"no netlist {path}")
 
     models = write_cell_models(work)
     macros = sorted(glob.glob(os.path.join(ROOT, "models", "*.sv")))
     simulation = os.path.join(work, "scan_shift.vvp")
     run(["iverilog", "-g2012", "-o", simulation, f"-DDESIGN={args.design}", "-I", work,
-         "-s", "scan_shift_tb", os.path.join(HERE, "scan_shift_tb.sv"), netlist, models, *macros],
+         "-s", "scan_shift_tb", os.path.join(HERE, "scan_shift_tb.sv"), netlist,
+         *[block["netlist"] for block in blocks.values()], models, *macros],
         os.path.join(work, "compile.log"))
 
     log = os.path.join(work, "simulation.log")
