@@ -5,10 +5,13 @@
 set threads 8
 
 # Hold inside a block reads a few ps worse in flat timing than alone, so the bank keeps a margin.
-set hold_margin 10
+set hold_margin 6
 
 # Routing layers: the bank routes to M6, and clock nets start on M4.
 set clock_min_layer M4
+
+# SRAM clock pins join the register tree this many buffer levels above the nearest leaf (flow/lib/clock.tcl).
+set sram_clock_levels_up 3
 set route_layer_adjustment 0.25
 
 # Antenna repair rounds after detailed routing

@@ -13,7 +13,7 @@ set clock_flavour [lindex $vt_flavours 0]
 clock_tree_synthesis -root_buf BUFx12f[cell_suffix $clock_flavour] \
     -buf_list [list BUFx4[cell_suffix $clock_flavour] BUFx8[cell_suffix $clock_flavour] \
         BUFx12f[cell_suffix $clock_flavour]] \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -balance_levels -repair_clock_nets
 
-join_clock_pins $sram_clocks
+join_clock_pins $sram_clocks $sram_clock_levels_up
 estimate_parasitics -placement

@@ -111,9 +111,13 @@ set core_height [round_up $core_height $row_height]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_width [expr {floor(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set west_room [expr {$core_width - 2 * $bank_width - $spine_width}]
-if {$west_room < 0} {
-    utl::error FLW 21 "two bank columns and the spine need [expr {2 * $bank_width + $spine_width}] um, the core is $core_width um wide"
+# The west banks stand at the core's west edge, and the spine takes all the width that the two bank
+# columns leave. Every fill, miss and read wire of the spine runs north and south through it, on M3, M5
+# and M7 beside and over the fill-buffer macros, so its width sets the vertical tracks there.
+set west_room 0.0
+set spine_width [expr {floor(($core_width - 2 * $bank_width) / $site_width) * $site_width}]
+if {$spine_width < $min_spine_width} {
+    utl::error FLW 21 "two bank columns leave a spine of $spine_width um, less than $min_spine_width um"
 }
 
 set core_left $core_margin
@@ -175,16 +179,18 @@ if {$bank1_right > $core_right + 1e-6 || $bank3_top > $core_top + 1e-6} {
 
 # Fill-buffer pairs in the spine
 # Six mirrored pairs are stacked from the south end of the spine, each pair facing its shared pin
-# channel, with their backs one halo from the bank edges. The spine above the stack stays whole for the
-# miss path and the fill bus, which then sit at the channel mouth where the fill data arrives, between
-# the fill pins of both bank rows.
+# channel in the middle of the spine. A strip on each side, between the macros' backs and the bank edge,
+# holds the fill registers of the south bank on that side next to its fill pins. Macros along the bank
+# edges would leave those pins reachable only over the macros, and the fill wires then spilled over the
+# banks. The spine above the stack stays whole for the miss path and the north banks' fill registers.
 set spine_left [expr {max($bank0_right, $bank2_right)}]
 set spine_right [expr {min($bank1_left, $bank3_left)}]
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
 set pair_pitch [expr {$ram_height + 2 * $macro_halo}]
 set channel_middle [expr {($bank0_top + $bank2_bottom) / 2}]
 set pair_y [expr {$bank0_bottom + $macro_halo}]
-set ram_west_x [expr {$spine_left + $macro_halo}]
-set ram_east_x [expr {$spine_right - $macro_halo - $ram_width}]
+set ram_west_x [expr {floor(($spine_middle - $fill_pin_channel / 2 - $ram_width) / $site_width) * $site_width}]
+set ram_east_x [expr {ceil(($spine_middle + $fill_pin_channel / 2) / $site_width) * $site_width}]
 foreach {west east} $fill_rams {
     place_macro -macro_name $west -location [list $ram_west_x $pair_y] -orientation MY
     place_macro -macro_name $east -location [list $ram_east_x $pair_y] -orientation R0
@@ -221,8 +227,19 @@ proc placement_region {name left bottom right top} {
 }
 
 set stack_top [microns [[[$block_db findInst [lindex $fill_rams end]] getBBox] yMax]]
+set stack_bottom [microns [[[$block_db findInst [lindex $fill_rams 0]] getBBox] yMin]]
+set west_strip_right [expr {[microns [$west_ram_box xMin]] - $macro_halo}]
+set east_strip_left [expr {[microns [$east_ram_box xMax]] + $macro_halo}]
+
+# The fill registers of each south bank sit in the strip between the stack and that bank's fill pins.
+# Above the stack, their lines would cross the stack a second time, together with the read lines and
+# the write data.
 set region_cells [list \
     [placement_region return_strip $core_left $bank2_top $core_right $core_top] {u_return*} \
+    [placement_region west_fill $spine_left $stack_bottom $west_strip_right $stack_top] \
+        {{u_fill_bus/g_bank\\\[0\\\]*}} \
+    [placement_region east_fill $east_strip_left $stack_bottom $spine_right $stack_top] \
+        {{u_fill_bus/g_bank\\\[1\\\]*}} \
     [placement_region spine $spine_left [expr {$stack_top + $macro_halo}] $spine_right $bank2_top] \
         {u_miss_unit* u_fill_bus* u_top_node* u_reset_ctrl*}]
 foreach inst [$block_db getInsts] {
@@ -230,11 +247,34 @@ foreach inst [$block_db getInsts] {
         continue
     }
     set name [$inst getName]
+    set grouped 0
     foreach {group patterns} $region_cells {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 $group addInst $inst
+                set grouped 1
                 break
+            }
+        }
+        if {$grouped} {
+            break
+        }
+    }
+}
+
+# Every kit scan flop has only QN, so synthesis puts an inverter after each register output. The inverter
+# of a grouped register joins its group, or the placer leaves it where the group's area is full and the
+# register's wire runs back from there.
+foreach group [$block_db getGroups] {
+    foreach inst [$group getInsts] {
+        set output [$inst findITerm QN]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            set load_inst [$load getInst]
+            if {[string match INV* [[$load_inst getMaster] getName]] && [$load_inst getGroup] eq "NULL"} {
+                $group addInst $load_inst
             }
         }
     }

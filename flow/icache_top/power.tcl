@@ -37,7 +37,8 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 # Fill buffers: M5 straps over their M4 supply pins, and M6 straps that cross both M5 and the M7 straps
 define_pdn_grid -name fill_rams -macro -cells fakeregfile_32x46 -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid fill_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.536 -offset 0.3
+# Two M5 pairs cross each macro, which leaves most of M5 over the stack to the spine's vertical wires.
+add_pdn_stripe -grid fill_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 3.072 -offset 0.3
 add_pdn_stripe -grid fill_rams -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid fill_rams -layers {M4 M5}
 add_pdn_connect -grid fill_rams -layers {M5 M6}

@@ -3,9 +3,12 @@
 set threads 8
 
 # Hold is repaired with a margin for the difference between the banks' timing views and flat timing.
-set hold_margin 10
+set hold_margin 6
 
 set clock_min_layer M4
+
+# SRAM clock pins join the register tree this many buffer levels above the nearest leaf (flow/lib/clock.tcl).
+set sram_clock_levels_up 3
 set route_layer_adjustment 0.25
 
 set antenna_rounds 3

@@ -23,7 +23,8 @@ set sdc_file constraints/icache_top_func.sdc
 # Floorplan
 set aspect_ratio 1.3
 set core_margin 1.08
-set spine_width 24.0
+set min_spine_width 24.0
+set fill_pin_channel 6.6
 set channel_limit 12.0
 set macro_halo 1.0
 set min_routing_layer M2

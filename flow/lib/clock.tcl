@@ -21,9 +21,11 @@ proc detach_clock_pins {masters pin_names} {
     return $detached
 }
 
-# Each pin joins the nearest leaf buffer of its own clock's register tree (clkbuf_leaf_N_NET or
-# clkbuf_leaf_N_NET_regs), or the clock net itself where the tree has no leaf.
-proc join_clock_pins {detached} {
+# Each pin joins the tree levels_up buffer levels above the nearest leaf buffer of its own clock's register
+# tree (clkbuf_leaf_N_NET or clkbuf_leaf_N_NET_regs), or the clock net itself where the tree has no leaf.
+# The kit's SRAM models ask for about 50 ps of hold on every input, so a macro clocked a few levels ahead
+# of the registers that feed it needs far fewer hold buffers, and its read paths gain the same time.
+proc join_clock_pins {detached {levels_up 0}} {
     set block_db [ord::get_db_block]
     foreach {pin root_net} $detached {
         set pin_box [$pin getBBox]
@@ -42,6 +44,13 @@ proc join_clock_pins {detached} {
                 set nearest [[$inst findITerm Y] getNet]
                 set nearest_distance $distance
             }
+        }
+        for {set level 0} {$level < $levels_up && $nearest ne $root_net} {incr level} {
+            set driver [$nearest getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set nearest [[[$driver getInst] findITerm A] getNet]
         }
         $pin connect $nearest
     }

@@ -15,4 +15,9 @@ if {[info exists scan_chains]} {
     insert_scan_flops
 }
 
+# Cells that the block places by hand, once they have their final masters
+if {[file exists $root/flow/$block/preplace.tcl]} {
+    source $root/flow/$block/preplace.tcl
+}
+
 write_db $build/2_floorplan.odb
