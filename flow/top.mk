@@ -55,7 +55,7 @@ $(TOP)/1_synth.v: $(TOP)/.inputs/synth
 	@cat $(TOP)/reports/synth_cells.txt
 
 $(TOP)/.inputs/floorplan: FORCE $(TOP)/1_synth.v $(TOP_OPENROAD) $(FLOW_LIB)/floorplan.tcl \
-		flow/icache_top/floorplan.tcl flow/icache_top/power.tcl
+		flow/icache_top/floorplan.tcl flow/icache_top/power.tcl flow/icache_top/preplace.tcl
 	$(input_stamp)
 
 $(TOP)/2_floorplan.odb: $(TOP)/.inputs/floorplan
