@@ -48,18 +48,30 @@ module icache_bank_fill #(
   end
 
   // Fill data
-  logic data_clk;
+  // One clock gate for each 64-bit slice, so that each gate stands among its own flops and the clock
+  // tree reaches every slice as late as the ungated registers.
+  for (genvar s = 0; s < 8; s++) begin : g_slice
+    logic        data_clk;
+    logic [63:0] slice_data;
 
-  icache_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+    icache_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (accept),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
 
-  always_ff @(posedge data_clk) begin
-    data <= fill_data_in;
-    entry <= fill_entry_in;
+    always_ff @(posedge data_clk) begin
+      slice_data <= fill_data_in[64*s +: 64];
+    end
+
+    assign data[64*s +: 64] = slice_data;
+
+    if (s == 0) begin : g_entry
+      always_ff @(posedge data_clk) begin
+        entry <= fill_entry_in;
+      end
+    end
   end
 
   // Line and install decision, one cycle after the transfer

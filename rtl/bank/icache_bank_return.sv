@@ -68,14 +68,17 @@ module icache_bank_return (
   assign gather_entry_next = fill_gather_next ? fill_entry : compare_entry;
 
   // Return register
-  logic return_clk;
+  // One clock gate for each 64-bit slice, so that each gate stands among its own flops and the clock
+  // tree reaches every slice as late as the ungated registers. A single gate for all 680 flops sat near
+  // the root, 270 ps ahead of them.
+  localparam int RETURN_BITS = 680;
+  localparam int SLICE_BITS = 64;
+  localparam int SLICES = (RETURN_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
-  icache_clock_gate u_return_gate (
-    .clk         (clk),
-    .enable      (gather),
-    .test_enable (scan_en),
-    .gated_clk   (return_clk)
-  );
+  logic [RETURN_BITS-1:0] return_next;
+  logic [RETURN_BITS-1:0] return_word;
+
+  assign return_next = {gather_mask, fill_gather ? fill_line : read_line, fill_gather ? fill_data : data_rdata};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,10 +88,29 @@ module icache_bank_return (
     end
   end
 
-  always_ff @(posedge return_clk) begin
-    rsp_data <= fill_gather ? fill_data : data_rdata;
-    rsp_line <= fill_gather ? fill_line : read_line;
-    rsp_mask <= gather_mask;
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = s * SLICE_BITS;
+    localparam int WIDTH = RETURN_BITS - LOW < SLICE_BITS ? RETURN_BITS - LOW : SLICE_BITS;
+
+    logic             return_clk;
+    logic [WIDTH-1:0] slice_word;
+
+    icache_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (gather),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      slice_word <= return_next[LOW +: WIDTH];
+    end
+
+    assign return_word[LOW +: WIDTH] = slice_word;
   end
+
+  assign rsp_data = return_word[511:0];
+  assign rsp_line = return_word[551:512];
+  assign rsp_mask = return_word[679:552];
 
 endmodule
