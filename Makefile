@@ -9,7 +9,7 @@ RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 MODELS := $(sort $(wildcard models/*.sv))
 KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: help lint model xprop check signoff-function
+.PHONY: help lint model xprop check signoff signoff-function
 
 help:
 	@echo "make lint | model | check | signoff-function | flow targets from flow/flow.mk and flow/top.mk"
@@ -42,6 +42,18 @@ check:
 	signoff run signoff/icache_bank.toml --early build/icache_bank/3_1_global_place.odb --out build/ci/bank_early
 	$(MAKE) bank-views top-synth BANK_VIEW_DB=build/icache_bank/3_place.odb
 	signoff run signoff/icache_top.toml --early build/icache_top/1_synth.v --out build/ci/top_early
+
+# Every level from RTL to GDS, the sign-off command on each, then the project's own checks. Every step runs
+# even after a failure, and the target fails if any did.
+signoff:
+	$(MAKE) bank-gds bank-views top-gds
+	status=0; \
+	signoff run signoff/icache_bank.toml --out build/signoff/icache_bank || status=1; \
+	signoff run signoff/icache_top.toml --out build/signoff/icache_top || status=1; \
+	for target in check-targets-bank check-targets-top flat-timing scan-sim-bank scan-sim-top xprop; do \
+		$(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
 
 -include flow/flow.mk
 -include flow/top.mk

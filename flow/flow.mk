@@ -133,8 +133,9 @@ bank-check-floorplan: $(BANK)/3_place.odb
 
 ci-bank-place: bank-checks bank-check-floorplan
 
-# Scan shift through every chain of the placed bank
-scan-sim-bank: $(BANK)/3_place.odb
+# Scan shift through every chain of the bank (BANK_SCAN_STAGE=3_place for the placed bank)
+BANK_SCAN_STAGE ?= 6_final
+scan-sim-bank: $(BANK)/$(BANK_SCAN_STAGE).odb
 	python3 tests/scan/scan_sim.py --design icache_bank --db $< --chains $(BANK)/scan_chains.txt \
 		--work build/scan/icache_bank
 

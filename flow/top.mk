@@ -140,9 +140,11 @@ top-check-floorplan: $(TOP)/3_place.odb
 # Scan flops are swapped in at the floorplan and stitched in global placement.
 $(TOP)/.inputs/floorplan $(TOP)/.inputs/global_place: $(FLOW_LIB)/scan.tcl
 
-# Scan shift through every chain of the placed top, with the netlist of the bank's view database in each bank
+# Scan shift through every chain of the top, with the netlist of the bank's view database in each bank. The
+# final databases by default; SCAN_STAGE=3_place checks the placed top.
+SCAN_STAGE ?= 6_final
 .PHONY: scan-sim-top
-scan-sim-top: $(TOP)/3_place.odb $(BANK_VIEW_DB)
+scan-sim-top: $(TOP)/$(SCAN_STAGE).odb $(BANK_VIEW_DB)
 	python3 tests/scan/scan_sim.py --design icache_top --db $< --chains $(TOP)/scan_chains.txt \
 		--block icache_bank $(BANK_VIEW_DB) $(BANK)/scan_chains.txt --work build/scan/icache_top
 
