@@ -60,7 +60,7 @@ $(BANK)/3_place.odb: $(BANK)/.inputs/place
 BANK_ROUTE_SETUP := flow/icache_bank/route.tcl
 BANK_LATE := $(FLOW_COMMON) $(BANK_SETUP) $(BANK_ROUTE_SETUP) $(BANK_SDC)
 
-$(BANK)/.inputs/cts: FORCE $(BANK)/3_place.odb $(BANK_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/report.tcl \
+$(BANK)/.inputs/cts: FORCE $(BANK)/3_place.odb $(BANK_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/report.tcl \
 		flow/icache_bank/clock.tcl
 	$(input_stamp)
 

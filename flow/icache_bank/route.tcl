@@ -12,6 +12,10 @@ set clock_min_layer M4
 
 # SRAM clock pins join the register tree this many buffer levels above the nearest leaf (flow/lib/clock.tcl).
 set sram_clock_levels_up 3
+
+# Clock gates join the register tree this many levels above the nearest leaf, so that a gate and the
+# buffer below it end about where the ungated registers' leaves do.
+set gate_clock_levels_up 2
 set route_layer_adjustment 0.25
 
 # Antenna repair rounds after detailed routing
@@ -19,3 +23,6 @@ set antenna_rounds 3
 
 # Fill
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}
+
+# Passes of setup repair after the tree and after global routing
+set repair_passes 400

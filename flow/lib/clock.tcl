@@ -25,7 +25,9 @@ proc detach_clock_pins {masters pin_names} {
 # tree (clkbuf_leaf_N_NET or clkbuf_leaf_N_NET_regs), or the clock net itself where the tree has no leaf.
 # The kit's SRAM models ask for about 50 ps of hold on every input, so a macro clocked a few levels ahead
 # of the registers that feed it needs far fewer hold buffers, and its read paths gain the same time.
-proc join_clock_pins {detached {levels_up 0}} {
+# With a buffer cell, each pin gets a buffer of its own beside it, so that a large pin (25 fF on an SRAM)
+# does not load the tree net that it joins.
+proc join_clock_pins {detached {levels_up 0} {buffer_cell ""}} {
     set block_db [ord::get_db_block]
     foreach {pin root_net} $detached {
         set pin_box [$pin getBBox]
@@ -53,5 +55,59 @@ proc join_clock_pins {detached {levels_up 0}} {
             set nearest [[[$driver getInst] findITerm A] getNet]
         }
         $pin connect $nearest
+        if {$buffer_cell ne ""} {
+            set dbu [$block_db getDbUnitsPerMicron]
+            set inst_name [[$pin getInst] getName]
+            insert_buffer -buffer_cell $buffer_cell -load_pins [list "$inst_name/[[$pin getMTerm] getName]"] \
+                -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+                -buffer_name ${inst_name}_clock_buffer
+        }
+    }
+}
+
+# Clock gates, taken off the clock for the register tree's build. The tree builder would put them on the
+# macro tree with the SRAMs and clock their registers about 200 ps after the ungated ones. Returns pin and
+# net pairs for join_clock_pins, and the gated nets for buffer_gated_clocks.
+proc detach_clock_gates {masters} {
+    set detached {}
+    set gated {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $masters [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lappend detached $pin $net
+        lappend gated [[$inst findITerm GCLK] getNet]
+        $pin disconnect
+    }
+    return [list $detached $gated]
+}
+
+# One buffer in the middle of each gate's registers stands in for the tree below the gate.
+proc buffer_gated_clocks {gated_nets buffer_cell} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach net $gated_nets {
+        set count 0
+        set x 0.0
+        set y 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {$count == 0} {
+            continue
+        }
+        insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+            -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+            -buffer_name [$net getName]_buffer
     }
 }
