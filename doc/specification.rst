@@ -560,9 +560,18 @@ Clock tree
 
 The clock enters the top on the west edge and is buffered to the centre of the spine. From there it drives
 the four bank clock pins, which all face the spine, and the two strips. The top's registers on bank
-interfaces are balanced against the insertion delay inside each bank, taken from the bank's timing view. SRAM
-clock pins join the register tree after CTS. Clock gates are the kit's ICG behind a wrapper
-(``icache_clock_gate``) with their test enable tied to ``scan_en``.
+interfaces are balanced against the insertion delay inside each bank, taken from the bank's timing view.
+Clock gates are the kit's ICG behind a wrapper (``icache_clock_gate``) with their test enable tied to
+``scan_en``. A gate clocks at most 64 registers in the bank and 128 at the top, so the return and fill
+registers of the bank have one gate per 64-bit slice.
+
+The tree is built for the registers alone. The tree builder otherwise puts clock gates and SRAMs on a macro
+tree of their own and clocks the gated registers 200 to 300 ps after the others. After the build, each gate
+joins the tree two buffer levels above the leaf nearest to it and drives a buffer placed in the middle of
+its registers, which ends about where the leaves do. Each SRAM joins three levels above its nearest leaf,
+behind a buffer of its own, because its clock pin is 25 fF. The SRAMs are thus clocked about 100 ps ahead of
+the registers that feed them, which leaves the 50 ps hold of the kit's SRAM models to the wires instead of
+hundreds of hold buffers, and gives the SRAM read paths the same time.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
