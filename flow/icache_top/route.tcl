@@ -20,4 +20,4 @@ set antenna_rounds 3
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}
 
 # Passes of setup repair after the tree and after global routing
-set repair_passes 400
+set repair_passes 100

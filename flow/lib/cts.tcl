@@ -30,7 +30,7 @@ report_worst_slack -min -digits 1
 
 # Setup at the slow corner, then hold at the fast one, with the block's margins
 # Setup repair is bounded in passes: with the tree's latencies in, a pass takes seconds, and the endpoints
-# that are left after a few hundred passes are limited by skew, which no pass can change.
+# that are left after a hundred passes are mostly limited by skew, which no pass can change.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
