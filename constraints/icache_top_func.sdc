@@ -26,6 +26,19 @@ set_load 4 [all_outputs]
 # design. Without it the fetch wires that cross a bank on M7 reach the next bank unbuffered.
 set_max_transition 320 [current_design]
 
+# Implementation flow only (it defines flow_bank_insertion, sign-off does not)
+# The banks' timing views count the bank's own tree into every arc, while an ideal clock reaches their pins
+# at 0. Before the top's tree, the bank pins therefore get that tree's mean insertion as negative latency,
+# as the built tree will give them, and the latency is taken off again once the tree stands.
+if {[info procs ::flow_bank_insertion] ne ""} {
+    set bank_clock_pins [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        unset_clock_latency $bank_clock_pins
+    } else {
+        set_clock_latency [expr {-[::flow_bank_insertion]}] $bank_clock_pins
+    }
+}
+
 # Scan enable is held low, so the shift path and the clock gates' test enable take no part in this mode.
 set_case_analysis 0 [get_ports scan_en]
 

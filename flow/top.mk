@@ -18,6 +18,7 @@ define bank_view
 	@mkdir -p $(BANK)/views/logs
 	BLOCK=icache_bank VIEW=$(1) FLOW_DB=$(BANK_VIEW_DB) FLOW_SDC=$(BANK_SDC) \
 		FLOW_SPEF=$(if $(filter %6_final.odb,$(BANK_VIEW_DB)),$(BANK)/6_final.spef) \
+		FLOW_CLOCK_TREE=$(if $(filter %4_cts.odb %5_1_global_route.odb,$(BANK_VIEW_DB)),1,0) \
 		openroad -no_init -no_splash -exit $(FLOW_LIB)/abstract.tcl > $(BANK)/views/logs/$(1).log 2>&1 \
 		|| { tail -20 $(BANK)/views/logs/$(1).log; exit 1; }
 endef

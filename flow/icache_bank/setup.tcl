@@ -33,4 +33,8 @@ set scan_chains 8
 
 # Placement
 set place_density 0.60
+
+# The merge logic below the data SRAMs overflowed the first global route by 6,141 (M2, M4 and M6 over the
+# pair in the middle), so the placer spreads cells where its own route estimate is congested.
+set place_routability 1
 set setup_margin 20

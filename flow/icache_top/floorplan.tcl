@@ -262,6 +262,40 @@ foreach inst [$block_db getInsts] {
     }
 }
 
+# Registers of the L2 port
+# The L2 pins stand on the west edge at the channel's mouth, 170 um from the miss path in the spine, and a
+# port budget of 420 ps leaves about 490 ps for the register and the wire. The registers that drive or
+# take an L2 pin directly, or through one inverter, therefore sit at the channel's west end, and the
+# wire across the die runs inside the cycle between them and the spine.
+set l2_group [placement_region l2_port $core_left $bank0_top [expr {$core_left + $l2_region_width}] $bank2_bottom]
+proc move_to_group {group inst} {
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
+}
+foreach bterm [$block_db getBTerms] {
+    set net [$bterm getNet]
+    if {![string match l2_* [$bterm getName]] || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+            set next [expr {[$iterm isInputSignal] ? [[$inst findITerm Y] getNet] : [[$inst findITerm A] getNet]}]
+            foreach far [$next getITerms] {
+                if {[string match {DFF*} [[[$far getInst] getMaster] getName]]} {
+                    move_to_group $l2_group [$far getInst]
+                }
+            }
+            move_to_group $l2_group $inst
+        } elseif {[string match {DFF*} $master]} {
+            move_to_group $l2_group $inst
+        }
+    }
+}
+
 # Every kit scan flop has only QN, so synthesis puts an inverter after each register output. The inverter
 # of a grouped register joins its group, or the placer leaves it where the group's area is full and the
 # register's wire runs back from there.

@@ -25,6 +25,9 @@ set aspect_ratio 1.3
 set core_margin 1.08
 set min_spine_width 24.0
 set fill_pin_channel 6.6
+
+# Width of the L2 port's register region at the west end of the channel
+set l2_region_width 40.0
 set channel_limit 12.0
 set macro_halo 1.0
 set min_routing_layer M2
@@ -49,3 +52,18 @@ set max_displacement {90 70}
 
 # Global route
 set route_layer_adjustment 0.25
+
+# Mean insertion delay of the bank's own clock tree, from its slow timing view (the middle of the view's
+# min and max clock tree paths on clk, in ps). The top's SDC gives it to the bank clock pins as negative
+# latency before the top's tree is built (flow_bank_insertion).
+proc flow_bank_insertion {} {
+    global root
+    set view [open [block_lib $root icache_bank SS] r]
+    set text [read $view]
+    close $view
+    set found [regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early late]
+    if {!$found} {
+        error "no clock tree paths on clk in the bank's slow view"
+    }
+    return [expr {($early + $late) / 2.0}]
+}

@@ -22,12 +22,17 @@ read_db $::env(FLOW_DB)
 # The clock ports keep no driving cell here, because write_timing_model would add its delay to every arc.
 # A routed block has its tree, and its views carry the tree's insertion delay and extracted parasitics.
 set ::views_sdc 1
+# A database after the clock tree without routes (FLOW_CLOCK_TREE=1) gets placement parasitics, so that the
+# top can start before the bank is routed.
 set routed [expr {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""}]
-set ::clock_tree_built $routed
+set tree [expr {$routed || ([info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE))}]
+set ::clock_tree_built $tree
 read_constraints
 source $layer_rc_tcl
-if {$routed} {
+if {$tree} {
     set_propagated_clock [all_clocks]
+}
+if {$routed} {
     read_spef $::env(FLOW_SPEF)
 } else {
     estimate_parasitics -placement

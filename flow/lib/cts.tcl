@@ -28,10 +28,8 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup at the slow corner, then hold at the fast one, with the block's margins
-# Setup repair is bounded in passes: with the tree's latencies in, a pass takes seconds, and the endpoints
-# that are left after a hundred passes are mostly limited by skew, which no pass can change.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+# Hold at the fast corner, with the block's margin. Setup is repaired at global route, on routed wire
+# parasitics: after the tree, one setup repair on the bank ran for over half an hour without finishing.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose

@@ -12,7 +12,11 @@ set_dont_use $dont_use
 # the placer buffer the long and wide nets again, and those buffers are kept.
 remove_buffers
 
-global_placement -timing_driven -density $place_density
+set place_args [list -timing_driven -density $place_density]
+if {[info exists place_routability] && $place_routability} {
+    lappend place_args -routability_driven
+}
+global_placement {*}$place_args
 
 # Scan chains, stitched by placed location
 if {[info exists scan_chains]} {
