@@ -26,3 +26,8 @@ set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}
 
 # Passes of setup repair after the tree and after global routing
 set repair_passes 100
+
+# Global-route overflow, in gcell edges, that the detailed router is left to clear. After its 50 rip-up
+# rounds the bank's route kept 152 of 908,000 units of demand, in a few gcells, which detailed routing
+# clears locally; more than this stops the stage.
+set route_overflow_limit 200

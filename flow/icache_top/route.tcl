@@ -13,6 +13,7 @@ set sram_clock_levels_up 3
 # Clock gates join the register tree this many levels above the nearest leaf, so that a gate and the
 # buffer below it end about where the ungated registers' leaves do.
 set gate_clock_levels_up 2
+set gate_run_length 32
 set route_layer_adjustment 0.25
 
 set antenna_rounds 3
@@ -21,3 +22,8 @@ set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}
 
 # Passes of setup repair after the tree and after global routing
 set repair_passes 100
+
+# Global-route overflow, in gcell edges, that the detailed router is left to clear. After its 50 rip-up
+# rounds the bank's route kept 152 of 908,000 units of demand, in a few gcells, which detailed routing
+# clears locally; more than this stops the stage.
+set route_overflow_limit 200

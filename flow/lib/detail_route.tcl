@@ -9,8 +9,8 @@ if {![grt::have_routes]} {
     utl::error FLW 10 "the database holds no global routes"
 }
 
-set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build/reports/detail_route_drc.rpt -verbose 1]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set route_args [list -output_drc $build/reports/detail_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Diodes where a net breaks the antenna rules, then a route of what moved, for a few rounds

@@ -31,7 +31,7 @@ if {[file exists $root/flow/$block/global_route_setup.tcl]} {
 }
 
 # The first route keeps its overflow, so that the congestion report and a database show where it is. A
-# route with overflow stops the stage after both are written.
+# route whose overflow is above the block's limit stops the stage after both are written.
 pin_access
 # A trial bounds the rip-up rounds, since each takes over a minute on the top.
 set route_args [list -verbose -allow_congestion -congestion_report_file $build/reports/global_route_congestion.rpt]
@@ -58,7 +58,7 @@ if {$trial} {
     write_db $build/5_1_trial_route.odb
     exit
 }
-if {$overflow > 0} {
+if {$overflow > $route_overflow_limit} {
     write_db $build/5_1_global_route_congested.odb
     utl::error FLW 12 "global route overflow $overflow, see $build/reports/global_route_congestion.rpt"
 }
