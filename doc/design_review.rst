@@ -97,7 +97,8 @@ The last column says whether the covering test or run has been made. Bench runs 
        becomes 8 of the 10 allowed cycles.
      - Bank placement run at the slow corner with scan flops, clock gates, OCV and uncertainty, and the
        latency figures of ``+test=workload``.
-     - placed WNS -15.4 ps (bank, scan flops in)
+     - placed WNS -15.4 ps (bank, scan flops in); -45.7 ps placed and -101 ps after the clock tree in the
+       routed bank's run (``runs/bank_route.rst``), where the worst paths end in the merge stage
    * - R9
      - With both strips sharing about 19 um, the south strip is about 9.5 um high and gives 198 M4 and
        148 M6 tracks, about 260 after straps, against about 390 fetch wires that cross the spine's edges
@@ -106,7 +107,8 @@ The last column says whether the covering test or run has been made. Bench runs 
      - Strip heights are derived from tracks, about 15 um for the south strip and 10 um for the north
        strip. The die grows to about 364 x 280 um.
      - Top global route run with no overflow, and the congestion of the south strip in its run record.
-     - open (top not yet routed)
+     - open: the trial global route of the placed top (record *Top floorplan*, ``runs/top_routability.rst``)
+       left 19 congested gcells in the south strip and 16,185 of overflow in all; the top is not routed
    * - R10
      - ``rst_n`` is asserted while ``fetch_ready`` is high. During the cycles that the reset takes to
        reach the banks, a fetch can still transfer and then meets a bank already in reset.
@@ -144,7 +146,8 @@ The last column says whether the covering test or run has been made. Bench runs 
      - L2 and ring pins on M4 and M6 across the mouths of the channel and of the north strip (about 800
        tracks).
      - Top pin placement and top global route run.
-     - pins placed; route open
+     - pins placed; the trial global route (``runs/top_routability.rst``) left 123 congested gcells in the
+       west channel, where the L2 pins enter; route open
    * - R15
      - Cells were to be sized at synthesis, but the requirement counts them as placed, and port and hold
        buffers add a few thousand cells a bank after synthesis.

@@ -75,7 +75,30 @@ What is left
 Of the 3,479 gcells that are still used off M7 over a bank, about 2,400 belong to return lanes of the south
 banks. Their buffers now stand in the channel in line with the lane, but a few columns of M7 over the north
 banks are full, so some lanes turn into the spine and back. The rest is the spine around the channel
-junction (M3, 6,821 of the overflow). The top's clock tree and its real global route, with the full
-rip-up rounds, come next, on the views of the routed bank. The trial routes were run by hand on
+junction (M3, 6,821 of the overflow). The top's real global route, with the full rip-up rounds, was not
+reached (next section). The trial routes were run by hand on
 the stages of the committed flow while the bank's own run held the bank's make stamps, and were not
 repeated from a clean checkout.
+
+Placement and clock tree on the bank's post-tree views
+------------------------------------------------------
+
+With views written from the bank after its clock tree (``FLOW_CLOCK_TREE=1``), every bank arc carries the
+bank's own insertion delay of about 300 ps, and an ideal top clock made placement repair chase -368 ps. The
+top's SDC now gives the bank clock pins that mean insertion (304.9 ps, the middle of the view's minimum and
+maximum clock tree paths) as negative latency in the implementation flow before the top's tree, and the
+placed top then met timing: WNS +21.8 ps, TNS 0, 30,380 cells with 8,181 scan flops stitched through the
+four banks' chains, 1.0% SLVT.
+
+The top's clock tree stage failed twice, both times in hold repair with the buffer limit reached
+(RSZ-0060). On the tree builder's own arrangement the banks and the clock gates sat on a macro tree: the
+register tree began 350 ps after the clock port, the mean register arrival was 718 ps, the return
+registers' gates ended 870 to 920 ps after the edge, and the bank pins were clocked at 195 ps, so bank
+registers ran about 200 ps ahead of the top's. With the banks, gates and fill buffers taken off the clock
+for the build and joined afterwards (bank pins on the root buffer's net behind buffers of their own, x4
+gates two levels above their nearest leaf with a buffer for each run of 32 registers), the mean register
+arrival fell to 495 ps, but the return registers in the north strip still arrived 100 to 350 ps after the
+other registers, and hold repair stopped at 7,236 buffers with 4,578 endpoints failing (worst -147 ps
+before repair, on ``ret_mask`` registers fed by the banks' return pins). The top is therefore placed, not
+routed. Next steps are a tree branch of its own for the north strip, and gates of 32 registers in the
+return stage.
