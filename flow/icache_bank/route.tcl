@@ -31,3 +31,8 @@ set repair_passes 100
 # rounds the bank's route kept 152 of 908,000 units of demand, in a few gcells, which detailed routing
 # clears locally; more than this stops the stage.
 set route_overflow_limit 200
+
+# Detailed-route rounds. The first full pass stops after four: the violations fell from 25,158 to 8,259
+# and 7,865 in the first three rounds, at eight minutes a round, so the placement, not more rounds, must
+# bring them down.
+set route_rounds 4

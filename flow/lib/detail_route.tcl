@@ -11,6 +11,9 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set route_args [list -output_drc $build/reports/detail_route_drc.rpt -verbose 1]
+if {[info exists route_rounds]} {
+    lappend route_args -droute_end_iter $route_rounds
+}
 detailed_route {*}$route_args
 
 # Diodes where a net breaks the antenna rules, then a route of what moved, for a few rounds
