@@ -89,3 +89,43 @@ in the first column.
      - not run
      - 103,880 die, 4,054 cells
      - 29,126
+   * - top_routability (2d93308 floorplan)
+     - top
+     - trial global route
+     - -45.0
+     - not recorded
+     - not run
+     - 191,274
+     - not run
+     - 103,880 die
+     - 29,141
+   * - top_routability (d0ee72c, fill registers by hand)
+     - top
+     - trial global route
+     - -105.5
+     - -1,849
+     - not run
+     - 16,185
+     - not run
+     - 103,880 die
+     - not recorded
+   * - top_routability (ffc7ce7, post-tree bank views)
+     - top
+     - placement; clock tree stopped in hold repair
+     - +21.8
+     - 0
+     - -147 after the tree
+     - not run
+     - not run
+     - 103,880 die, 4,815 cells
+     - 30,380
+   * - bank_route (ffc7ce7, clock tree)
+     - bank
+     - clock tree, hold repaired
+     - -101.2
+     - -4,585
+     - +5.3
+     - 152 (global route)
+     - not run
+     - 20,502 die, 4,399 cells
+     - 35,010

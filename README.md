@@ -8,7 +8,7 @@ cycle, misses go to the cluster's L2, and a slow register ring configures the ca
 The top level (`icache_top`) holds the fetch ports, the return stage, the miss path with its fill buffer and
 the ring's top node.
 
-<img src="runs/images/bank_placed_scan.png" width="360" alt="placed bank partition">
+<img src="runs/images/bank_routed.png" width="360" alt="routed bank partition">
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the port and register contract
 (`doc/interface.rst`) and the design review table (`doc/design_review.rst`). Runs that decided something
@@ -16,22 +16,27 @@ are recorded in `runs/`.
 
 ## Status
 
-The design is at the trial-netlist stage: full-size RTL of both levels, the testbench, the protocol
-models, constraints for both modes, and both levels placed. Nothing is routed yet, and nothing is signed
-off.
+Both levels are at full size. The bank partition has been taken through its clock tree, routing and GDS in
+a first, dirty pass, and has had a whole sign-off run; the top level is placed with its scan chains
+stitched through the four banks, and its clock tree stage does not finish yet. Nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload`, commit 2983676 |
-| Hit latency, banks 0 to 3 | at most 10, equal in all banks | 8, 8, 8, 8 | bench `+test=workload`, commit 2983676 |
-| Bank setup slack, placed, slow corner, scan flops in | no worse than -47 ps (5% of the period) | +5.0 ps | `runs/bank_scan_placement.rst`, commit f632d98 |
-| Top setup slack, placed, slow corner | no worse than -47 ps | +29.9 ps (-109 ps before the L2 request fix), scan not yet in | `runs/top_placement.rst`, commit 2983676 |
-| Bank cells, placed | about 26,000 | 30,182 (WINDOW_DEPTH 8, scan flops in) | `runs/bank_scan_placement.rst` |
-| Top cells, placed | about 18,000 | 29,126 | `runs/top_placement.rst` |
-| Total cells | about 122,000 | 149,854 (4 x 30,182 + 29,126) | the two rows above |
-| SLVT share | at most 35% | 9.6% bank, 0.8% top (placed) | the records above |
-| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff --only mutants`, commit 2983676 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, commit 28465be |
+| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload`, signoff bench at commit 9b841f5 |
+| Hit latency, banks 0 to 3 | at most 10, equal in all banks | 8, 8, 8, 8 | bench `+test=workload`, commit 9b841f5 |
+| Bank setup slack, placed, slow corner, scan flops in | no worse than -47 ps (5% of the period) | -45.7 ps | `runs/bank_route.rst`, commit ffc7ce7 |
+| Bank setup slack after the clock tree, slow corner | not negative at sign-off | -101.2 ps (before any setup repair) | `runs/bank_route.rst` |
+| Bank routed | no overflow, no violation | BANK_ROUTE_FIGURE | `runs/bank_route.rst` |
+| Top setup slack, placed, slow corner, scan flops in | no worse than -47 ps | +21.8 ps | `runs/top_routability.rst`, commit ffc7ce7 |
+| Top global route (trial, before the tree) | no overflow | 16,185 (from 191,274) | `runs/top_routability.rst` |
+| Bank cells, placed | about 26,000 | 30,141 (WINDOW_DEPTH 8, scan flops in) | `runs/bank_route.rst` |
+| Top cells, placed | about 18,000 | 30,380 (scan flops in) | `runs/top_routability.rst` |
+| Total cells | about 122,000 | 150,944 (4 x 30,141 + 30,380) | the two rows above |
+| SLVT share, placed | at most 35% | 11.8% bank, 1.0% top | the records above |
+| Channels between banks | at most 12 um | 11.906 um (spine 32.95 um, a logic region) | `scripts/check_targets.py` on the placed top, commit ffc7ce7 |
+| Bank starting utilization | 52% | 51.96% (53.3% with scan flops at their own area) | `scripts/check_targets.py` on the bank floorplan, commit ffc7ce7 |
+| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff --only mutants`, landing checks at commit ea12951 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, landing checks at commit ea12951 |
 
 The cell counts are over the plan's estimates and are reported as they are. WINDOW_DEPTH is at the low end
 of its allowed range; most of the excess at the bank is buffering of the fetch lines to the window
@@ -44,10 +49,19 @@ The test command, which the landing checks run, is
 
     make check
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the bank's flow through global
-placement with its gate (unconstrained endpoints, SDC patterns that match nothing, macro legality,
-supply pins, floorplan and scan chains), and `signoff run --early` on the bank's placed database and on the
-top's synthesized netlist.
+It runs the four-state simulation of the top after each reset (`tests/xprop/run.sh`), `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the bank's flow through global placement with its gate
+(unconstrained endpoints, SDC patterns that match nothing, macro legality, supply pins, floorplan and scan
+chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
+bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
+9 min 41 s (commit ea12951).
+
+`make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
+project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
+share, clock slew where an SDC limits it), `flat-timing` (both levels flat in OpenSTA with each level's
+extracted parasitics, setup and hold at the slow and fast corners in both modes), `scan-sim-bank`,
+`scan-sim-top` and `xprop`. It takes hours and fails where a step fails; the misses stand in
+`signoff/pending`.
 
 Other targets:
 
@@ -55,9 +69,12 @@ Other targets:
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | both Murphi models (needs Debian's `rumur`, about 4 minutes; outside the landing checks) |
-| `make bank-place` | the bank through synthesis, floorplan, scan insertion and placement |
-| `make scan-sim-bank` | shifts a pattern through every scan chain of the placed bank netlist |
-| `make bank-views`, `make top-place` | the bank's abstract views, and the top through placement |
+| `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-gds` | the bank stage by stage; each stage reruns only when the content of its inputs changes |
+| `make bank-views` | the bank's abstract LEF and one Liberty view a corner, each written in a session of its own |
+| `make top-place`, `top-cts`, `top-route`, `top-gds` | the top stage by stage, on the bank's views |
+| `make top-trial-route` | a global route of the placed top before its clock tree, to judge a floorplan |
+| `make scan-sim-bank`, `scan-sim-top` | shifts a pattern through every scan chain of the final (or, with `SCAN_STAGE=3_place`, placed) netlist |
+| `make xprop` | the four-state simulation alone |
 
 ## Tools
 
@@ -67,13 +84,16 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- The top meets placed timing (+29.9 ps) only with the placement regions of its floorplan, and without scan
-  flops: scan insertion through the four banks' chains has not been run at the top.
-- The top's first global route overflows by 191,274 (mostly M3 to M7 over the banks, slack -45 ps on the
-  global routes), so the top is not routable yet (`runs/top_placement.rst`).
-- Clock trees, routing, GDS, LEF and Liberty of the routed bank, flat timing, and every sign-off check after
-  placement. Nothing is signed off.
-- Hold on the scan shift paths is not repaired by the flow yet.
+- The bank's first routed pass is dirty: its global route kept 152 units of overflow and was carried into
+  detailed routing by hand without the global-route repair, and detailed routing was stopped after four
+  rounds with violations left (`runs/bank_route.rst`). Setup slack after the tree is -101 ps, in the merge
+  stage's reservation tracking. The bank's whole sign-off run and its misses are in `signoff/pending`.
+- The top is placed (+21.8 ps) with scan flops stitched through the four banks' chains, but its clock tree
+  stage stops in hold repair: the return registers in the north strip are clocked 100 to 350 ps after the
+  others (`runs/top_routability.rst`). Its trial global route still overflows by 16,185. There is no top GDS,
+  so flat timing, the top's scan simulation on its final netlist and the top's target checks have not run.
+- The bank's port budgets were derived from the four placements on views written before the bank's clock
+  tree; they are to be measured again on the first routed top.
 - The top's IR analysis must load each bank with its own power (review row R18); not built yet.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
