@@ -27,7 +27,12 @@ hold at the fast corner, both corners loaded from the clock tree on.
      - +5.3
      - 35,010
      - 0.582
-   ROUTE_TABLE_ROWS
+   * - routed, filled, extracted (OpenRCX)
+     - +41.1
+     - 0
+     - -33.5
+     - 35,010
+     - 0.582
 
 Clock tree
 ----------
@@ -79,7 +84,26 @@ three rip-up rounds, M2, M4 and M6 over the middle SRAM pair). With routability-
 fell to 1,900 after three rounds and to 152 after the full 50, in about 35 minutes. The stage stopped there,
 since it then required no overflow at all, and its global routes were carried into detailed routing by
 hand, without the repair that the stage runs after a clean route; the stage now continues below 200 units of
-overflow. ROUTE_TEXT
+overflow.
+
+Detailed routing, stopped after four rounds, left 33 violations (shorts and end-of-line spacing on M2 to M4)::
+
+    round 0  25,158   round 1  8,259   round 2  7,865   round 3  33
+    total wire length 521,585 um, 537,623 vias
+
+The last round took a minute, so the next pass should let the router run to its end. On extracted
+parasitics the bank meets setup with 41.1 ps to spare, 142 ps better than the placement estimate after the
+tree: the estimate used the platform's mean wire resistance, while the trunks and long nets were routed on
+M4 to M6. Hold at the fast corner misses by up to 33.5 ps (TNS -3,483 ps), from the ``fill_data`` inputs
+into the fill register. That register is clocked through its slice gates later than the mean arrival
+that the input budgets count from, and hold was repaired on placement parasitics only. The next pass
+repairs hold again on the routed wires, as an ECO, and joins the fill gates one level higher.
+
+.. image:: images/bank_routed.png
+   :width: 480
+
+The picture shows the routed M5 (red) and M6 (orange) wires over the SRAMs (blue): the area east of the
+data SRAMs, above the tag SRAM, is still sparse, and the merge logic beneath the SRAMs is dense.
 
 Not run or not met
 ------------------

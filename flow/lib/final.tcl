@@ -12,10 +12,13 @@ read_constraints
 source $layer_rc_tcl
 set_propagated_clock [all_clocks]
 
-# Decap first, then fillers in what is left, in the flavour of the flops
+# Decap first, then fillers in what is left. The placer fills each gap with the flavour of its
+# neighbours, since the implant layers must continue, so every flavour's fill cells are offered.
 set fill_masters {}
-foreach name $fill_cells {
-    lappend fill_masters $name[cell_suffix [lindex $vt_flavours 0]]
+foreach vt $vt_flavours {
+    foreach name $fill_cells {
+        lappend fill_masters $name[cell_suffix $vt]
+    }
 }
 filler_placement $fill_masters
 check_placement -verbose
