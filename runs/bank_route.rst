@@ -27,12 +27,18 @@ hold at the fast corner, both corners loaded from the clock tree on.
      - +5.3
      - 35,010
      - 0.582
-   * - routed, filled, extracted (OpenRCX)
+   * - routed and filled, flow report (no parasitics read, see below)
      - +41.1
      - 0
      - -33.5
      - 35,010
      - 0.582
+   * - routed and filled, sign-off run (extracted, each corner)
+     - -1,065.7
+     - 426,200 over 1,070 endpoints
+     - -243.5
+     - 35,010
+     - 0.587
 
 Clock tree
 ----------
@@ -91,13 +97,45 @@ Detailed routing, stopped after four rounds, left 33 violations (shorts and end-
     round 0  25,158   round 1  8,259   round 2  7,865   round 3  33
     total wire length 521,585 um, 537,623 vias
 
-The last round took a minute, so the next pass should let the router run to its end. On extracted
-parasitics the bank meets setup with 41.1 ps to spare, 142 ps better than the placement estimate after the
-tree: the estimate used the platform's mean wire resistance, while the trunks and long nets were routed on
-M4 to M6. Hold at the fast corner misses by up to 33.5 ps (TNS -3,483 ps), from the ``fill_data`` inputs
-into the fill register. That register is clocked through its slice gates later than the mean arrival
-that the input budgets count from, and hold was repaired on placement parasitics only. The next pass
-repairs hold again on the routed wires, as an ECO, and joins the fill gates one level higher.
+The last round took a minute, so the next pass should let the router run to its end.
+
+The flow's own final report gave WNS +41.1 ps, but it was wrong: ``final.tcl`` extracted and wrote the SPEF
+without reading it back, so its timing had no wire parasitics at all. It now reads the SPEF back. The
+sign-off run below is the real figure.
+
+Sign-off
+--------
+
+``signoff run signoff/icache_bank.toml`` on this GDS (commit 0fb9eac, 7.5 minutes) passed 22 checks, among
+them the bench on the synthesized and final netlists (gatesim), equivalence and the RTL match, structure,
+crossings, placement, macros, grid, parasitics, power (38.4 mW on the workload), IR drop (0.82% against the
+bank's 1%) and DRC with the kit's deck (0 violations). It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -1,065.7 ps at SS (1,070 endpoints), -718 ps at TT, -528 ps at FF; hold -243.5 ps
+     - The global route's repair never ran (the stage stopped on its overflow and its routes were carried
+       on by hand), so the long nets have no buffers: 989 pins over the 320 ps slew limit at SS, up to
+       1.54 ns. The worst setup path runs from the fill entry register into the line register through the
+       entry mux. Hold fails on the ``fill_data`` inputs and on scan links.
+   * - electrical
+     - 989 slew and 10 capacitance violations at SS
+     - Same cause: no electrical repair on routed wires.
+   * - clocks
+     - clock-pin slew 155 ps at TT (limit 60); port registers up to 269 ps from the mean (limit 47)
+     - The buffer below each slice gate drives 64 registers and is too weak (384 pins over); the gated
+       return and fill registers and the miss registers sit far from the mean arrival.
+   * - routing, lvs
+     - 33 router violations, 12 shorts (10 nets in LVS)
+     - Detailed routing was stopped after four rounds.
+   * - record
+     - no row in ``runs/signoff.csv``
+     - first whole run of the bank
 
 .. image:: images/bank_routed.png
    :width: 480
@@ -108,4 +146,11 @@ data SRAMs, above the tag SRAM, is still sparse, and the merge logic beneath the
 Not run or not met
 ------------------
 
-ROUTE_MISSES
+The global route's repair (electrical, setup, hold, antennas) was not run on this database, detailed routing
+was stopped after four rounds, and the flow's final report read no parasitics. The bank's timing views were
+written from this database for the top, which did not get past its clock tree. The pass was carried by
+hand between stages: twice a stopped make run left a stage's input stamp newer than its database, and the
+stamps were set back by hand so that make would not redo the earlier stages, whose inputs had changed only
+in settings of later stages. So this database is not what the committed flow rebuilds from a clean checkout. Every miss above stands in
+``signoff/pending``. The next pass reruns the committed flow whole (global route with its repair below the
+new overflow limit, detailed routing to its end), then an ECO for hold on the routed wires.

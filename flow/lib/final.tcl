@@ -32,6 +32,7 @@ write_verilog -remove_cells [list {*}$fill_masters TAPCELL[cell_suffix [lindex $
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 
 source $flow_lib/report.tcl
 report_stage final

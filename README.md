@@ -17,7 +17,8 @@ are recorded in `runs/`.
 ## Status
 
 Both levels are at full size. The bank partition has been taken through its clock tree, routing and GDS in
-a first, dirty pass, and has had a whole sign-off run; the top level is placed with its scan chains
+a first, dirty pass, and has had a whole sign-off run, which passed 22 checks and failed five (slack,
+electrical, clocks, routing, lvs); its main figures are recorded in `runs/signoff.csv`. The top level is placed with its scan chains
 stitched through the four banks, and its clock tree stage does not finish yet. Nothing is signed off.
 
 | Target | Specification | Measured | Run |
@@ -25,13 +26,16 @@ stitched through the four banks, and its clock tree stage does not finish yet. N
 | Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload`, signoff bench at commit 9b841f5 |
 | Hit latency, banks 0 to 3 | at most 10, equal in all banks | 8, 8, 8, 8 | bench `+test=workload`, commit 9b841f5 |
 | Bank setup slack, placed, slow corner, scan flops in | no worse than -47 ps (5% of the period) | -45.7 ps | `runs/bank_route.rst`, commit ffc7ce7 |
-| Bank setup slack after the clock tree, slow corner | not negative at sign-off | -101.2 ps (before any setup repair) | `runs/bank_route.rst` |
-| Bank routed | no overflow, no violation | BANK_ROUTE_FIGURE | `runs/bank_route.rst` |
+| Bank setup slack after the clock tree, slow corner | not negative at sign-off | -101.2 ps (placement parasitics, before any setup repair) | `runs/bank_route.rst` |
+| Bank setup and hold, routed, sign-off | not negative | setup -1,066 ps (SS), hold -244 ps; no repair on the routed wires yet | `signoff run`, GDS of commit 0fb9eac |
+| Bank routed | no violation | 33 router violations, 12 shorts; DRC deck 0 | `runs/bank_route.rst` |
+| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.82% | `signoff run`, GDS of commit 0fb9eac |
+| Bank power on the workload | (recorded) | 38.4 mW, 29.0 mW of it in the SRAM macros | `signoff run`, GDS of commit 0fb9eac |
 | Top setup slack, placed, slow corner, scan flops in | no worse than -47 ps | +21.8 ps | `runs/top_routability.rst`, commit ffc7ce7 |
 | Top global route (trial, before the tree) | no overflow | 16,185 (from 191,274) | `runs/top_routability.rst` |
-| Bank cells, placed | about 26,000 | 30,141 (WINDOW_DEPTH 8, scan flops in) | `runs/bank_route.rst` |
+| Bank cells, placed | about 26,000 | 30,141 at placement, 35,010 routed (WINDOW_DEPTH 8, scan flops in, 3,786 hold buffers) | `runs/bank_route.rst` |
 | Top cells, placed | about 18,000 | 30,380 (scan flops in) | `runs/top_routability.rst` |
-| Total cells | about 122,000 | 150,944 (4 x 30,141 + 30,380) | the two rows above |
+| Total cells | about 122,000 | 150,944 at placement (4 x 30,141 + 30,380); 170,420 with the routed bank | the two rows above |
 | SLVT share, placed | at most 35% | 11.8% bank, 1.0% top | the records above |
 | Channels between banks | at most 12 um | 11.906 um (spine 32.95 um, a logic region) | `scripts/check_targets.py` on the placed top, commit ffc7ce7 |
 | Bank starting utilization | 52% | 51.96% (53.3% with scan flops at their own area) | `scripts/check_targets.py` on the bank floorplan, commit ffc7ce7 |
@@ -86,8 +90,10 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 - The bank's first routed pass is dirty: its global route kept 152 units of overflow and was carried into
   detailed routing by hand without the global-route repair, and detailed routing was stopped after four
-  rounds with violations left (`runs/bank_route.rst`). Setup slack after the tree is -101 ps, in the merge
-  stage's reservation tracking. The bank's whole sign-off run and its misses are in `signoff/pending`.
+  rounds with 33 violations left (`runs/bank_route.rst`). Sign-off reads setup -1,066 ps and hold -244 ps,
+  989 slew violations, clock-pin slews of 155 ps behind the slice gates' buffers and 12 shorts; each stands
+  in `signoff/pending`. The committed flow now continues past a small overflow with its repair, and the next
+  pass reruns it whole.
 - The top is placed (+21.8 ps) with scan flops stitched through the four banks' chains, but its clock tree
   stage stops in hold repair: the return registers in the north strip are clocked 100 to 350 ps after the
   others (`runs/top_routability.rst`). Its trial global route still overflows by 16,185. There is no top GDS,
