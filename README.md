@@ -58,7 +58,7 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 (unconstrained endpoints, SDC patterns that match nothing, macro legality, supply pins, floorplan and scan
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
-14 min 21 s (commit 6f79b78), on a machine that was routing the bank at the same time.
+13 min 43 s (commit 936c7db).
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
