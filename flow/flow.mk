@@ -19,7 +19,7 @@ define openroad_stage
 endef
 
 .PHONY: FORCE bank-synth bank-floorplan bank-global-place bank-place bank-checks bank-image \
-	bank-check-floorplan ci-bank-place bank-cts bank-global-route bank-route bank-final bank-gds scan-sim-bank clean-bank
+	bank-check-floorplan ci-bank-place bank-cts bank-global-route bank-route bank-eco bank-final bank-gds scan-sim-bank clean-bank
 
 # icache_bank
 BANK := build/icache_bank
@@ -80,7 +80,14 @@ $(BANK)/.inputs/detail_route: FORCE $(BANK)/5_1_global_route.odb $(BANK_LATE) $(
 $(BANK)/5_2_route.odb: $(BANK)/.inputs/detail_route
 	$(call openroad_stage,icache_bank,detail_route,5_2_route,$(BANK_SDC))
 
-$(BANK)/.inputs/final: FORCE $(BANK)/5_2_route.odb $(BANK_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
+# ECO on the routed database: repair on extracted parasitics, and a route of the nets that it changed
+$(BANK)/.inputs/eco: FORCE $(BANK)/5_2_route.odb $(BANK_LATE) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/report.tcl
+	$(input_stamp)
+
+$(BANK)/5_3_eco.odb: $(BANK)/.inputs/eco
+	$(call openroad_stage,icache_bank,eco,5_3_eco,$(BANK_SDC))
+
+$(BANK)/.inputs/final: FORCE $(BANK)/5_3_eco.odb $(BANK_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(BANK)/6_final.odb: $(BANK)/.inputs/final
@@ -109,6 +116,7 @@ $(BANK)/6_final.gds: $(BANK)/6_final.odb
 bank-cts: $(BANK)/4_cts.odb
 bank-global-route: $(BANK)/5_1_global_route.odb
 bank-route: $(BANK)/5_2_route.odb
+bank-eco: $(BANK)/5_3_eco.odb
 bank-final: $(BANK)/6_final.odb
 bank-gds: $(BANK)/6_final.gds
 

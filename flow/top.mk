@@ -1,6 +1,6 @@
 # Top level and the bank's views for it, included by the top Makefile after flow/flow.mk
 
-.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route \
+.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-eco \
 	top-final top-gds top-trial-route top-image \
 	top-checks top-check-floorplan clean-top
 
@@ -98,7 +98,13 @@ $(TOP)/.inputs/detail_route: FORCE $(TOP)/5_1_global_route.odb $(TOP_LATE) $(FLO
 $(TOP)/5_2_route.odb: $(TOP)/.inputs/detail_route
 	$(call openroad_stage,icache_top,detail_route,5_2_route,$(TOP_SDC))
 
-$(TOP)/.inputs/final: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/report.tcl
+	$(input_stamp)
+
+$(TOP)/5_3_eco.odb: $(TOP)/.inputs/eco
+	$(call openroad_stage,icache_top,eco,5_3_eco,$(TOP_SDC))
+
+$(TOP)/.inputs/final: FORCE $(TOP)/5_3_eco.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/6_final.odb: $(TOP)/.inputs/final
@@ -121,6 +127,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-global-route: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 

@@ -23,35 +23,10 @@ clock_tree_synthesis -root_buf $clock_buffer \
     -buf_list [list BUFx4[cell_suffix $clock_flavour] BUFx8[cell_suffix $clock_flavour] $clock_buffer] \
     -sink_clustering_enable -repair_clock_nets
 
-# A top gate clocks up to 128 registers spread along a strip, too far apart for one buffer, so each gate
-# (the kit's x4 gate in place of the wrapper's x1) drives one buffer for every run of up to 32 of its
-# registers, taken in order along the strip.
+# Each gate (the kit's x4 gate in place of the wrapper's x1) joins the tree above the nearest leaf, and
+# drives one buffer for every cluster of its registers (flow/lib/clock.tcl).
 join_clock_pins $gate_clocks $gate_clock_levels_up
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach net $gated_nets {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-                [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        }
-    }
-    set sinks [lsort -real -index 1 $sinks]
-    set runs [expr {int(ceil([llength $sinks] / double($gate_run_length)))}]
-    for {set run 0} {$run < $runs} {incr run} {
-        set members [lrange $sinks [expr {$run * [llength $sinks] / $runs}] [expr {($run + 1) * [llength $sinks] / $runs - 1}]]
-        set x 0.0
-        set y 0.0
-        foreach sink $members {
-            set x [expr {$x + [lindex $sink 1]}]
-            set y [expr {$y + [lindex $sink 2]}]
-        }
-        insert_buffer -buffer_cell $clock_buffer -load_pins [lmap sink $members {lindex $sink 0}] \
-            -location [list [expr {$x / [llength $members] / $dbu}] [expr {$y / [llength $members] / $dbu}]] \
-            -buffer_name [$net getName]_buffer$run
-    }
-}
+buffer_gated_clocks $gated_nets $clock_buffer $gate_cluster_size
 join_clock_pins $sram_clocks $sram_clock_levels_up $clock_buffer
 foreach {pin root_net} $bank_clocks {
     foreach iterm [$root_net getITerms] {
@@ -64,6 +39,6 @@ foreach {pin root_net} $bank_clocks {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $clock_buffer -load_pins [list "[[$pin getInst] getName]/clk"] \
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-        -buffer_name [[$pin getInst] getName]_clock_buffer
+        -buffer_name [clock_buffer_name [[$pin getInst] getName]_clock_buffer]
 }
 estimate_parasitics -placement

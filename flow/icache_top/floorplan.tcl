@@ -227,19 +227,15 @@ proc placement_region {name left bottom right top} {
 }
 
 set stack_top [microns [[[$block_db findInst [lindex $fill_rams end]] getBBox] yMax]]
-set stack_bottom [microns [[[$block_db findInst [lindex $fill_rams 0]] getBBox] yMin]]
-set west_strip_right [expr {[microns [$west_ram_box xMin]] - $macro_halo}]
-set east_strip_left [expr {[microns [$east_ram_box xMax]] + $macro_halo}]
 
-# The fill registers of each south bank sit in the strip between the stack and that bank's fill pins.
-# Above the stack, their lines would cross the stack a second time, together with the read lines and
-# the write data.
+# The fill registers of each south bank sit in the strip between the stack and that bank's fill pins,
+# placed by hand beside the pins (preplace.tcl). Their clock gates and entry registers join no region,
+# so that the placer keeps them by those registers: in the spine region above the stack, their lines
+# would cross the stack a second time, and a region of their own, whose area the fixed registers fill,
+# made the global placer diverge (GPL-0305) once each bank had sixteen gates.
+set south_fill_cells {{u_fill_bus/g_bank\\\[0\\\]*} {u_fill_bus/g_bank\\\[1\\\]*}}
 set region_cells [list \
     [placement_region return_strip $core_left $bank2_top $core_right $core_top] {u_return*} \
-    [placement_region west_fill $spine_left $stack_bottom $west_strip_right $stack_top] \
-        {{u_fill_bus/g_bank\\\[0\\\]*}} \
-    [placement_region east_fill $east_strip_left $stack_bottom $spine_right $stack_top] \
-        {{u_fill_bus/g_bank\\\[1\\\]*}} \
     [placement_region spine $spine_left [expr {$stack_top + $macro_halo}] $spine_right $bank2_top] \
         {u_miss_unit* u_fill_bus* u_top_node* u_reset_ctrl*}]
 foreach inst [$block_db getInsts] {
@@ -247,6 +243,9 @@ foreach inst [$block_db getInsts] {
         continue
     }
     set name [$inst getName]
+    if {[lsearch -exact [lmap pattern $south_fill_cells {string match $pattern $name}] 1] >= 0} {
+        continue
+    }
     set grouped 0
     foreach {group patterns} $region_cells {
         foreach pattern $patterns {

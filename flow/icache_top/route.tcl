@@ -10,10 +10,14 @@ set clock_min_layer M4
 # SRAM clock pins join the register tree this many buffer levels above the nearest leaf (flow/lib/clock.tcl).
 set sram_clock_levels_up 3
 
-# Clock gates join the register tree this many levels above the nearest leaf, so that a gate and the
-# buffer below it end about where the ungated registers' leaves do.
-set gate_clock_levels_up 2
-set gate_run_length 32
+# Clock gates join the register tree at the nearest leaf net. Two levels up, the 41 gates of the return
+# strip all landed on one tree net of 148 fF that spans the strip, and came 250 ps late behind its wire
+# with a slew of 750 ps at the slow corner; their registers were clocked 750 ps after the root.
+set gate_clock_levels_up 0
+
+# Registers below one clock gate are split into clusters of at most this many, each behind a buffer of
+# its own (flow/lib/clock.tcl). The return and fill registers have one gate per 32-bit slice.
+set gate_cluster_size 16
 set route_layer_adjustment 0.25
 
 set antenna_rounds 3

@@ -1,5 +1,12 @@
 # Clock pins of SRAM macros, taken off the clock for the tree build and joined to the register tree after it
 
+# Name of a new clock buffer. A buffer goes into the module of the net that it drives, and a name with
+# the module's path in it (u_return/...) came out of write_spef with the path twice, so that read_spef
+# found no such net: the path's separators become underscores.
+proc clock_buffer_name {name} {
+    return [string map {/ _} $name]
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers
 # that feed them. Returns pin and net pairs for join_clock_pins.
 proc detach_clock_pins {masters pin_names} {
@@ -60,7 +67,7 @@ proc join_clock_pins {detached {levels_up 0} {buffer_cell ""}} {
             set inst_name [[$pin getInst] getName]
             insert_buffer -buffer_cell $buffer_cell -load_pins [list "$inst_name/[[$pin getMTerm] getName]"] \
                 -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-                -buffer_name ${inst_name}_clock_buffer
+                -buffer_name [clock_buffer_name ${inst_name}_clock_buffer]
         }
     }
 }
@@ -87,27 +94,53 @@ proc detach_clock_gates {masters} {
     return [list $detached $gated]
 }
 
-# One buffer in the middle of each gate's registers stands in for the tree below the gate.
-proc buffer_gated_clocks {gated_nets buffer_cell} {
+# Below each gate, a buffer in the middle of every cluster of at most max_sinks of its registers stands
+# in for the tree below the gate. Clusters come from halving the sinks across the longer side of their
+# bounding box until each is small enough, so that no buffer drives registers far apart.
+proc cluster_sinks {sinks max_sinks} {
+    if {[llength $sinks] <= $max_sinks} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+        [cluster_sinks [lrange $sorted $half end] $max_sinks]]
+}
+
+proc buffer_gated_clocks {gated_nets buffer_cell max_sinks} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffers 0
     foreach net $gated_nets {
-        set count 0
-        set x 0.0
-        set y 0.0
+        set sinks {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
             set box [[$iterm getInst] getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr count
+            lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         }
-        if {$count == 0} {
+        if {[llength $sinks] == 0} {
             continue
         }
-        insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
-            -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-            -buffer_name [$net getName]_buffer
+        set index 0
+        foreach cluster [cluster_sinks $sinks $max_sinks] {
+            set x 0.0
+            set y 0.0
+            foreach sink $cluster {
+                set x [expr {$x + [lindex $sink 1]}]
+                set y [expr {$y + [lindex $sink 2]}]
+            }
+            insert_buffer -buffer_cell $buffer_cell -load_pins [lmap sink $cluster {lindex $sink 0}] \
+                -location [list [expr {$x / [llength $cluster] / $dbu}] [expr {$y / [llength $cluster] / $dbu}]] \
+                -buffer_name [clock_buffer_name [$net getName]_buffer$index]
+            incr index
+            incr buffers
+        }
     }
+    utl::info FLW 60 "$buffers buffers below [llength $gated_nets] clock gates"
 }

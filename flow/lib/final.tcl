@@ -1,4 +1,4 @@
-# Final stage: fill, the database, DEF and netlist for the GDS and sign-off, and a report on extracted
+# Final stage, on the database after the ECO: fill, the database, DEF and netlist for the GDS and sign-off, and a report on extracted
 # parasitics at both corners
 
 source [file join [file dirname [info script]] common.tcl]
@@ -6,7 +6,7 @@ source $root/flow/$block/route.tcl
 set_thread_count $threads
 
 read_views_corners
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 source $layer_rc_tcl
@@ -37,10 +37,10 @@ read_spef $build/6_final.spef
 source $flow_lib/report.tcl
 report_stage final
 
-# Detailed-route violations left, from the router's last report
+# Detailed-route violations left, from the last report of the router (after the ECO)
 set violations 0
-if {[file exists $build/reports/detail_route_drc.rpt]} {
-    set drc [open $build/reports/detail_route_drc.rpt r]
+if {[file exists $build/reports/eco_detail_route_drc.rpt]} {
+    set drc [open $build/reports/eco_detail_route_drc.rpt r]
     while {[gets $drc line] >= 0} {
         if {[string match "violation type:*" [string trim $line]]} {
             incr violations

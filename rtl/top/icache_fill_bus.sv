@@ -40,7 +40,7 @@ module icache_fill_bus (
   logic [1:0]       read_bank;
   logic [4:0]       read_row;
   logic [3:0]       load;
-  logic [3:0][3:0]  data_clk;
+  logic [3:0][15:0] data_clk;
 
   // Lowest set bit as a tree of 2:1 muxes, five levels deep, and row 0 when no bit is set. Written as a
   // loop over the rows, the search became a priority chain through all 32 rows, which did not fit the
@@ -166,21 +166,22 @@ module icache_fill_bus (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [4:0] entry_register;
 
-    for (genvar q = 0; q < 4; q++) begin : g_quarter
-      logic [127:0] data_quarter;
+    // One gate per 32-bit slice, so that each gate sits by the few bank pins of its slice.
+    for (genvar s = 0; s < 16; s++) begin : g_slice
+      logic [31:0] slice_word;
 
-      icache_clock_gate u_data_gate (
+      icache_clock_gate u_slice_gate (
         .clk         (clk),
         .enable      (load[b]),
         .test_enable (scan_en),
-        .gated_clk   (data_clk[b][q])
+        .gated_clk   (data_clk[b][s])
       );
 
-      always_ff @(posedge data_clk[b][q]) begin
-        data_quarter <= read_line[128*q +: 128];
+      always_ff @(posedge data_clk[b][s]) begin
+        slice_word <= read_line[32*s +: 32];
       end
 
-      assign fill_data[512*b + 128*q +: 128] = data_quarter;
+      assign fill_data[512*b + 32*s +: 32] = slice_word;
     end
 
     always_ff @(posedge data_clk[b][0]) begin

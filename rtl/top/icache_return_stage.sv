@@ -15,9 +15,13 @@ module icache_return_stage #(
   output logic [127:0] ret_mask
 );
 
-  logic [3:0]  data_clk;
-  logic        line_clk;
-  logic [39:0] ret_line;
+  localparam int RETURN_BITS = 680;
+  localparam int SLICE_BITS = 32;
+  localparam int SLICES = (RETURN_BITS + SLICE_BITS - 1) / SLICE_BITS;
+
+  logic [RETURN_BITS-1:0] return_next;
+  logic [RETURN_BITS-1:0] return_word;
+  logic [39:0]            ret_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -27,36 +31,34 @@ module icache_return_stage #(
     end
   end
 
-  // One gate per 128-bit quarter, so each gate can sit by the pins of its quarter.
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic [127:0] data_quarter;
+  assign return_next = {rsp_mask, rsp_line, rsp_data};
 
-    icache_clock_gate u_data_gate (
+  // One gate per 32-bit slice of the word, so that each gate sits by the few pins of its slice and
+  // clocks registers close together.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = s * SLICE_BITS;
+    localparam int WIDTH = RETURN_BITS - LOW < SLICE_BITS ? RETURN_BITS - LOW : SLICE_BITS;
+
+    logic             slice_clk;
+    logic [WIDTH-1:0] slice_word;
+
+    icache_clock_gate u_slice_gate (
       .clk         (clk),
       .enable      (rsp_valid),
       .test_enable (scan_en),
-      .gated_clk   (data_clk[q])
+      .gated_clk   (slice_clk)
     );
 
-    always_ff @(posedge data_clk[q]) begin
-      data_quarter <= rsp_data[128*q +: 128];
+    always_ff @(posedge slice_clk) begin
+      slice_word <= return_next[LOW +: WIDTH];
     end
 
-    assign ret_data[128*q +: 128] = data_quarter;
+    assign return_word[LOW +: WIDTH] = slice_word;
   end
 
-  // line and mask
-  icache_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (rsp_valid),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
-
-  always_ff @(posedge line_clk) begin
-    ret_line <= rsp_line;
-    ret_mask <= rsp_mask;
-  end
+  assign ret_data = return_word[511:0];
+  assign ret_line = return_word[551:512];
+  assign ret_mask = return_word[679:552];
 
   assign ret_addr = {ret_line, BANK};
 

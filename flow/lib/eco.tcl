@@ -1,0 +1,104 @@
+# ECO stage on the routed database: timing repair on extracted parasitics, then a route of only the nets
+# that the repair changed. Hold misses that the global route's parasitics hid, and setup paths that
+# detailed routing made longer, are mended here without routing the block again.
+
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/$block/route.tcl
+set_thread_count $threads
+
+read_views_corners
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $layer_rc_tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics of the routed wires, one extraction for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco_routed.spef
+read_spef $build/5_3_eco_routed.spef
+
+source $flow_lib/report.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Each net's pins, with their places, so that the nets that the repair touched can be found afterwards
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The global routes in the database are taken up, so that only what changes is routed again.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+global_route -start_incremental
+
+# The repair: setup first, bounded in passes, then hold with the block's margin. Unchanged cells are
+# held where they stand while the new and resized ones are legalized.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, moved or are new lose their wires and are routed again.
+set pins_after [net_pins]
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_after $name]} {
+        continue
+    }
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+utl::info FLW 70 "$changed nets changed by the repair are routed again"
+
+global_route -end_incremental -congestion_report_file $build/reports/eco_global_route_congestion.rpt
+detailed_route -output_drc $build/reports/eco_detail_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 71 "nets are left unrouted after the ECO"
+}
+global_connect
+
+# Timing after the ECO, on parasitics extracted again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+read_spef $build/5_3_eco.spef
+report_stage eco
+write_db $build/5_3_eco.odb
