@@ -60,14 +60,14 @@ $(BANK)/3_place.odb: $(BANK)/.inputs/place
 BANK_ROUTE_SETUP := flow/icache_bank/route.tcl
 BANK_LATE := $(FLOW_COMMON) $(BANK_SETUP) $(BANK_ROUTE_SETUP) $(BANK_SDC)
 
-$(BANK)/.inputs/cts: FORCE $(BANK)/3_place.odb $(BANK_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/report.tcl \
+$(BANK)/.inputs/cts: FORCE $(BANK)/3_place.odb $(BANK_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl \
 		flow/icache_bank/clock.tcl
 	$(input_stamp)
 
 $(BANK)/4_cts.odb: $(BANK)/.inputs/cts
 	$(call openroad_stage,icache_bank,cts,4_cts,$(BANK_SDC))
 
-$(BANK)/.inputs/global_route: FORCE $(BANK)/4_cts.odb $(BANK_LATE) $(FLOW_LIB)/global_route.tcl \
+$(BANK)/.inputs/global_route: FORCE $(BANK)/4_cts.odb $(BANK_LATE) $(FLOW_LIB)/global_route.tcl $(FLOW_LIB)/hold.tcl \
 		$(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
@@ -81,7 +81,7 @@ $(BANK)/5_2_route.odb: $(BANK)/.inputs/detail_route
 	$(call openroad_stage,icache_bank,detail_route,5_2_route,$(BANK_SDC))
 
 # ECO on the routed database: repair on extracted parasitics, and a route of the nets that it changed
-$(BANK)/.inputs/eco: FORCE $(BANK)/5_2_route.odb $(BANK_LATE) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/report.tcl
+$(BANK)/.inputs/eco: FORCE $(BANK)/5_2_route.odb $(BANK_LATE) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(BANK)/5_3_eco.odb: $(BANK)/.inputs/eco

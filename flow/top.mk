@@ -78,14 +78,14 @@ $(TOP)/3_place.odb: $(TOP)/.inputs/place
 TOP_ROUTE_SETUP := flow/icache_top/route.tcl
 TOP_LATE := $(TOP_OPENROAD) $(TOP_ROUTE_SETUP) $(BANK)/views/icache_bank_fast.lib
 
-$(TOP)/.inputs/cts: FORCE $(TOP)/3_place.odb $(TOP_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl \
+$(TOP)/.inputs/cts: FORCE $(TOP)/3_place.odb $(TOP_LATE) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/hold.tcl \
 		$(FLOW_LIB)/report.tcl flow/icache_top/clock.tcl
 	$(input_stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/.inputs/cts
 	$(call openroad_stage,icache_top,cts,4_cts,$(TOP_SDC))
 
-$(TOP)/.inputs/global_route: FORCE $(TOP)/4_cts.odb $(TOP_LATE) $(FLOW_LIB)/global_route.tcl \
+$(TOP)/.inputs/global_route: FORCE $(TOP)/4_cts.odb $(TOP_LATE) $(FLOW_LIB)/global_route.tcl $(FLOW_LIB)/hold.tcl \
 		$(FLOW_LIB)/report.tcl flow/icache_top/global_route_setup.tcl flow/icache_top/global_route_report.tcl
 	$(input_stamp)
 
@@ -98,7 +98,7 @@ $(TOP)/.inputs/detail_route: FORCE $(TOP)/5_1_global_route.odb $(TOP_LATE) $(FLO
 $(TOP)/5_2_route.odb: $(TOP)/.inputs/detail_route
 	$(call openroad_stage,icache_top,detail_route,5_2_route,$(TOP_SDC))
 
-$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/.inputs/eco

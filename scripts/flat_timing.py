@@ -8,7 +8,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SPEF_CORNERS = {"SS": "slow", "FF": "fast"}
+# The sign-off run writes its extracted parasitics as parasitics/SS.spef and parasitics/FF.spef.
+SPEF_CORNERS = {"SS": "SS", "FF": "FF"}
 
 
 def main():
@@ -20,7 +21,7 @@ def main():
     parser.add_argument("--top-netlist", default="build/signoff/icache_top/layout/final.v")
     parser.add_argument("--bank-netlist", default="build/signoff/icache_bank/layout/final.v")
     parser.add_argument("--top-spef", default="build/signoff/icache_top/parasitics/{corner}.spef",
-                        help="{corner} is replaced by slow or fast")
+                        help="{corner} is replaced by SS or FF")
     parser.add_argument("--bank-spef", default="build/signoff/icache_bank/parasitics/{corner}.spef")
     parser.add_argument("--parasitics", choices=["extracted", "none"], default="extracted")
     parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")

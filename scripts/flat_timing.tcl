@@ -30,7 +30,6 @@ if {[catch {
     if {$corner ni {SS FF}} {
         error "FLAT_CORNER is $corner, expected SS or FF"
     }
-    set spef_corner [dict get {SS slow FF fast} $corner]
     set sdc [input_file [setting FLAT_SDC $root/constraints/icache_top_$mode.sdc]]
     set top_netlist [input_file [setting FLAT_TOP_NETLIST $root/build/signoff/icache_top/layout/final.v]]
     set bank_netlist [input_file [setting FLAT_BANK_NETLIST $root/build/signoff/icache_bank/layout/final.v]]
@@ -39,8 +38,8 @@ if {[catch {
         error "FLAT_PARASITICS is $parasitics, expected extracted or none"
     }
     if {$parasitics eq "extracted"} {
-        set top_spef [input_file [setting FLAT_TOP_SPEF $root/build/signoff/icache_top/parasitics/$spef_corner.spef]]
-        set bank_spef [input_file [setting FLAT_BANK_SPEF $root/build/signoff/icache_bank/parasitics/$spef_corner.spef]]
+        set top_spef [input_file [setting FLAT_TOP_SPEF $root/build/signoff/icache_top/parasitics/$corner.spef]]
+        set bank_spef [input_file [setting FLAT_BANK_SPEF $root/build/signoff/icache_bank/parasitics/$corner.spef]]
     }
     set clocks [setting FLAT_CLOCKS propagated]
     if {$clocks ni {propagated ideal}} {

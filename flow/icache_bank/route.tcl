@@ -7,22 +7,18 @@ set threads 8
 # Hold inside a block reads a few ps worse in flat timing than alone, so the bank keeps a margin.
 set hold_margin 6
 
-# Routing layers: the bank routes to M6, and clock nets start on M5. On M4 the tree's long branches
-# turned round the SRAMs, which block M1 to M4: in the first routed bank a leaf buffer 80 um from its
-# driver came 330 ps late at the slow corner, and its registers 270 ps after the mean arrival.
-set clock_min_layer M5
+# Hold buffers that one repair may add, in percent of the instances (the tool's default)
+set hold_buffer_percent 20
+
+# Routing layers: the bank routes to M6, and clock nets start on M4. With clock nets from M5 and the
+# balanced tree's 460 clock nets on their double-spacing rule, the global route did not converge in its
+# 50 rip-up rounds, dropped the rule on a trunk and began another 50 at two minutes a round.
+set clock_min_layer M4
 
 # SRAM clock pins join the register tree this many buffer levels above the nearest leaf (flow/lib/clock.tcl).
-set sram_clock_levels_up 3
+# Three levels up in the balanced tree, the SRAMs were clocked 100 to 180 ps before the registers.
+set sram_clock_levels_up 2
 
-# Clock gates join the register tree this many levels above the nearest leaf, so that a gate and the
-# buffer below it end about where the ungated registers' leaves do.
-set gate_clock_levels_up 2
-
-# Registers below one clock gate are split into clusters of at most this many, each behind a buffer of
-# its own (flow/lib/clock.tcl). One buffer for all 64 registers of a slice gave 155 ps of clock slew at
-# the typical corner, against the limit of 60.
-set gate_cluster_size 16
 set route_layer_adjustment 0.25
 
 # Antenna repair rounds after detailed routing

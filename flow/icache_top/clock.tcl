@@ -3,42 +3,41 @@
 # The trunks run on M5 (19 ohm/um), while the platform estimates clock wires at 51 ohm/um.
 set_wire_rc -clock -layer M5
 
-# The fill-buffer macros, the clock gates and the banks join the register tree after its build. On the
-# tree builder's macro tree the banks' registers were clocked 200 ps ahead of the top's, and the top's own
-# tree started 350 ps late. A bank's clock pin joins the tree near its root, so that the bank's own
-# insertion delay (about 300 ps) brings its registers to where the top's leaves end: each bank pin hangs
-# on the net of the tree's root buffer, behind a buffer of its own (the pin is 20 fF).
+# The fill-buffer macros and the banks join the register tree after its build. On the tree builder's
+# macro tree the banks' registers were clocked 200 ps ahead of the top's, and the top's own tree started
+# 350 ps late. A bank's clock pin joins the tree at the buffer from which the bank's own insertion delay
+# (its slow view's mean clock tree path) brings its registers to the mean arrival of the top's registers
+# (flow/lib/clock.tcl, join_block_clocks), behind a buffer of its own (the pin is 20 fF). Hung on the
+# root, the banks launched their return data 220 ps before the return registers' clock at the fast
+# corner, where the top's long clock wires count for more than at the slow one.
+#
+# The clock gates stay on the clock, and the tree builder balances the gated branches against the free
+# ones (-balance_levels). Gates taken off the clock and joined to the tree afterwards came 560 to 740 ps
+# after the root, and their registers up to 830 ps, against 430 to 570 for the ungated ones; built by the
+# tree builder, the gated registers came at 525 to 637 ps (the slow corner, placement parasitics). The
+# tree builder puts a buffer every 50 um on its long branches: unbuffered, branches of 150 to 200 um
+# took 100 to 150 ps of wire delay at every corner, and hold from the banks to the return registers
+# failed by 219 ps at the fast corner; with the buffers, by 93 ps before any repair.
 source $flow_lib/clock.tcl
 set sram_clocks [detach_clock_pins fakeregfile_32x46 {wclk rclk}]
 set bank_clocks [detach_clock_pins $hardened_blocks clk]
-lassign [detach_clock_gates ICG*] gate_clocks gated_nets
 
 set clock_flavour [lindex $vt_flavours 0]
 set clock_buffer BUFx12f[cell_suffix $clock_flavour]
+# The wrapper's gate is the kit's x1 gate, too weak for the branch below it: each becomes the x4 gate in
+# the tree's flavour, the same function.
 set gate_master [[ord::get_db] findMaster ICGx4[cell_suffix $clock_flavour]]
-foreach {pin net} $gate_clocks {
-    [$pin getInst] swapMaster $gate_master
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
 }
 clock_tree_synthesis -root_buf $clock_buffer \
     -buf_list [list BUFx4[cell_suffix $clock_flavour] BUFx8[cell_suffix $clock_flavour] $clock_buffer] \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
+    -balance_levels -distance_between_buffers 50 -repair_clock_nets
 
-# Each gate (the kit's x4 gate in place of the wrapper's x1) joins the tree above the nearest leaf, and
-# drives one buffer for every cluster of its registers (flow/lib/clock.tcl).
-join_clock_pins $gate_clocks $gate_clock_levels_up
-buffer_gated_clocks $gated_nets $clock_buffer $gate_cluster_size
 join_clock_pins $sram_clocks $sram_clock_levels_up $clock_buffer
-foreach {pin root_net} $bank_clocks {
-    foreach iterm [$root_net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set trunk [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
-    $pin connect $trunk
-    set box [$pin getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $clock_buffer -load_pins [list "[[$pin getInst] getName]/clk"] \
-        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-        -buffer_name [clock_buffer_name [[$pin getInst] getName]_clock_buffer]
-}
+join_block_clocks $bank_clocks [lindex $bank_clocks 1] [list [flow_bank_insertion SS] [flow_bank_insertion FF]] \
+    $clock_buffer 0.4 150
 estimate_parasitics -placement

@@ -5,19 +5,20 @@ set threads 8
 # Hold is repaired with a margin for the difference between the banks' timing views and flat timing.
 set hold_margin 6
 
+# Hold buffers that one repair may add, in percent of the instances. After the tree about 3,800 endpoints
+# miss hold by up to 90 ps at the fast corner (bank returns into the return registers, fetch inputs into
+# the fetch ports, scan links), and the repair stopped at the default 20% (RSZ-0060, 7,400 buffers).
+set hold_buffer_percent 50
+
+# The kit's hold buffers are offered to hold repair (flow/lib/hold.tcl). With buffers alone, the repair
+# after the tree took 16,836 of them, and the return strip had no room left to legalize them (DPL-0036).
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
 set clock_min_layer M4
 
 # SRAM clock pins join the register tree this many buffer levels above the nearest leaf (flow/lib/clock.tcl).
 set sram_clock_levels_up 3
 
-# Clock gates join the register tree at the nearest leaf net. Two levels up, the 41 gates of the return
-# strip all landed on one tree net of 148 fF that spans the strip, and came 250 ps late behind its wire
-# with a slew of 750 ps at the slow corner; their registers were clocked 750 ps after the root.
-set gate_clock_levels_up 0
-
-# Registers below one clock gate are split into clusters of at most this many, each behind a buffer of
-# its own (flow/lib/clock.tcl). The return and fill registers have one gate per 32-bit slice.
-set gate_cluster_size 16
 set route_layer_adjustment 0.25
 
 set antenna_rounds 3

@@ -53,17 +53,17 @@ set max_displacement {90 70}
 # Global route
 set route_layer_adjustment 0.25
 
-# Mean insertion delay of the bank's own clock tree, from its slow timing view (the middle of the view's
-# min and max clock tree paths on clk, in ps). The top's SDC gives it to the bank clock pins as negative
-# latency before the top's tree is built (flow_bank_insertion).
-proc flow_bank_insertion {} {
+# Mean insertion delay of the bank's own clock tree, from its timing view of one corner (the middle of the
+# view's min and max clock tree paths on clk, in ps; the slow view unless named). The top's SDC gives it
+# to the bank clock pins as negative latency before the top's tree is built (flow_bank_insertion).
+proc flow_bank_insertion {{corner SS}} {
     global root
-    set view [open [block_lib $root icache_bank SS] r]
+    set view [open [block_lib $root icache_bank $corner] r]
     set text [read $view]
     close $view
     set found [regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early late]
     if {!$found} {
-        error "no clock tree paths on clk in the bank's slow view"
+        error "no clock tree paths on clk in the bank's $corner view"
     }
     return [expr {($early + $late) / 2.0}]
 }

@@ -72,75 +72,114 @@ proc join_clock_pins {detached {levels_up 0} {buffer_cell ""}} {
     }
 }
 
-# Clock gates, taken off the clock for the register tree's build. The tree builder would put them on the
-# macro tree with the SRAMs and clock their registers about 200 ps after the ungated ones. Returns pin and
-# net pairs for join_clock_pins, and the gated nets for buffer_gated_clocks.
-proc detach_clock_gates {masters} {
-    set detached {}
-    set gated {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match $masters [[$inst getMaster] getName]]} {
+# Register clock pins and tree buffers below a clock net, found by walking the tree through its buffers,
+# inverters and clock gates. Returns a list of two lists: the registers' clock pins as
+# instance/pin names, and the tree's buffer instances.
+proc clock_tree_members {net} {
+    set pins {}
+    set buffers {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
             continue
         }
-        set pin [$inst findITerm CLK]
-        set net [$pin getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        lappend detached $pin $net
-        lappend gated [[$inst findITerm GCLK] getNet]
-        $pin disconnect
-    }
-    return [list $detached $gated]
-}
-
-# Below each gate, a buffer in the middle of every cluster of at most max_sinks of its registers stands
-# in for the tree below the gate. Clusters come from halving the sinks across the longer side of their
-# bounding box until each is small enough, so that no buffer drives registers far apart.
-proc cluster_sinks {sinks max_sinks} {
-    if {[llength $sinks] <= $max_sinks} {
-        return [list $sinks]
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [cluster_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-        [cluster_sinks [lrange $sorted $half end] $max_sinks]]
-}
-
-proc buffer_gated_clocks {gated_nets buffer_cell max_sinks} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set buffers 0
-    foreach net $gated_nets {
-        set sinks {}
+        dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            set box [[$iterm getInst] getBBox]
-            lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-                [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        }
-        if {[llength $sinks] == 0} {
-            continue
-        }
-        set index 0
-        foreach cluster [cluster_sinks $sinks $max_sinks] {
-            set x 0.0
-            set y 0.0
-            foreach sink $cluster {
-                set x [expr {$x + [lindex $sink 1]}]
-                set y [expr {$y + [lindex $sink 2]}]
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[string match BUF* $master]} {
+                    lappend buffers $inst
+                }
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[string match DFF* $master] || [string match SDF* $master]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
             }
-            insert_buffer -buffer_cell $buffer_cell -load_pins [lmap sink $cluster {lindex $sink 0}] \
-                -location [list [expr {$x / [llength $cluster] / $dbu}] [expr {$y / [llength $cluster] / $dbu}]] \
-                -buffer_name [clock_buffer_name [$net getName]_buffer$index]
-            incr index
-            incr buffers
         }
     }
-    utl::info FLW 60 "$buffers buffers below [llength $gated_nets] clock gates"
+    return [list $pins $buffers]
+}
+
+# Clock pins of hardened blocks, joined to the tree at the buffer from which the registers inside, after
+# the block's own insertion delay, come nearest the mean arrival of the registers outside, at the slow
+# and the fast corner together: the top's long clock wires count for more at the fast corner than at the
+# slow one, while a block's tree is mostly cells, so a join balanced at one corner alone is early at the
+# other. A buffer's cost is the sum of its misses at both corners after its wire to the pin, estimated at
+# wire_ps_per_um, and buffers more than max_distance um away are not taken. Each pin gets a buffer of its
+# own beside it. Arrivals are on placement parasitics; insertion is a list of the slow and fast values.
+proc join_block_clocks {detached root_net insertion buffer_cell wire_ps_per_um max_distance} {
+    set block_db [ord::get_db_block]
+    set dbu [$block_db getDbUnitsPerMicron]
+    lassign $insertion insertion_slow insertion_fast
+    # Parasitics are estimated with every pin on a net (with the pins taken off, the estimate stops with
+    # EST-0104): each pin waits on the net it came from while the arrivals are read.
+    foreach {pin net} $detached {
+        $pin connect $net
+    }
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    lassign [clock_tree_members $root_net] register_pins buffers
+    set total_slow 0.0
+    set total_fast 0.0
+    foreach name $register_pins {
+        set total_slow [expr {$total_slow + [get_property [get_pins $name] arrival_max_rise]}]
+        set total_fast [expr {$total_fast + [get_property [get_pins $name] arrival_min_rise]}]
+    }
+    set mean_slow [expr {$total_slow / [llength $register_pins]}]
+    set mean_fast [expr {$total_fast / [llength $register_pins]}]
+    # The pin's own buffer, about 25 ps at the slow corner and 12 at the fast one
+    set target_slow [expr {$mean_slow - $insertion_slow - 25.0}]
+    set target_fast [expr {$mean_fast - $insertion_fast - 12.0}]
+    foreach {pin net} $detached {
+        set box [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set best ""
+        set best_cost inf
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $max_distance} {
+                continue
+            }
+            set output [get_pins "[$buffer getName]/Y"]
+            set slow [get_property $output arrival_max_rise]
+            set fast [get_property $output arrival_min_rise]
+            set wire [expr {$wire_ps_per_um * $distance}]
+            set cost [expr {abs($slow + $wire - $target_slow) + abs($fast + $wire - $target_fast)}]
+            if {$cost < $best_cost} {
+                set best $buffer
+                set best_cost $cost
+                set best_slow $slow
+                set best_fast $fast
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 61 "no tree buffer within $max_distance um of [[$pin getInst] getName]"
+        }
+        $pin disconnect
+        $pin connect [[$best findITerm Y] getNet]
+        utl::info FLW 62 [format "%s joins %s (%.0f um away) at %.1f / %.1f ps for targets of %.1f / %.1f ps (slow / fast), registers' means %.1f / %.1f ps" \
+            [[$pin getInst] getName] [$best getName] $best_distance $best_slow $best_fast \
+            $target_slow $target_fast $mean_slow $mean_fast]
+    }
+
+    # The moved pins leave stale parasitics, which buffer insertion refuses (EST-0104).
+    estimate_parasitics -placement
+    foreach {pin net} $detached {
+        set box [$pin getBBox]
+        set inst_name [[$pin getInst] getName]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list "$inst_name/[[$pin getMTerm] getName]"] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name [clock_buffer_name ${inst_name}_clock_buffer]
+    }
 }

@@ -30,7 +30,8 @@ report_worst_slack -min -digits 1
 
 # Hold at the fast corner, with the block's margin. Setup is repaired at global route, on routed wire
 # parasitics: after the tree, one setup repair on the bank ran for over half an hour without finishing.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+source $flow_lib/hold.tcl
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

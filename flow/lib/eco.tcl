@@ -53,7 +53,8 @@ global_route -start_incremental
 # The repair: setup first, bounded in passes, then hold with the block's margin. Unchanged cells are
 # held where they stand while the new and resized ones are legalized.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+source $flow_lib/hold.tcl
+repair_hold -verbose
 
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -77,7 +77,8 @@ estimate_parasitics -global_routing
 # Setup repair is bounded in passes: with the tree's latencies in, a pass takes seconds, and the endpoints
 # that are left after a hundred passes are mostly limited by skew, which no pass can change.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+source $flow_lib/hold.tcl
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
