@@ -562,16 +562,26 @@ The clock enters the top on the west edge and is buffered to the centre of the s
 the four bank clock pins, which all face the spine, and the two strips. The top's registers on bank
 interfaces are balanced against the insertion delay inside each bank, taken from the bank's timing view.
 Clock gates are the kit's ICG behind a wrapper (``icache_clock_gate``) with their test enable tied to
-``scan_en``. A gate clocks at most 64 registers in the bank and 128 at the top, so the return and fill
-registers of the bank have one gate per 64-bit slice.
+``scan_en``. A gate clocks at most 64 registers in the bank and 32 at the top: the return and fill
+registers of the bank have one gate per 64-bit slice, and the top's return and fill registers one per
+32-bit slice. In the layout each gate is the kit's x4 gate (``ICGx4``) in the tree's flavour.
 
-The tree is built for the registers alone. The tree builder otherwise puts clock gates and SRAMs on a macro
-tree of their own and clocks the gated registers 200 to 300 ps after the others. After the build, each gate
-joins the tree two buffer levels above the leaf nearest to it and drives a buffer placed in the middle of
-its registers, which ends about where the leaves do. Each SRAM joins three levels above its nearest leaf,
-behind a buffer of its own, because its clock pin is 25 fF. The SRAMs are thus clocked about 100 ps ahead of
-the registers that feed them, which leaves the 50 ps hold of the kit's SRAM models to the wires instead of
-hundreds of hold buffers, and gives the SRAM read paths the same time.
+Both levels build their trees with the gates on the clock: the tree builder balances the gated branches
+against the free ones, and keeps leaf clusters to 12 registers within 25 um. Gates taken off the clock for
+the build and joined to it afterwards clocked their registers up to 170 ps (bank) and 300 ps (top) after
+the others. At the top the builder puts a buffer every 50 um on its long branches, since the long clock
+wires there count for as much at the fast corner as at the slow one.
+
+SRAMs and the fill-buffer register files leave the clock for the build and join it afterwards, each behind
+a buffer of its own (an SRAM clock pin is 25 fF), two levels (bank) or three levels (top) above the nearest
+leaf. They are thus clocked ahead of the registers that feed them, which leaves the 50 ps hold of the kit's
+SRAM models to the wires instead of hundreds of hold buffers, and gives the SRAM read paths the same time.
+
+Each bank clock pin also joins after the build, at the top tree's buffer from which the bank's own mean
+insertion delay (from its slow and fast views) brings the bank's registers nearest the mean arrival of
+the top's registers at both corners, behind a buffer of its own (the pin is 20 fF). Hold that is left, at
+the top mostly from the banks' return data into the return registers and from the fetch inputs, is
+repaired with the kit's hold buffers.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

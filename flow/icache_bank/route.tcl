@@ -19,7 +19,11 @@ set clock_min_layer M4
 # Three levels up in the balanced tree, the SRAMs were clocked 100 to 180 ps before the registers.
 set sram_clock_levels_up 2
 
-set route_layer_adjustment 0.25
+
+# Global-route capacity held back on every layer for the detailed router. At 0.25 the route kept 128 units
+# of overflow after its 50 rip-up rounds, and each incremental route after a repair then ran the rip-up
+# rounds again: the first, after 709 repair buffers, had not ended after 25 minutes.
+set route_layer_adjustment 0.15
 
 # Antenna repair rounds after detailed routing
 set antenna_rounds 3

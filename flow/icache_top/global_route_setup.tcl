@@ -6,3 +6,15 @@ set die [$block_db getDieArea]
 set power_layer [[ord::get_db_tech] findLayer M8]
 odb::dbObstruction_create $block_db $power_layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 set_routing_layers -signal $min_routing_layer-[$power_layer getName] -clock $clock_min_layer-$max_routing_layer
+
+# The clock tree's non-default rule (double spacing) comes off every net. The top's overflow over the
+# banks cannot be cleared, and with rules on, the router ended each set of rip-up rounds by dropping the
+# rule from a few clock nets and starting the rounds again, four times in 40 minutes.
+set ruled 0
+foreach net [$block_db getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+utl::info FLW 63 "non-default rule taken off $ruled nets"

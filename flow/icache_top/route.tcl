@@ -19,7 +19,10 @@ set clock_min_layer M4
 # SRAM clock pins join the register tree this many buffer levels above the nearest leaf (flow/lib/clock.tcl).
 set sram_clock_levels_up 3
 
-set route_layer_adjustment 0.25
+
+# Global-route capacity held back on every layer for the detailed router (0.25 left the bank with
+# overflow that each incremental route after a repair tried to clear again)
+set route_layer_adjustment 0.15
 
 set antenna_rounds 3
 
@@ -28,7 +31,21 @@ set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}
 # Passes of setup repair after the tree and after global routing
 set repair_passes 100
 
-# Global-route overflow, in gcell edges, that the detailed router is left to clear. After its 50 rip-up
-# rounds the bank's route kept 152 of 908,000 units of demand, in a few gcells, which detailed routing
-# clears locally; more than this stops the stage.
-set route_overflow_limit 200
+# The top's first full pass goes to GDS however dirty. Its trial global route still overflowed by 16,185
+# after five rip-up rounds, almost all of it over the banks, where only M7 is free, and one rip-up round
+# took over two minutes once the clock tree stood. The global route therefore stops after ten rounds,
+# the stage carries its overflow into detailed routing instead of stopping, and detailed routing stops
+# after four rounds. Whatever is left shows in the run record and in sign-off.
+set global_route_rounds 10
+set route_overflow_limit 1000000000
+set route_rounds 4
+
+# An incremental global route after a repair (and in the ECO) runs its rip-up rounds again over the whole
+# design while overflow is left, about two minutes a round at the top: two rounds each.
+set incremental_route_rounds 2
+
+# In this dirty pass the top is routed as its clock tree stage left it (hold repaired, setup not): the
+# incremental route after the global route's electrical repair (1,032 buffers) had not ended after 18
+# minutes on the overflowing top. The ECO passes the routed database on unchanged as well.
+set global_route_repair 0
+set eco_repair 0

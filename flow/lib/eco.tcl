@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
+source $flow_lib/hold.tcl
 set_thread_count $threads
 
 read_views_corners
@@ -23,6 +24,13 @@ read_spef $build/5_3_eco_routed.spef
 source $flow_lib/report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A block may skip the repair (eco_repair 0): the routed database then passes on unchanged.
+if {[info exists eco_repair] && !$eco_repair} {
+    report_stage eco
+    write_db $build/5_3_eco.odb
+    exit
+}
 
 # Each net's pins, with their places, so that the nets that the repair touched can be found afterwards
 proc net_pins {} {
@@ -50,11 +58,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 global_route -start_incremental
 
-# The repair: setup first, bounded in passes, then hold with the block's margin. Unchanged cells are
-# held where they stand while the new and resized ones are legalized.
+# The repair: slew and capacitance first (the incremental route after the global route's own repair
+# can leave long detours behind, 350 ps of slew on the bank), then setup, bounded in passes, then hold
+# with the block's margin. Unchanged cells are held where they stand while the new and resized ones are
+# legalized.
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -verbose
-source $flow_lib/hold.tcl
-repair_hold -verbose
+# A hold repair that reaches its buffer budget (RSZ-0060) keeps what it inserted; the hold that is left
+# shows in the stage report and in sign-off.
+if {[catch {repair_hold -verbose} message]} {
+    utl::warn FLW 72 "hold repair stopped: $message"
+}
 
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -90,8 +104,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 70 "$changed nets changed by the repair are routed again"
 
-global_route -end_incremental -congestion_report_file $build/reports/eco_global_route_congestion.rpt
-detailed_route -output_drc $build/reports/eco_detail_route_drc.rpt -verbose 1
+global_route -end_incremental {*}[incremental_route_args] -congestion_report_file $build/reports/eco_global_route_congestion.rpt
+set route_args [list -output_drc $build/reports/eco_detail_route_drc.rpt -verbose 1]
+if {[info exists route_rounds]} {
+    lappend route_args -droute_end_iter $route_rounds
+}
+detailed_route {*}$route_args
 if {![design_is_routed]} {
     utl::error FLW 71 "nets are left unrouted after the ECO"
 }

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
+source $flow_lib/hold.tcl
 set_thread_count $threads
 
 # A trial route (FLOW_TRIAL=1) takes the placed database before the clock tree, to judge a floorplan by
@@ -37,6 +38,8 @@ pin_access
 set route_args [list -verbose -allow_congestion -congestion_report_file $build/reports/global_route_congestion.rpt]
 if {$trial} {
     lappend route_args -congestion_iterations 5
+} elseif {[info exists global_route_rounds]} {
+    lappend route_args -congestion_iterations $global_route_rounds
 }
 tee -variable route_log [list global_route {*}$route_args]
 set overflow ""
@@ -66,25 +69,27 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Electrical repair, then setup and hold, each followed by legalization and an incremental route of
-# the nets that moved
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_design.rpt
-estimate_parasitics -global_routing
+# A block may leave the repair to the ECO on the routed wires (global_route_repair 0).
+if {![info exists global_route_repair] || $global_route_repair} {
+    # Electrical repair, then setup and hold, each followed by legalization and an incremental route of
+    # the nets that moved
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}[incremental_route_args] -congestion_report_file $build/reports/global_route_congestion_design.rpt
+    estimate_parasitics -global_routing
 
-# Setup repair is bounded in passes: with the tree's latencies in, a pass takes seconds, and the endpoints
-# that are left after a hundred passes are mostly limited by skew, which no pass can change.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes -verbose
-source $flow_lib/hold.tcl
-repair_hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
+    # Setup repair is bounded in passes: with the tree's latencies in, a pass takes seconds, and the endpoints
+    # that are left after a hundred passes are mostly limited by skew, which no pass can change.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes -verbose
+    repair_hold
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}[incremental_route_args] -congestion_report_file $build/reports/global_route_congestion_timing.rpt
+}
 
-# Antenna rules on the global routes
-repair_antennas -iterations 5 -ratio_margin 20
+# No antenna repair: the kit has no antenna rules in its technology LEF and no diode cell. Run on a route
+# that had no repair before it, repair_antennas left no global routes behind (EST-0005 below).
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -19,3 +19,14 @@ proc repair_hold {args} {
         set_dont_use [get_lib_cells [lmap name $freed {string cat */ $name}]]
     }
 }
+
+# Rip-up rounds of an incremental global route after a repair, where a block bounds them
+# (incremental_route_rounds): with overflow left from the first route, every incremental route runs the
+# rounds again over the whole design.
+proc incremental_route_args {} {
+    global incremental_route_rounds
+    if {[info exists incremental_route_rounds]} {
+        return [list -congestion_iterations $incremental_route_rounds]
+    }
+    return {}
+}
