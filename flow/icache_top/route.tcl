@@ -34,11 +34,12 @@ set repair_passes 100
 # The top's first full pass goes to GDS however dirty. Its trial global route still overflowed by 16,185
 # after five rip-up rounds, almost all of it over the banks, where only M7 is free, and one rip-up round
 # took over two minutes once the clock tree stood. The global route therefore stops after ten rounds,
-# the stage carries its overflow into detailed routing instead of stopping, and detailed routing stops
-# after four rounds. Whatever is left shows in the run record and in sign-off.
+# the stage carries its overflow into detailed routing instead of stopping, and detailed routing is
+# bounded (its first round alone took over half an hour): route_rounds 1 ran two rounds.
+# Whatever is left shows in the run record and in sign-off.
 set global_route_rounds 10
 set route_overflow_limit 1000000000
-set route_rounds 4
+set route_rounds 1
 
 # An incremental global route after a repair (and in the ECO) runs its rip-up rounds again over the whole
 # design while overflow is left, about two minutes a round at the top: two rounds each.

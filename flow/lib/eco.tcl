@@ -26,6 +26,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # A block may skip the repair (eco_repair 0): the routed database then passes on unchanged.
+file delete $build/reports/eco_detail_route_drc.rpt
 if {[info exists eco_repair] && !$eco_repair} {
     report_stage eco
     write_db $build/5_3_eco.odb

@@ -37,16 +37,22 @@ read_spef $build/6_final.spef
 source $flow_lib/report.tcl
 report_stage final
 
-# Detailed-route violations left, from the last report of the router (after the ECO)
-set violations 0
-if {[file exists $build/reports/eco_detail_route_drc.rpt]} {
-    set drc [open $build/reports/eco_detail_route_drc.rpt r]
-    while {[gets $drc line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
+# Detailed-route violations left, from the router's last report: the ECO's when the ECO routed, else the
+# detailed route stage's. The router writes no report when it ends clean, so without either the count is
+# written as unknown, never as zero.
+set violations unknown
+foreach name {eco_detail_route_drc.rpt detail_route_drc.rpt} {
+    if {[file exists $build/reports/$name]} {
+        set violations 0
+        set drc [open $build/reports/$name r]
+        while {[gets $drc line] >= 0} {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
         }
+        close $drc
+        break
     }
-    close $drc
 }
 set summary [open $build/reports/final_summary.txt a]
 puts $summary "route_violations $violations"

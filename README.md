@@ -16,31 +16,39 @@ are recorded in `runs/`.
 
 ## Status
 
-Both levels are at full size. The bank partition has been taken through its clock tree, routing and GDS in
-a first, dirty pass, and has had a whole sign-off run, which passed 22 checks and failed five (slack,
-electrical, clocks, routing, lvs); its main figures are recorded in `runs/signoff.csv`. The top level is placed with its scan chains
-stitched through the four banks, and its clock tree stage does not finish yet. Nothing is signed off.
+Both levels are at full size and both have a GDS from a first, dirty pass. The bank partition has had a
+whole sign-off run on its first pass, which passed 22 checks and failed five (slack, electrical, clocks,
+routing, lvs); its figures are in `runs/signoff.csv`. Its second pass, with the rebuilt clock tree and the
+global route's repair, was not finished in detailed routing (`runs/second_pass.rst`). The top level was
+taken to GDS however dirty, on the first bank pass's views, with its global-route overflow carried into
+detailed routing, and its whole sign-off run is recorded in `runs/second_pass.rst`. Nothing is signed off.
+
+RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
+change needs a reason from a report, a review row or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload`, signoff bench at commit 9b841f5 |
 | Hit latency, banks 0 to 3 | at most 10, equal in all banks | 8, 8, 8, 8 | bench `+test=workload`, commit 9b841f5 |
 | Bank setup slack, placed, slow corner, scan flops in | no worse than -47 ps (5% of the period) | -45.7 ps | `runs/bank_route.rst`, commit ffc7ce7 |
-| Bank setup slack after the clock tree, slow corner | not negative at sign-off | -101.2 ps (placement parasitics, before any setup repair) | `runs/bank_route.rst` |
+| Bank setup slack after the clock tree, slow corner | not negative at sign-off | -75.5 ps (placement parasitics, before setup repair; -101.2 with the first tree) | `runs/clock_trees.rst`, second pass |
+| Register clock arrivals within 47 ps of the mean, bank | every port register (sign-off clocks check) | placed bank, slow corner: 3,570 of all 3,573 core-clock registers (2,464 with the first tree); not yet measured routed | `runs/clock_trees.rst` |
 | Bank setup and hold, routed, sign-off | not negative | setup -1,066 ps (SS), hold -244 ps; no repair on the routed wires yet | `signoff run`, GDS of commit 0fb9eac |
 | Bank routed | no violation | 33 router violations, 12 shorts; DRC deck 0 | `runs/bank_route.rst` |
 | Bank static IR drop | at most 1% (the bank's share of 3%) | 0.82% | `signoff run`, GDS of commit 0fb9eac |
 | Bank power on the workload | (recorded) | 38.4 mW, 29.0 mW of it in the SRAM macros | `signoff run`, GDS of commit 0fb9eac |
-| Top setup slack, placed, slow corner, scan flops in | no worse than -47 ps | +21.8 ps | `runs/top_routability.rst`, commit ffc7ce7 |
-| Top global route (trial, before the tree) | no overflow | 16,185 (from 191,274) | `runs/top_routability.rst` |
+| Top setup slack, placed, slow corner, scan flops in | no worse than -47 ps | -5.3 ps (32-bit slice gates) | `runs/second_pass.rst`, RTL of commit 7953224 |
+| Top after the clock tree | hold met before routing | hold +0.4 ps (6,361 hold cells), setup -226.6 ps | `runs/second_pass.rst` |
+| Top global route | no overflow | 24,818 after ten rip-up rounds (11,009 on M6); trial before the tree 16,185 | `runs/second_pass.rst`, `runs/top_routability.rst` |
+| Top detailed route | no violation | 110,746 router violations after two rounds (128,952 after the first), stopped there | `runs/second_pass.rst` |
 | Bank cells, placed | about 26,000 | 30,141 at placement, 35,010 routed (WINDOW_DEPTH 8, scan flops in, 3,786 hold buffers) | `runs/bank_route.rst` |
-| Top cells, placed | about 18,000 | 30,380 (scan flops in) | `runs/top_routability.rst` |
-| Total cells | about 122,000 | 150,944 at placement (4 x 30,141 + 30,380); 170,420 with the routed bank | the two rows above |
-| SLVT share, placed | at most 35% | 11.8% bank, 1.0% top | the records above |
+| Top cells, placed | about 18,000 | 30,422 at placement, 38,486 after the tree (scan flops in) | `runs/second_pass.rst` |
+| Total cells | about 122,000 | 150,986 at placement (4 x 30,141 + 30,422) | the two rows above |
+| SLVT share, placed | at most 35% | 11.8% bank, 1.3% top | the records above |
 | Channels between banks | at most 12 um | 11.906 um (spine 32.95 um, a logic region) | `scripts/check_targets.py` on the placed top, commit ffc7ce7 |
 | Bank starting utilization | 52% | 51.96% (53.3% with scan flops at their own area) | `scripts/check_targets.py` on the bank floorplan, commit ffc7ce7 |
-| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff --only mutants`, landing checks at commit ea12951 |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, landing checks at commit ea12951 |
+| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff --only mutants`, landing checks at commit ea12951; top again passed with the same two survivors at commit 71bc9fd |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, landing checks at commit ea12951 (passed again at 71bc9fd) |
 
 The cell counts are over the plan's estimates and are reported as they are. WINDOW_DEPTH is at the low end
 of its allowed range; most of the excess at the bank is buffering of the fetch lines to the window
@@ -58,7 +66,8 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 (unconstrained endpoints, SDC patterns that match nothing, macro legality, supply pins, floorplan and scan
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
-13 min 43 s (commit 936c7db).
+13 min 43 s (commit 936c7db), and 26 min 16 s at commit 71bc9fd while two routing runs held most of the
+machine (run at the lowest priority).
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
