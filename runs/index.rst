@@ -129,3 +129,43 @@ in the first column.
      - not run
      - 20,502 die, 4,399 cells
      - 35,010
+   * - clock_trees, second_pass (bank, second pass)
+     - bank
+     - clock tree, hold repaired
+     - -75.5
+     - -2,118
+     - +6.0
+     - not run
+     - not run
+     - 20,502 die, 4,276 cells
+     - 33,164
+   * - second_pass (bank, second pass)
+     - bank
+     - global route with repair; detailed routing stopped after 13 rounds (3,186 violations)
+     - -422.5
+     - -31,861
+     - +6.0
+     - 0
+     - not run
+     - 20,502 die, 4,536 cells
+     - 36,321
+   * - second_pass (top, first pass)
+     - top
+     - placement (32-bit slice gates)
+     - -5.3
+     - -22.8
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 103,880 die, 4,853 cells
+     - 30,422
+   * - second_pass (top, first pass)
+     - top
+     - routed however dirty, GDS, sign-off run
+     - -364 (sign-off, SS)
+     - -118,700 (sign-off, 1,554 endpoints)
+     - -97 (SS), -92 (FF)
+     - 24,818
+     - V1.M2.EN.2 23,308 and 30 more rules
+     - 103,880 die, 5,869 cells
+     - 38,486

@@ -103,3 +103,65 @@ global route and the ECO pass the database on without repair. Detailed routing w
 rounds: an attempt at four rounds had 88,000 violations at 80% of its first round after 28 minutes. With
 ``-droute_end_iter 1`` the router ran two rounds, which
 left 128,952 and then 110,746 violations, in 53 minutes.
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/icache_top.toml`` on this GDS (32 minutes, the bank files of its first pass) passed
+lock, design, bench, coverage, mutants, size and goals, and every check whose pending row said only that
+the top was not routed yet: gatesim, crossings, placement, macros, grid, power (250.8 mW on the workload,
+each bank counted with the 38.44 mW of its own run), corners, parasitics, sdc, constrained and exceptions.
+Those rows are gone from ``signoff/pending``. It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -364 ps at SS (1,554 endpoints), output setup -518 ps (bank 2's ``scan_out[5]`` to the port),
+       hold -97 ps at SS on ``l2_fill_data`` inputs, -92 ps at FF (1,014 endpoints)
+     - no repair after the clock tree in this pass
+   * - electrical
+     - 2,476 slew violations at SS, worst 1.0 ns on ``u_bank2/req_line[245]``
+     - the same
+   * - clocks
+     - port registers up to 169 ps from the mean at SS (2,264 of 3,433, limit 47); clock-pin slew 143 ps at TT
+       on 86 of 8,181 pins (limit 60)
+     - the fetch-port registers at the south edge come about 170 ps after the mean
+   * - routing, drc, lvs
+     - 13,048 shorts; V1.M2.EN.2 23,308 markers and 30 more rules; the GDS draws the bank differently from
+       its abstract, so LVS traced nothing
+     - two detailed-route rounds on an overflowing global route
+   * - ir
+     - 6.11% VDD, 6.85% VSS against 2%
+     - worst at the fill-buffer register files in the spine
+   * - equiv, rtl
+     - 32 bank ``scan_in`` pins differ from the synthesized netlist and the RTL
+     - the chains are stitched through the banks in layout; ``[[inserted]]`` names only the top's own ports
+   * - structure
+     - 8 constant outputs (the bank-number bits of ``ret_addr``)
+     - constant by design, not yet under ``[[allow]]``
+
+The scan shift simulation of the final top, with the first bank pass's final netlist in each bank,
+passed: 8 chains, 3,324 cycles (469 s). The target checks on the final top passed channels (11.906 um)
+and SLVT share (1.2%). Flat timing ran on both levels' final netlists and sign-off parasitics; its func SS
+session reads setup -1,065.7 ps and hold -243.5 ps, the bank's own first-pass paths.
+
+.. image:: images/top_routed.png
+   :width: 480
+
+The picture shows the routed top with the first global route's congested gcells in purple: the spine
+west of its centre, the channel between the two west banks, and the L2 port's region on the west edge.
+
+Not run or not met
+------------------
+
+The bank's second pass has no ECO, final database, GDS or sign-off run. The top's global route and ECO
+ran without repair, and its detailed routing was bounded to two rounds. Both levels' stages after
+placement were run by hand with the committed scripts (``/tmp``-free shell loops over
+``openroad -exit flow/lib/STAGE.tcl``), not by make, and the top's GDS was streamed by hand with the
+commands of ``flow/top.mk``. Twice a stage was restarted after an edit of a script that a running stage was
+reading (OpenROAD reads its script as it runs, and the bank's global route stage broke after its last
+``write_db``). None of this was repeated from a clean checkout.

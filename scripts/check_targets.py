@@ -418,7 +418,8 @@ def measure_clock_slew(args):
     tcl(design, f"read_sdc {args.measure_slew}")
     tcl(design, "set_propagated_clock [all_clocks]")
     if args.parasitics:
-        spef = os.path.join(args.parasitics, {"SS": "slow", "FF": "fast"}[args.corner] + ".spef")
+        # The sign-off run writes its extracted parasitics as parasitics/SS.spef and parasitics/FF.spef.
+        spef = os.path.join(args.parasitics, args.corner + ".spef")
         if not os.path.exists(spef):
             raise FileNotFoundError(spef)
         tcl(design, f"read_spef {spef}")
@@ -475,7 +476,7 @@ def main():
     parser.add_argument("--setup", required=True)
     parser.add_argument("--check", help="starting_utilization, channels, slvt_share, clock_slew, comma separated")
     parser.add_argument("--sdc", action="append", help="SDC of a mode for clock_slew, default every SDC of the block")
-    parser.add_argument("--parasitics", help="folder with slow.spef and fast.spef for clock_slew")
+    parser.add_argument("--parasitics", help="folder with SS.spef and FF.spef (a sign-off run's parasitics) for clock_slew")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--measure-slew", help=argparse.SUPPRESS)
     parser.add_argument("--corner", choices=CORNERS, help=argparse.SUPPRESS)

@@ -21,7 +21,10 @@ whole sign-off run on its first pass, which passed 22 checks and failed five (sl
 routing, lvs); its figures are in `runs/signoff.csv`. Its second pass, with the rebuilt clock tree and the
 global route's repair, was not finished in detailed routing (`runs/second_pass.rst`). The top level was
 taken to GDS however dirty, on the first bank pass's views, with its global-route overflow carried into
-detailed routing, and its whole sign-off run is recorded in `runs/second_pass.rst`. Nothing is signed off.
+detailed routing. Its first whole sign-off run passed lock, design, bench, coverage, mutants, size and goals,
+and every check whose pending row said only "not routed yet" (gatesim, crossings, placement, macros, grid,
+power, corners, parasitics, sdc, constrained, exceptions); it fails slack, clocks, electrical, routing, drc,
+lvs, IR drop, equivalence and structure, each in `signoff/pending` with its figure. Nothing is signed off.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test.
@@ -41,6 +44,10 @@ change needs a reason from a report, a review row or a failing test.
 | Top after the clock tree | hold met before routing | hold +0.4 ps (6,361 hold cells), setup -226.6 ps | `runs/second_pass.rst` |
 | Top global route | no overflow | 24,818 after ten rip-up rounds (11,009 on M6); trial before the tree 16,185 | `runs/second_pass.rst`, `runs/top_routability.rst` |
 | Top detailed route | no violation | 110,746 router violations after two rounds (128,952 after the first), stopped there | `runs/second_pass.rst` |
+| Top setup and hold, routed, sign-off | not negative | setup -364 ps (SS, 1,554 endpoints), output setup -518 ps, hold -97 ps (SS) and -92 ps (FF); no repair after the tree | `signoff run` on the top's GDS of this pass (commit e142f3b) |
+| Top static IR drop | at most 2% | 6.11% VDD, 6.85% VSS | same run |
+| Top power on the workload | (recorded) | 250.8 mW with each bank at 38.44 mW | same run |
+| Scan shift through every chain of the final top | passes | passes (8 chains, 3,324 cycles, 469 s) | `tests/scan/scan_sim.py` on the top's final database, banks of the first pass |
 | Bank cells, placed | about 26,000 | 30,141 at placement, 35,010 routed (WINDOW_DEPTH 8, scan flops in, 3,786 hold buffers) | `runs/bank_route.rst` |
 | Top cells, placed | about 18,000 | 30,422 at placement, 38,486 after the tree (scan flops in) | `runs/second_pass.rst` |
 | Total cells | about 122,000 | 150,986 at placement (4 x 30,141 + 30,422) | the two rows above |
@@ -97,18 +104,22 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- The bank's first routed pass is dirty: its global route kept 152 units of overflow and was carried into
-  detailed routing by hand without the global-route repair, and detailed routing was stopped after four
-  rounds with 33 violations left (`runs/bank_route.rst`). Sign-off reads setup -1,066 ps and hold -244 ps,
-  989 slew violations, clock-pin slews of 155 ps behind the slice gates' buffers and 12 shorts; each stands
-  in `signoff/pending`. The committed flow now continues past a small overflow with its repair, and the next
-  pass reruns it whole.
-- The top is placed (+21.8 ps) with scan flops stitched through the four banks' chains, but its clock tree
-  stage stops in hold repair: the return registers in the north strip are clocked 100 to 350 ps after the
-  others (`runs/top_routability.rst`). Its trial global route still overflows by 16,185. There is no top GDS,
-  so flat timing, the top's scan simulation on its final netlist and the top's target checks have not run.
-- The bank's port budgets were derived from the four placements on views written before the bank's clock
-  tree; they are to be measured again on the first routed top.
-- The top's IR analysis must load each bank with its own power (review row R18); not built yet.
+- The bank's sign-off figures are still those of its first, dirty pass (`runs/bank_route.rst`): setup
+  -1,066 ps and hold -244 ps, 989 slew violations, clock-pin slews of 155 ps and 12 shorts. Its second pass
+  (rebuilt clock tree, global route with repair, overflow 0) was stopped in detailed routing after 13
+  rounds at 3,186 violations, and has no ECO, GDS or sign-off run yet (`runs/second_pass.rst`).
+- The top's first pass is dirty by design: the global route's 24,818 overflow (mostly M6 and the spine)
+  went into two detailed-route rounds, and no repair ran after the clock tree. The top needs a floorplan
+  with more east-west capacity (only M6 crosses outside the banks, nothing over them), its repair at the
+  global route, and routing to the end. Its IR drop (6.9% against 2%) is at the fill-buffer register files
+  in the spine.
+- The top was routed on the views of the bank's first pass; the bank's port budgets are to be measured
+  again on a routed top of a clean bank.
+- Flat timing ran on the final netlists and sign-off parasitics of both levels (`make flat-timing`) and
+  fails with the bank's own first-pass slack.
+- The ECO stage (`flow/lib/eco.tcl`) ran only as a pass-through at the top; on a routed bank it was run
+  once on a copy of the first pass's database, where hold repair stopped at its buffer budget.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
+- The top's IR analysis loads each bank with its own power (review row R18); the bank run it reads is the
+  first pass's.
