@@ -160,7 +160,7 @@ Not run or not met
 
 The bank's second pass has no ECO, final database, GDS or sign-off run. The top's global route and ECO
 ran without repair, and its detailed routing was bounded to two rounds. Both levels' stages after
-placement were run by hand with the committed scripts (``/tmp``-free shell loops over
+placement were run by hand with the committed scripts (shell loops over
 ``openroad -exit flow/lib/STAGE.tcl``), not by make, and the top's GDS was streamed by hand with the
 commands of ``flow/top.mk``. Twice a stage was restarted after an edit of a script that a running stage was
 reading (OpenROAD reads its script as it runs, and the bank's global route stage broke after its last
