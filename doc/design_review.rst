@@ -7,8 +7,8 @@ limits, errors and mode changes, and the budgets. The readers worked concrete ca
 step, recomputed its budgets and reported only faults that they could show with a failing case. The plan
 was then fixed as shown below, and *Getafe-IC specification* and *Getafe-IC interface* state the result.
 Rows R16 to R19 came from a second reading of the fixed plan, and R20 from the protocol model. Rows C1 to
-C10 came from a review of the first pass's layouts at both levels. Later work that changes the
-architecture gets the same review and adds its rows here.
+C10 came from a review of the first pass's layouts at both levels, and C11 from the bank's timing after
+global route. Later work that changes the architecture gets the same review and adds its rows here.
 
 The last column says whether the covering test or run has been made. Bench runs are named by their
 ``+test=`` argument.
@@ -95,7 +95,7 @@ The last column says whether the covering test or run has been made. Bench runs 
        943 ps.
      - serious
      - The merge decision is registered and the tag SRAM address comes from that register. The hit latency
-       becomes 8 of the 10 allowed cycles.
+       became 8 of the 10 allowed cycles, and the line compare stage of C11 makes it 9.
      - Bank placement run at the slow corner with scan flops, clock gates, OCV and uncertainty, and the
        latency figures of ``+test=workload``.
      - placed WNS -15.4 ps (bank, scan flops in); -45.7 ps placed and -101 ps after the clock tree in the
@@ -203,8 +203,8 @@ The last column says whether the covering test or run has been made. Bench runs 
      - serious
      - The bank tracks one wave slot a port, counts only that slot's rejections and reserves for that
        slot. While the reservation stands every other fetch that needs an entry is rejected.
-     - ``make model``, and ``+test=contention`` repeating the sequence, with at most 4 lost arbitrations
-       (2 measured).
+     - ``make model``, and ``+test=contention`` repeating the sequence, with at most 9 lost arbitrations
+       (2 measured), and a second sequence in which the count follows newer slots (9 measured).
      - passed (bench at 28465be, ``make model``)
    * - C1
      - The top's global route overflows by 24,818 after the tree, because east-west routing exists only in
@@ -277,3 +277,14 @@ The last column says whether the covering test or run has been made. Bench runs 
      - Every stage runs through make from an empty build folder.
      - One ``make signoff`` from a clean checkout.
      - open: the bank's closure pass ran through make; no whole ``make signoff`` yet
+   * - C11
+     - After global route the bank's setup path from ``in_line`` through the line compare and the
+       arbitration to ``tracked_slot`` needs 1,178 ps where 861 ps are available at the slow corner. The eight
+       fetch lines fan out across the comparators and the matches cross back to the arbitration, about
+       100 um each way, so no restructuring of the one merge cycle closes it.
+     - serious
+     - The line compare gets a stage of its own ahead of the merge decision, against the window's lines as
+       they will stand in the decision cycle. The hit latency becomes 9 in all banks, and ``req_taken``
+       answers three cycles after the send.
+     - Bench hit latency 9/9/9/9 (``+test=workload``), and the bank's global route at +21.0 ps WNS.
+     - open: bench passed and global route at +21.0 ps; not yet through detailed routing

@@ -310,7 +310,7 @@ write enable, -364 ps), and the macros' power, which is the fixed figure of the 
 Hit latency
 -----------
 
-A fetch that allocates an entry on its first send and hits returns 8 cycles after its handshake in every
+A fetch that allocates an entry on its first send and hits returns 9 cycles after its handshake in every
 bank, as the specification fixes. The testbench measures it on its sustained workload.
 
 .. list-table::

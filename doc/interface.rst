@@ -167,18 +167,19 @@ Hit latency
 ~~~~~~~~~~~
 
 A fetch that transfers at edge t, finds no live entry for its line, wins its bank's allocation on its first
-send and hits in the tag array is returned at edge ``t + 8``, which means that ``ret_valid[b]`` is high in the
-cycle that ends at edge ``t + 8``. The latency is 8 in all four banks.
+send and hits in the tag array is returned at edge ``t + 9``, which means that ``ret_valid[b]`` is high in the
+cycle that ends at edge ``t + 9``. The latency is 9 in all four banks.
 
-A fetch that merges into an entry in lookup or hit state returns with that entry, so earlier than 8 cycles
+A fetch that merges into an entry in lookup or hit state returns with that entry, so earlier than 9 cycles
 after its own transfer. A fetch that merges into an entry that waits on a miss returns with the fill.
 A miss returns after the L2 has delivered both beats, with no fixed latency.
 
 Rejection and resend
 ~~~~~~~~~~~~~~~~~~~~
 
-Each port sends every fetch to the banks in the cycle after its transfer. The bank decides in the following
-cycle whether it takes the fetch. It rejects a fetch:
+Each port sends every fetch to the banks in the cycle after its transfer. The bank compares it with the
+window in the following cycle and decides in the cycle after that whether it takes the fetch. It rejects a
+fetch:
 
 * whose line has a live entry that no longer accepts merges (the entry is closing);
 * whose wave slot already waits on an entry of this bank;
@@ -187,7 +188,7 @@ cycle whether it takes the fetch. It rejects a fetch:
 
 A rejected fetch enters its port's retry register. ``fetch_ready`` of that port is low for one cycle and the
 fetch is sent again in the cycle that this leaves free. A fetch that transfers at edge t and is rejected
-on its first send is therefore sent again 4 cycles after its first send, and each further rejection adds 4
+on its first send is therefore sent again 5 cycles after its first send, and each further rejection adds 5
 cycles. A port holds at most one rejected fetch at a time, since the cycle in which ``fetch_ready`` is low
 frees the send slot before the next rejection of that port can arrive.
 
@@ -206,10 +207,32 @@ when it takes a fetch of the tracked slot. Rejections of the port's other slots 
 * The reservation ends at the decision that takes a fetch of the reserved slot. At the decision after that
   no reservation is in force, and allocation is round-robin among all ports.
 
-With an entry free, a fetch is therefore rejected at most twice for lost arbitration before its slot is
-next in line for a reservation, and at most seven reservations of other ports stand ahead of it. Each of
-them ends when that slot's fetch is sent again, four cycles after its rejection. The pipeline model of
-the bank (two ports) reaches four lost arbitrations of one fetch and no more.
+With an entry free, a fetch whose slot its port tracks is rejected at most twice for lost arbitration
+before its slot is next in line for a reservation, and then waits behind at most one reservation of each
+other port. Each of them ends when that slot's fetch is sent again, five cycles after its rejection.
+
+A fetch can also lose while its port's count follows another wave slot of the same port, whose fetch was
+rejected first. These losses are not counted. When the other slot is taken the count clears, and if a
+newer fetch of the port is rejected before the losing fetch's next resend, the count follows that slot
+instead. The bound on lost arbitrations of one fetch therefore depends on how many of its port's slots
+send to the bank meanwhile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic on the bank
+     - Most lost arbitrations of one fetch
+     - Found by
+   * - Two ports, two wave slots on one of them, with fills, misses and invalidate-all
+     - 7 (5 uncounted, then 2 counted)
+     - Pipeline model (``make model``), exhaustive at that size
+   * - Two ports sending hits, any number of wave slots
+     - 9 (7 uncounted, then 2 counted)
+     - A search of these rules at the decision level, and ``+test=contention``, which drives the
+       sequence it found and measures 9
+
+No bound is derived for more ports, or for more wave slots together with misses and fills. The random
+contention run of the testbench holds each fetch to a limit that only catches starvation.
 
 Counting by port alone is not enough. A fetch that keeps losing can see its port's count cleared, or its
 port's reservation taken, by fetches of the same port's other wave slots that need an entry, and the
@@ -219,7 +242,7 @@ Merge window
 ~~~~~~~~~~~~
 
 Each bank tracks the lines it is working on in eight window entries (``WINDOW_DEPTH``). A fetch that needs a new entry allocates one in
-the bank's merge decision (edge ``t + 2`` for a fetch that transferred at edge t). The entry has age 0 at the
+the bank's merge decision (edge ``t + 3`` for a fetch that transferred at edge t). The entry has age 0 at the
 next decision, and its age rises by one at each decision after that. An entry in lookup or hit state
 accepts merges at ages 0, 1 and 2 while its age is below ``CUTOFF``, and at age 3 its mask is gathered and
 it is closing. A ``CUTOFF`` of 3 or more therefore has no effect on a hit, and a ``CUTOFF`` of 0 allows only
@@ -603,7 +626,7 @@ every bank on the shared ``req_line`` and ``req_slot`` wires, with ``req_valid``
 ``A[1:0]`` names.
 
 Bank pipeline, as seen at the top: a fetch transfers at edge t and leaves the top's send register in the
-cycle that ends at edge ``t + 1``. The bank registers it at edge ``t + 1``, decides at edge ``t + 2`` and
-drives ``req_taken`` in the cycle that ends at edge ``t + 3``. A hit leaves the bank's return register at
-edge ``t + 6`` and the top's return register at edge ``t + 7``, so ``ret_valid`` is high in the cycle that
-ends at edge ``t + 8``.
+cycle that ends at edge ``t + 1``. The bank registers it at edge ``t + 1``, registers its compare results
+at edge ``t + 2``, decides at edge ``t + 3`` and drives ``req_taken`` in the cycle that ends at edge
+``t + 4``. A hit leaves the bank's return register at edge ``t + 7`` and the top's return register at edge
+``t + 8``, so ``ret_valid`` is high in the cycle that ends at edge ``t + 9``.

@@ -263,37 +263,43 @@ A fetch that transfers at edge ``t`` moves through the stages below. Cycle ``k``
      - The fetch goes to all four banks, valid only at its own bank, and is captured in the bank input
        register.
    * - 2
+     - line compare
+     - bank
+     - Compare the eight fetches with the window lines as they will stand in the next cycle. The results
+       are registered.
+   * - 3
      - merge
      - bank
-     - Compare the eight fetches with the window and with each other, record each fetch's entry, allocate
-       at most one entry. The decision is registered.
-   * - 3
+     - Compare the fetches with each other and with the entry allocated in the previous cycle. With the
+       registered results and the entry states, record each fetch's entry and allocate at most one entry.
+       The decision is registered.
+   * - 4
      - tag read
      - bank
      - The tag SRAM address comes from the merge register. ``req_taken`` goes back to the top.
-   * - 4
+   * - 5
      - compare
      - bank
      - Tag out, parity, way compare. Hit and way are registered.
-   * - 5
+   * - 6
      - data read
      - bank
      - Data SRAM read of row ``{set, way}``.
-   * - 6
+   * - 7
      - gather
      - bank
      - Data out. The slot table gives the mask. Bank return register.
-   * - 7
+   * - 8
      - cross
      - top
      - Bank return register to the top return register in the north strip.
-   * - 8
+   * - 9
      - out
      - port
      - ``ret_valid`` is high for one cycle.
 
-A fetch that allocates an entry on its first send and hits therefore returns 8 cycles after its handshake,
-and two of the 10 allowed cycles stay in reserve. Every bank has the same stages in the same places, so the
+A fetch that allocates an entry on its first send and hits therefore returns 9 cycles after its handshake,
+and one of the 10 allowed cycles stays in reserve. Every bank has the same stages in the same places, so the
 latency is the same in all four. Only the cross stage differs between banks, because the return of a south
 bank climbs the channel and crosses the north bank on M7 (about 134 um) before it reaches the north strip.
 That wire lies in the 360 ps outside the bank that the ``rsp_*`` budget leaves. If a stage cannot close timing, it gets a register in all
@@ -337,11 +343,24 @@ merge cycle ends after the grant fan-out (646 ps, 708 ps with OCV and uncertaint
 for the register's setup and for wire. Even if the set mux stays after the register, the tag read cycle
 holds only the set mux, the drive and the macro setup (350 ps with OCV and uncertainty).
 
+The 235 ps left for wire did not hold in the placed bank. In ``make bank-global-route`` on the RTL with a
+one-cycle merge, after setup repair at the slow corner, the worst path ran from the fetch register over
+150 ps of buffered wire to a window comparator, through the compare (190 ps), over another 90 ps of wire to
+the arbitration, and through the grant and the take (560 ps) into the rejection count. It missed setup by
+211 ps, and 100 endpoints of the merge stage failed. The line compare therefore has a cycle of its own, and
+the same run on the RTL with that stage meets setup by 21.0 ps.
+
+The line compare matches each fetch with every window line as that line will stand in the merge cycle,
+which is the allocated line wherever the window writes an entry at the edge between. The entry that the
+merge cycle just before allocates is not known in time, so the merge cycle still compares the fetches with
+that pending entry, from two nearby registers. Every merge cycle decides one group of eight fetches against
+the window as it stands in that cycle, exactly as a one-cycle merge would, one cycle later.
+
 Fetch sending and rejection
 ---------------------------
 
 Each port sends every accepted fetch in the cycle after its handshake, so a new fetch never waits behind an
-older one. The port keeps the fetch until its bank answers on ``req_taken`` two cycles after the send. The
+older one. The port keeps the fetch until its bank answers on ``req_taken`` three cycles after the send. The
 reasons for a rejection are listed in *Getafe-IC interface*, section Rejection and resend. A rejected fetch
 moves to the port's retry buffer, and the port drops ``fetch_ready`` for one cycle to free a send cycle for
 it. A resend does not take the send cycle of a newer fetch, because that fetch would then return one cycle
@@ -353,15 +372,15 @@ send. A rejected fetch returns later by the resend rounds that it waited, and th
 delay under contention.
 
 Allocation among ports is round-robin, and round-robin alone can starve a port. Take ports 0 and 1 each
-running its own loop over cached code, one sequential line a cycle, so each needs a new entry in bank 0 every
-fourth cycle. Port 0 arrives in merge cycles 3, 7 and 11, and port 1 in cycles 4, 8 and 12. Port 2 asks bank 0
-for another line in cycle 4 and, after each rejection, comes back four cycles later. Port 0 wins alone in
-cycles 3, 7 and 11, so the pointer always stands at port 1 when port 2 meets port 1, and port 2 loses for
-ever. The bank therefore counts the consecutive rejections of fetches that needed an entry. After two in a
+running its own loop over cached code that needs a new entry in bank 0 every fifth cycle. Port 0 arrives
+in merge cycles 3, 8 and 13, and port 1 in cycles 4, 9 and 14. Port 2 asks bank 0 for another line in cycle 4
+and, after each rejection, comes back five cycles later. Port 0 wins alone in cycles 3, 8 and 13, so the
+pointer always stands at port 1 when port 2 meets port 1, and port 2 loses for ever. The bank therefore
+counts the consecutive rejections of fetches that needed an entry. After two in a
 row it reserves its next allocation for that fetch's port and wave slot until that slot's fetch is taken. In
 the
-example, port 2 is rejected in cycles 4 and 8 and then holds the reservation. Port 0 is rejected in cycle 11,
-and in cycle 12 port 2 allocates while port 1 is rejected. The exact rule and the bound that follows from it
+example, port 2 is rejected in cycles 4 and 9 and then holds the reservation. Port 0 is rejected in cycle 13,
+and in cycle 14 port 2 allocates while port 1 is rejected. The exact rule and the bound that follows from it
 are given in *Getafe-IC interface*, section Rejection and resend.
 
 The count and the reservation follow one wave slot of each port, not the port. The pipeline model found that
@@ -370,11 +389,11 @@ wave slots, which allocate, clear the port's count or use up its reservation, an
 is never counted twice in a row. Each port now tracks the slot of its first fetch rejected for want of an
 entry, and only that slot's rejections count until it is taken.
 
-Each port keeps one retry register. A rejection is read at edge ``t + 3`` for a fetch that transferred at
+Each port keeps one retry register. A rejection is read at edge ``t + 4`` for a fetch that transferred at
 edge t. At that edge the retry register loads and ``fetch_ready`` goes low, so no fetch transfers at edge
-``t + 4`` and the retry moves into the send register at that edge. The retry register is therefore empty at
+``t + 5`` and the retry moves into the send register at that edge. The retry register is therefore empty at
 every edge at which the next rejection of the port can arrive, and it never overflows. A port holds at
-most four fetches that are not yet taken: the send register, two pending stages and the retry register.
+most five fetches that are not yet taken: the send register, three pending stages and the retry register.
 
 Merge window and slot table
 ---------------------------
@@ -383,13 +402,15 @@ The merge window of a bank holds ``WINDOW_DEPTH`` entries in flops (8, set from 
 holds the line address ``A[41:2]``, its state (lookup, hit, miss or fill), its way, its miss id, its age,
 an open flag and a stale flag. The slot table holds, for each of the 128 wave slots (core ``p``, slot ``s``,
 index ``16p + s``), a valid bit and the number of the entry that the slot waits on. The entry number is 5
-bits wide in the ports, enough for 24 entries.
+bits wide in the ports, enough for 24 entries, and the table holds only the bits that ``WINDOW_DEPTH`` needs
+(3 for 8 entries).
 
-In the merge cycle each of the eight fetches is compared with each entry and with the other seven fetches. A
-fetch that matches an open entry records that entry in its slot and is taken. A fetch that needs a new entry
-competes for the bank's single allocation. Every port on the winning line is taken with it, and the line is
-read once. An entry is freed in the cycle in which its mask is gathered. The mask holds all valid slots that
-name the entry, and those slots are cleared in the same cycle.
+In the line compare cycle each of the eight fetches is compared with each entry, and in the merge cycle with
+the other seven fetches. In the merge cycle a fetch that matches an open entry records that entry in its slot
+and is taken. A fetch that needs a new entry competes for the bank's single allocation. Every port on the
+winning line is taken with it, and the line is read once. An entry is freed in the cycle in which its mask
+is gathered. The mask holds all valid slots that name the entry, and those slots are cleared in the same
+cycle.
 
 An entry is open for merges under these rules:
 
@@ -971,8 +992,14 @@ The models leave out the other three banks, more ids, lines, ports, entries, set
 cycle, which covers every value. Line data is the line's name and whether the L2 read it before the last
 invalidate-all, which stands for a version number with the worst timing. The pipeline model grants a
 reservation at the decision where the count reaches two and picks by the allocation pointer, one decision
-earlier than the RTL, so the bound of four lost arbitrations that it reaches is checked on the RTL by the
-testbench's contention run. Both models run in about four minutes on four threads.
+earlier than the RTL, so the lost arbitrations are checked on the RTL by the testbench's contention run.
+The model reaches seven with two wave slots on port 0. With more slots on two ports a fetch can lose nine times,
+and the testbench holds the RTL to that (*Getafe-IC interface*, section Rejection and resend).
+
+The pipeline model was cut down to run in under five minutes when the resend round grew to five cycles. It
+leaves out a second fetch from a slot that still waits in the bank, which is a core protocol error that the
+bank rejects. The testbench's ``long_miss`` run sends such fetches. On four threads ``make model`` runs the
+pipeline model in 139 s (3,124,159 states) and the message model in 13 s.
 
 A self-checking testbench and a reference model are written from this specification and
 *Getafe-IC interface* by an engineer other than the RTL's author. The testbench measures the hit latency of

@@ -1,13 +1,14 @@
 -- Bank pipeline of Getafe-IC, one clock edge per firing of the rule "clock"
 --
 -- Port 0 has two wave slots and port 1 one, the window two entries, and the tag array one
--- set of two ways shared by three lines. A rejected fetch is back in the merge stage four
+-- set of two ways shared by three lines. A rejected fetch is back in the merge stage five
 -- cycles after its last send, and a slot may send its next fetch in the cycle after its
 -- return is gathered. The top and the L2 take a miss and deliver its fill after any delay.
 --
 -- Cut down to finish in under five minutes, the model leaves out:
 -- * a second slot on port 1, and more ports, entries, sets and ways;
--- * the later sends of a second fetch from a waiting slot (see extra_t);
+-- * a second fetch from a slot that still waits in the bank (a core protocol error, which
+--   the testbench's long_miss run covers);
 -- * tag parity errors, rst_n, and the ring (invalidate-all and cut-off changes simply
 --   arrive at any edge);
 -- * line contents beyond the line's name and whether the L2 read it before the last
@@ -50,7 +51,7 @@ const
   WAYS: 2;
   LINES: 3;
   -- arbitration losses of one fetch while an entry is free; the last cover shows it is reached
-  LOST_LIMIT: 4;
+  LOST_LIMIT: 7;
 
 type
   port_t: 0..PORTS-1;
@@ -61,7 +62,7 @@ type
   line_t: scalarset(LINES);
   age_t: 0..3;
   phase_t: 0..4;
-  delay_t: 1..3;
+  delay_t: 1..4;
   count_t: 0..2;
 
   -- Line data is the line's name and whether the L2 read it before the last invalidate-all.
@@ -79,16 +80,6 @@ type
     line: line_t;
     delay: delay_t;
     pre: boolean;
-  end;
-
-  -- Second fetch from a slot that still waits in the bank (a core protocol error). Only its
-  -- first send is followed. Its later sends change nothing in the bank until the slot's
-  -- return, and after that it is served like any new fetch of the slot.
-  extra_t: record
-    sent: boolean;
-    port: port_t;
-    slot: slot_t;
-    line: line_t;
   end;
 
   entry_state_t: enum {
@@ -128,7 +119,6 @@ type
 var
   -- ports
   fetch: array [port_t] of array [slot_t] of fetch_t;
-  extra: extra_t;
 
   -- bank
   window: array [entry_t] of entry_rec;
@@ -155,8 +145,7 @@ end;
 
 function port_busy(p: port_t): boolean;
 begin
-  return (exists s: slot_t do fetch[p][s].state = FETCH_SENT end)
-    | (extra.sent & extra.port = p);
+  return exists s: slot_t do fetch[p][s].state = FETCH_SENT end;
 end;
 
 function miss_reg_busy(): boolean;
@@ -216,14 +205,6 @@ begin
   undefine f.pre;
 end;
 
-procedure idle_extra();
-begin
-  extra.sent := false;
-  undefine extra.port;
-  undefine extra.slot;
-  undefine extra.line;
-end;
-
 procedure clear_fill();
 begin
   fill.valid := false;
@@ -271,7 +252,6 @@ begin
     reject_count[p] := 0;
     undefine reject_slot[p];
   endfor;
-  idle_extra();
   for e: entry_t do
     free_entry(window[e]);
   endfor;
@@ -302,19 +282,6 @@ ruleset p: port_t; s: slot_t; l: line_t do
   end;
 end;
 
-ruleset p: port_t; s: slot_t do
-  rule "core fetches again from a waiting slot"
-    (p = 0 | s = 0)
-    & fetch[p][s].state = FETCH_WAITING & !extra.sent & !port_busy(p)
-  ==>
-  begin
-    extra.sent := true;
-    extra.port := p;
-    extra.slot := s;
-    extra.line := fetch[p][s].line;
-  end;
-end;
-
 -- clock edge
 
 ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
@@ -330,7 +297,6 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
     way_now: array [way_t] of way_rec;
     fill_now: fill_rec;
     present: array [port_t] of boolean;
-    from_extra: array [port_t] of boolean;
     in_slot: array [port_t] of slot_t;
     in_line: array [port_t] of line_t;
     decision: array [port_t] of decision_t;
@@ -364,7 +330,6 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
     -- merge inputs
     for p: port_t do
       present[p] := false;
-      from_extra[p] := false;
       undefine in_slot[p];
       undefine in_line[p];
       for s: slot_t do
@@ -374,14 +339,6 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
           in_line[p] := fetch[p][s].line;
         endif;
       endfor;
-      if extra.sent then
-        if extra.port = p then
-          present[p] := true;
-          from_extra[p] := true;
-          in_slot[p] := extra.slot;
-          in_line[p] := extra.line;
-        endif;
-      endif;
     endfor;
 
     -- merge: match against the window
@@ -483,7 +440,7 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
     endif;
 
     -- lost arbitration of port 0 slot 0: it needed an entry, one was free, no fill held
-    if present[0] & !from_extra[0] & in_slot[0] = 0 then
+    if present[0] & in_slot[0] = 0 then
       if decision[0] = DECIDE_TAKEN then
         lost := 0;
       elsif decision[0] = DECIDE_NEEDS_ENTRY & entry_free & !hold then
@@ -632,15 +589,10 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
         if decision[p] = DECIDE_TAKEN then
           slot_table[p][in_slot[p]].valid := true;
           slot_table[p][in_slot[p]].entry := target[p];
-          if from_extra[p] then
-            error "a second fetch of a waiting slot was taken";
-          endif;
           fetch[p][in_slot[p]].state := FETCH_WAITING;
-        elsif from_extra[p] then
-          idle_extra();
         else
           fetch[p][in_slot[p]].state := FETCH_RETRY;
-          fetch[p][in_slot[p]].delay := 3;
+          fetch[p][in_slot[p]].delay := 4;
         endif;
       endif;
     endfor;
@@ -673,10 +625,10 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
       endfor;
     endif;
 
-    -- resends four cycles after the last try
+    -- resends five cycles after the last try
     for p: port_t do
       for s: slot_t do
-        if fetch[p][s].state = FETCH_RETRY & !(present[p] & !from_extra[p] & in_slot[p] = s) then
+        if fetch[p][s].state = FETCH_RETRY & !(present[p] & in_slot[p] = s) then
           if fetch[p][s].delay = 1 then
             fetch[p][s].state := FETCH_SENT;
             undefine fetch[p][s].delay;
@@ -761,9 +713,6 @@ cover "a fetch is resent while its line's entry is still live"
         window[e].state != ENTRY_FREE & !window[e].stale & window[e].line = fetch[p][s].line
       end
   end end;
-
-cover "a second fetch of a waiting slot is sent"
-  extra.sent;
 
 cover "a reservation stands while its fetch waits for a resend"
   reserved & fetch[reserved_port][reserved_slot].state = FETCH_RETRY;

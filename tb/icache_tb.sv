@@ -418,7 +418,7 @@ module icache_tb;
 
   // A second fetch two cycles after the first meets the hit entry at age 1.
   // It merges while CUTOFF is 2 or more. Otherwise it is rejected once and
-  // its resend, four cycles later, finds the entry freed and allocates.
+  // its resend, five cycles later, finds the entry freed and allocates.
   task automatic probe_cutoff(int bank, logic [41:0] line, bit expect_open, string context_text);
     int start;
     int first;
@@ -618,16 +618,21 @@ module icache_tb;
     write_and_sync(1, REG_CUTOFF, CUTOFF_RESET);
   endtask
 
+  // Lost arbitrations of one fetch with two cores on the bank. The pipeline
+  // model reaches 7 with two slots on one port. With free slots, a fetch can
+  // also lose while its core's count follows newer slots, and 9 is the most
+  // that a search of the rules over two cores found.
+  localparam int LOST_BOUND = 9;
+
   // The sequence that starves a fetch when rejections are counted by port.
   // Core 0 slot 0 fetch X loses its first send to core 1 and is then resent
-  // every four cycles. One cycle before each resend is decided, core 0 sends
+  // every five cycles. One cycle before each resend is decided, core 0 sends
   // a new line from another slot, which allocates alone and leaves core 1
   // first in the round-robin, and a new line of core 1 meets the resend and
   // wins. Counted by port, the take of core 0's other slot clears its count
   // every round, so X never earns a reservation. Counted by slot, X must be
-  // taken within the four lost arbitrations that the bank's pipeline model
-  // reaches with two ports. Each fetch has a slot of its own, because a slot
-  // stays busy for eight cycles and a round lasts four.
+  // taken within LOST_BOUND lost arbitrations. Each fetch has a slot of its
+  // own, because a slot stays busy for nine cycles and a round lasts five.
   task automatic slot_starvation();
     localparam int ROUNDS = 8;
     logic [41:0] target;
@@ -667,8 +672,59 @@ module icache_tb;
     $display("FIGURE resend_rounds_slot_starvation %0d", lost);
     if (lost < 2)
       fail($sformatf("slot starvation: core 0 slot 0 lost %0d arbitrations, so the sequence did not form", lost));
-    if (lost > 4)
-      fail($sformatf("slot starvation: core 0 slot 0 lost %0d arbitrations while core 0's other slots allocated, over 4", lost));
+    if (lost > LOST_BOUND)
+      fail($sformatf("slot starvation: core 0 slot 0 lost %0d arbitrations while core 0's other slots allocated, over %0d",
+                     lost, LOST_BOUND));
+  endtask
+
+  // Core 0 slot 0 fetch X loses while core 0's count follows another of its
+  // slots, whose fetch was rejected first. That slot is counted, reserved and
+  // taken, and a newer fetch of core 0 is rejected before X's next resend, so
+  // the count moves on to it and not to X. Core 1's new lines win the
+  // arbitrations that X loses. This is the longest such sequence that a
+  // search of the rules over two cores with free slots found: X loses seven
+  // times uncounted, then twice counted, and is taken under its reservation.
+  task automatic uncounted_losses();
+    // send offset, core and slot of every new fetch
+    int sends [$] = '{
+      1, 0, 1,   1, 1, 0,   4, 0, 2,   4, 1, 1,   6, 0, 3,   8, 0, 0,
+      15, 0, 4,  15, 1, 2,  17, 0, 5,  18, 1, 3,  19, 0, 6,  20, 1, 4,
+      26, 0, 7,  26, 1, 5,  27, 0, 8,  28, 1, 6,  30, 0, 9,  30, 1, 7,
+      31, 1, 8,  37, 0, 10, 37, 1, 9,  43, 1, 10, 47, 0, 11, 48, 1, 11};
+    logic [41:0] target;
+    int start;
+    int id;
+    int lost;
+    target = bank_line(6, 0, 14);
+    model_start(400, 4'b0001);
+    start = cycle + 6;
+
+    // a lone allocation of core 7 puts core 0 first in the round-robin
+    u_cores.push(7, bank_line(7, 0, 15), 0, start - 2);
+    for (int n = 0; n < sends.size(); n += 3) begin
+      int port;
+      int slot;
+      port = sends[n + 1];
+      slot = sends[n + 2];
+      if (port == 0 && slot == 0)
+        u_cores.push(0, target, 0, start + sends[n]);
+      else
+        u_cores.push(port, bank_line(4 + port, 0, slot), slot, start + sends[n]);
+    end
+    drain();
+    model_stop();
+
+    id = u_check.find_fetch(0, target, start);
+    if (id < 0 || u_check.transfer_cycle(id) != start + 8) begin
+      fail($sformatf("uncounted losses: core 0 slot 0 did not transfer at cycle %0d", start + 8));
+      return;
+    end
+    lost = (u_check.return_cycle(id) - u_check.transfer_cycle(id) - HIT_LATENCY) / RESEND_ROUND;
+    $display("FIGURE resend_rounds_uncounted %0d", lost);
+    if (lost <= 2)
+      fail($sformatf("uncounted losses: core 0 slot 0 lost %0d arbitrations, so the sequence did not form", lost));
+    if (lost > LOST_BOUND)
+      fail($sformatf("uncounted losses: core 0 slot 0 lost %0d arbitrations, over %0d", lost, LOST_BOUND));
   endtask
 
   // same-bank contention
@@ -677,6 +733,7 @@ module icache_tb;
     int start;
     int random_delay;
     int single_delay;
+    int core2_delay;
     min_returns = 1500;
     u_l2.configure(8, 30, 6, 80, 100);
     for (int region = 4; region < 8; region++)
@@ -686,12 +743,14 @@ module icache_tb;
     merge_ages();
     cutoff_every_entry();
     slot_starvation();
+    uncounted_losses();
 
     // Cores 0 and 1 loop over cached code one line a cycle and so need bank
     // 0 every fourth cycle; core 2 asks bank 0 for other lines. With three
     // cores on the bank, a fetch loses the arbitration at most twice and
     // then waits behind at most two reservations, so it is taken by its
-    // fifth send: at most 16 cycles late.
+    // fifth send: at most 20 cycles late.
+    void'(u_merge.take_port_delay_max(2));
     for (int round = 0; round < 3; round++) begin
       model_start(200);
       u_merge.limit_port(2, 4 * RESEND_ROUND);
@@ -705,9 +764,10 @@ module icache_tb;
       drain();
       model_stop();
     end
-    $display("FIGURE resend_delay_core2 %0d", u_merge.resend_delay_port_max[2]);
+    core2_delay = u_merge.take_port_delay_max(2);
+    $display("FIGURE resend_delay_core2 %0d", core2_delay);
     void'(u_merge.take_delay_max());
-    if (u_merge.resend_delay_port_max[2] == 0)
+    if (core2_delay == 0)
       fail("core 2 was never rejected by bank 0, so the contention case did not occur");
 
     // Random contention, biased to bank 0, with pairs of cores on one line.
@@ -727,7 +787,7 @@ module icache_tb;
 
     // Every core keeps one fetch at a time in bank 0, so the bound of the
     // reservation rule holds for each: two lost arbitrations and seven
-    // reservations ahead, 36 cycles.
+    // reservations ahead, 45 cycles.
     lines.delete();
     for (int region = 4; region < 8; region++)
       for (int index = 0; index < 16; index++)
@@ -1033,10 +1093,10 @@ module icache_tb;
       for (int b = 0; b < BANKS; b++)
         u_cores.push(2 * b + index % 2, lines[b][index], 16, start + index);
 
-    // rejections of the lines that fit show four cycles after their transfers
+    // rejections of the lines that fit show five cycles after their transfers
     for (int p = 0; p < PORTS; p++)
       low_before[p] = ready_low[p];
-    while (cycle < start + WINDOW_DEPTH + 4) begin
+    while (cycle < start + WINDOW_DEPTH + 5) begin
       @(posedge clk);
       #(period_ns / 4.0);
     end

@@ -6,8 +6,8 @@ package icache_tb_pkg;
   localparam int SLOTS = 16;
   localparam int WAITERS = PORTS * SLOTS;
   localparam int WINDOW_DEPTH = 8;
-  localparam int HIT_LATENCY = 8;
-  localparam int RESEND_ROUND = 4;
+  localparam int HIT_LATENCY = 9;
+  localparam int RESEND_ROUND = 5;
 
   // ring nodes and registers
   localparam int NODE_TOP = 0;

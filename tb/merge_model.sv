@@ -1,7 +1,7 @@
 // Cycle model of each bank's merge decision for phases in which every fetch hits.
 //
-// A fetch that transfers at edge t is sent at t + 1 and decided at t + 2, and
-// a rejection shows as fetch_ready low in the cycle that ends at t + 4. The
+// A fetch that transfers at edge t is sent at t + 1 and decided at t + 3, and
+// a rejection shows as fetch_ready low in the cycle that ends at t + 5. The
 // model runs two edges behind the design: it reads each decision's outcome
 // from fetch_ready, checks it against the merge, allocation and reservation
 // rules, and from that state predicts the edge and mask of every return.
@@ -56,6 +56,10 @@ module merge_model
   localparam int MUST_REJECT = 1;
   localparam int NEEDS_ENTRY = 2;
   localparam int UNDECIDED = 3;
+
+  // edges from a fetch's send and from its transfer to its decision
+  localparam int SEND_TO_DECISION = 2;
+  localparam int TRANSFER_TO_DECISION = SEND_TO_DECISION + 1;
 
   // An entry allocated at decision d has age 0 at d + 1 and frees at d + 5.
   localparam int OPEN_AGES = 3;
@@ -191,6 +195,13 @@ module merge_model
     return value;
   endfunction
 
+  function automatic int take_port_delay_max(int p);
+    int value;
+    value = resend_delay_port_max[p];
+    resend_delay_port_max[p] = 0;
+    return value;
+  endfunction
+
   function automatic void limit_port(int p, int delay_limit);
     resend_delay_limit[p] = delay_limit;
   endfunction
@@ -226,7 +237,7 @@ module merge_model
       if (!modelled[b])
         continue;
       foreach (entries[b][index])
-        if (!entries[b][index].returned && int'(entries[b][index].allocated) + HIT_LATENCY - 2 == edge_now)
+        if (!entries[b][index].returned && int'(entries[b][index].allocated) + HIT_LATENCY - TRANSFER_TO_DECISION == edge_now)
           predicted = index;
       line = ret_addr[42*b +: 42];
       mask = ret_mask[128*b +: 128];
@@ -296,7 +307,7 @@ module merge_model
         return MUST_REJECT;
       // the slot table releases the slot with the gather, which the rules
       // do not place against the decision, so the stimulus keeps out
-      if (entries[b][position].waiters[index] && since <= HIT_LATENCY - 2) begin
+      if (entries[b][position].waiters[index] && since <= HIT_LATENCY - TRANSFER_TO_DECISION) begin
         fail($sformatf("bank %0d: core %0d slot %0d is used again while its return is being gathered (stimulus fault)",
                        b, index / SLOTS, index % SLOTS));
         return UNDECIDED;
@@ -462,13 +473,13 @@ module merge_model
     int bank [PORTS];
 
     for (int p = 0; p < PORTS; p++) begin
-      sent[p] = sends[p].exists(decision - 1);
+      sent[p] = sends[p].exists(decision - SEND_TO_DECISION);
       if (sent[p]) begin
-        send[p] = sends[p][decision - 1];
-        sends[p].delete(decision - 1);
+        send[p] = sends[p][decision - SEND_TO_DECISION];
+        sends[p].delete(decision - SEND_TO_DECISION);
         bank[p] = bank_of(send[p].line);
       end
-      if (!ready[p] && !sent[p] && decision - 1 > started && accepting)
+      if (!ready[p] && !sent[p] && decision - SEND_TO_DECISION > started && accepting)
         fail($sformatf("core %0d: fetch_ready low at cycle %0d, but no send of that core was decided at cycle %0d",
                        p, decision + 2, decision));
     end

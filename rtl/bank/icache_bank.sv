@@ -115,6 +115,7 @@ module icache_bank #(
 
   // Merge stage
   logic [WINDOW_DEPTH-1:0][39:0] entry_line;
+  logic [WINDOW_DEPTH-1:0][39:0] entry_line_next;
   logic [WINDOW_DEPTH-1:0]       entry_live;
   logic [WINDOW_DEPTH-1:0]       entry_open;
   logic [WINDOW_DEPTH-1:0]       entry_free;
@@ -125,6 +126,7 @@ module icache_bank #(
   logic [7:0][4:0]               taken_entry;
   logic [7:0][3:0]               taken_slot;
   logic                          alloc;
+  logic [WINDOW_DEPTH-1:0]       alloc_select;
   logic [4:0]                    alloc_entry;
   logic [39:0]                   alloc_line;
   logic [5:0]                    alloc_set;
@@ -137,7 +139,7 @@ module icache_bank #(
     .in_valid     (in_valid),
     .in_line      (in_line),
     .in_slot      (in_slot),
-    .entry_line   (entry_line),
+    .entry_line_next (entry_line_next),
     .entry_live   (entry_live),
     .entry_open   (entry_open),
     .entry_free   (entry_free),
@@ -148,6 +150,7 @@ module icache_bank #(
     .taken_entry  (taken_entry),
     .taken_slot   (taken_slot),
     .alloc        (alloc),
+    .alloc_select (alloc_select),
     .alloc_entry  (alloc_entry),
     .alloc_line   (alloc_line),
     .alloc_set    (alloc_set),
@@ -179,8 +182,7 @@ module icache_bank #(
     .rst           (core_rst),
     .cutoff        (cutoff),
     .invalidate    (invalidate),
-    .alloc         (alloc),
-    .alloc_entry   (alloc_entry),
+    .alloc_select  (alloc_select),
     .alloc_line    (alloc_line),
     .compare_valid (compare_valid),
     .compare_hit   (compare_hit),
@@ -188,6 +190,7 @@ module icache_bank #(
     .fill_entry    (fill_held_entry),
     .fill_close    (fill_close),
     .entry_line    (entry_line),
+    .entry_line_next (entry_line_next),
     .entry_live    (entry_live),
     .entry_open    (entry_open),
     .entry_free    (entry_free),
@@ -200,7 +203,9 @@ module icache_bank #(
   logic [4:0]   gather_entry_next;
   logic [127:0] gather_mask;
 
-  icache_bank_slots u_slots (
+  icache_bank_slots #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_slots (
     .clk          (clk),
     .rst          (core_rst),
     .write_valid  (req_taken),

@@ -1,8 +1,9 @@
-// Merge decision of the bank. Each cycle the eight registered fetches are compared with every live
-// window entry, with the entry allocated in the previous cycle (held here until the window has it) and
-// with each other. A fetch that meets an open entry merges into it, while a closing entry or a waiting
-// wave slot rejects it. Fetches that need an entry compete for one allocation, round-robin among ports
-// unless a port holds the reservation after two rejections in a row.
+// Merge decision of the bank, in two stages. The compare stage matches the eight registered fetches
+// against the window lines as they will stand in the next cycle and registers the results. In the decision
+// stage a fetch that meets an open entry, or the entry allocated in the previous cycle (held here until the
+// window has it), merges into it, while a closing entry or a waiting wave slot rejects it. Fetches that need
+// an entry compete for one allocation, round-robin among ports unless a port holds the reservation after
+// two rejections in a row. Every port on the winning line is taken with it.
 module icache_bank_merge #(
   parameter int WINDOW_DEPTH = 16
 ) (
@@ -13,7 +14,7 @@ module icache_bank_merge #(
   input  logic [7:0][39:0]              in_line,
   input  logic [7:0][3:0]               in_slot,
 
-  input  logic [WINDOW_DEPTH-1:0][39:0] entry_line,
+  input  logic [WINDOW_DEPTH-1:0][39:0] entry_line_next,
   input  logic [WINDOW_DEPTH-1:0]       entry_live,
   input  logic [WINDOW_DEPTH-1:0]       entry_open,
   input  logic [WINDOW_DEPTH-1:0]       entry_free,
@@ -25,6 +26,7 @@ module icache_bank_merge #(
   output logic [7:0][4:0]               taken_entry,
   output logic [7:0][3:0]               taken_slot,
   output logic                          alloc,
+  output logic [WINDOW_DEPTH-1:0]       alloc_select,
   output logic [4:0]                    alloc_entry,
   output logic [39:0]                   alloc_line,
   output logic [5:0]                    alloc_set,
@@ -35,7 +37,39 @@ module icache_bank_merge #(
     return low * 7 - (low * (low - 1)) / 2 + (high - low - 1);
   endfunction
 
-  // Window and pending entry compares
+  // Compare stage
+  // Each fetch is compared with the lines that the window will hold in the decision cycle, which include
+  // the entry written at the edge between. The entry allocated in the cycle before the decision is still
+  // pending then, and is compared in the decision stage.
+  logic [7:0][WINDOW_DEPTH-1:0] next_equal;
+
+  for (genvar p = 0; p < 8; p++) begin : g_compare
+    for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
+      assign next_equal[p][e] = in_line[p] == entry_line_next[e];
+    end
+  end
+
+  // Compare register
+  logic [7:0]                   fetch_valid;
+  logic [7:0][39:0]             fetch_line;
+  logic [7:0][3:0]              fetch_slot;
+  logic [7:0][WINDOW_DEPTH-1:0] line_equal;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= '0;
+    end else begin
+      fetch_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_line <= in_line;
+    fetch_slot <= in_slot;
+    line_equal <= next_equal;
+  end
+
+  // Window and pending entry matches
   logic [7:0][WINDOW_DEPTH-1:0] window_match;
   logic [7:0]                   pending_match;
   logic [7:0]                   any_match;
@@ -43,11 +77,8 @@ module icache_bank_merge #(
   logic [7:0][4:0]              match_entry;
 
   for (genvar p = 0; p < 8; p++) begin : g_port
-    for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
-      assign window_match[p][e] = entry_live[e] & (in_line[p] == entry_line[e]);
-    end
-
-    assign pending_match[p] = alloc & (in_line[p] == alloc_line);
+    assign window_match[p] = entry_live & line_equal[p];
+    assign pending_match[p] = alloc & (fetch_line[p] == alloc_line);
     assign any_match[p] = (|window_match[p]) | pending_match[p];
     assign open_match[p] = (|(window_match[p] & entry_open)) | (pending_match[p] & pending_open);
   end
@@ -73,7 +104,7 @@ module icache_bank_merge #(
   for (genvar p = 0; p < 8; p++) begin : g_row
     for (genvar q = 0; q < 8; q++) begin : g_column
       if (p < q) begin : g_upper
-        assign pair_equal[pair_index(p, q)] = in_line[p] == in_line[q];
+        assign pair_equal[pair_index(p, q)] = fetch_line[p] == fetch_line[q];
         assign same_line[p][q] = pair_equal[pair_index(p, q)];
       end else if (p > q) begin : g_lower
         assign same_line[p][q] = pair_equal[pair_index(q, p)];
@@ -89,7 +120,7 @@ module icache_bank_merge #(
   for (genvar p = 0; p < 8; p++) begin : g_slot
     logic [15:0] port_slots;
     assign port_slots = slot_valid[16 * p +: 16];
-    assign slot_busy[p] = port_slots[in_slot[p]] | (taken[p] & (taken_slot[p] == in_slot[p]));
+    assign slot_busy[p] = port_slots[fetch_slot[p]] | (taken[p] & (taken_slot[p] == fetch_slot[p]));
   end
 
   // Free entry
@@ -98,14 +129,7 @@ module icache_bank_merge #(
   logic [4:0]              first_free;
   logic                    free_any;
 
-  always_comb begin
-    free_vector = entry_free;
-    for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      if (alloc && alloc_entry == 5'(e)) begin
-        free_vector[e] = 1'b0;
-      end
-    end
-  end
+  assign free_vector = entry_free & ~alloc_select;
 
   for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_first_free
     if (e == 0) begin : g_lowest
@@ -130,6 +154,7 @@ module icache_bank_merge #(
   logic [7:0][1:0] reject_count;
   logic [7:0][3:0] tracked_slot;
   logic [7:0]      tracked;
+  logic [7:0]      rejected;
   logic [7:0]      slot_reserved;
   logic [7:0]      reject_twice;
   logic [7:0]      reserve_mask;
@@ -150,8 +175,45 @@ module icache_bank_merge #(
   // of an entry, and the reservation names that slot. Counting by port alone let the port's other slots
   // use up its reservation while the first slot kept losing.
   for (genvar p = 0; p < 8; p++) begin : g_tracked
-    assign tracked[p] = reject_count[p] != 2'd0 && in_slot[p] == tracked_slot[p];
+    assign tracked[p] = reject_count[p] != 2'd0 && fetch_slot[p] == tracked_slot[p];
     assign slot_reserved[p] = reserved[p] & tracked[p];
+  end
+
+  // Rejection count of the tracked slot, to 2
+  // The count and the tracked slot are updated one cycle after each decision, from the registered outcome,
+  // which keeps the decision's own path short. reject_count and tracked_slot are the values in force now.
+  logic [7:0]      last_rejected;
+  logic [7:0]      last_tracked;
+  logic [7:0][1:0] last_count;
+  logic [7:0][3:0] last_slot;
+
+  for (genvar p = 0; p < 8; p++) begin : g_reject_count
+    always_comb begin
+      reject_count[p] = last_count[p];
+      if (taken[p] && last_tracked[p]) begin
+        reject_count[p] = 2'd0;
+      end else if (last_rejected[p] && (last_count[p] == 2'd0 || last_tracked[p]) && !last_count[p][1]) begin
+        reject_count[p] = last_count[p] + 2'd1;
+      end
+    end
+
+    assign tracked_slot[p] = (last_rejected[p] && last_count[p] == 2'd0) ? taken_slot[p] : last_slot[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_rejected <= '0;
+      last_tracked <= '0;
+      last_count <= '0;
+    end else begin
+      last_rejected <= rejected;
+      last_tracked <= tracked;
+      last_count <= reject_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_slot <= tracked_slot;
   end
 
   assign reservation_active = |(reserved & reject_twice);
@@ -167,7 +229,7 @@ module icache_bank_merge #(
     end
   end
 
-  assign need_entry = in_valid & ~slot_busy & ~any_match;
+  assign need_entry = fetch_valid & ~slot_busy & ~any_match;
   assign eligible = need_entry & reserve_mask;
 
   for (genvar p = 0; p < 8; p++) begin : g_grant
@@ -184,7 +246,8 @@ module icache_bank_merge #(
     assign group_taken[q] = need_entry[q] & (|same_as_winner);
   end
 
-  assign take = in_valid & ~slot_busy & (open_match | group_taken);
+  assign take = fetch_valid & ~slot_busy & (open_match | group_taken);
+  assign rejected = need_entry & ~take;
 
   // Line of the winning port
   logic [39:0] winner_line;
@@ -192,7 +255,7 @@ module icache_bank_merge #(
   always_comb begin
     winner_line = '0;
     for (int p = 0; p < 8; p++) begin
-      winner_line = winner_line | ({40{grant[p]}} & in_line[p]);
+      winner_line = winner_line | ({40{grant[p]}} & fetch_line[p]);
     end
   end
 
@@ -208,9 +271,11 @@ module icache_bank_merge #(
     if (rst) begin
       taken <= '0;
       alloc <= 1'b0;
+      alloc_select <= '0;
     end else begin
       taken <= take;
       alloc <= alloc_now;
+      alloc_select <= {WINDOW_DEPTH{alloc_now}} & first_free_onehot;
     end
   end
 
@@ -221,7 +286,7 @@ module icache_bank_merge #(
   end
 
   always_ff @(posedge clk) begin
-    taken_slot <= in_slot;
+    taken_slot <= fetch_slot;
     alloc_entry <= first_free;
     alloc_line <= winner_line;
   end
@@ -236,27 +301,6 @@ module icache_bank_merge #(
       round_robin <= '0;
     end else if (alloc_now) begin
       round_robin <= next_round;
-    end
-  end
-
-  // Rejections of the tracked slot's fetches that needed an entry, counted to 2
-  for (genvar p = 0; p < 8; p++) begin : g_reject_count
-    logic rejected;
-
-    assign rejected = need_entry[p] & ~take[p];
-
-    always_ff @(posedge clk) begin
-      if (rst || (take[p] && tracked[p])) begin
-        reject_count[p] <= 2'd0;
-      end else if (rejected && (reject_count[p] == 2'd0 || tracked[p]) && !reject_twice[p]) begin
-        reject_count[p] <= reject_count[p] + 2'd1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rejected && reject_count[p] == 2'd0) begin
-        tracked_slot[p] <= in_slot[p];
-      end
     end
   end
 

@@ -2,7 +2,9 @@
 // entry. The table is written from the merge register one cycle after the decision. A gather in that same cycle
 // also collects the decisions still in the merge register, which are then not written, so no slot is
 // lost or returned twice.
-module icache_bank_slots (
+module icache_bank_slots #(
+  parameter int WINDOW_DEPTH = 16
+) (
   input  logic           clk,
   input  logic           rst,
 
@@ -17,8 +19,11 @@ module icache_bank_slots (
   output logic [127:0]   gather_mask
 );
 
-  logic [127:0][4:0] slot_entry;
-  logic [7:0]        write_gathered;
+  // Entry numbers below WINDOW_DEPTH need fewer than the port's 5 bits, and only those are held.
+  localparam int ENTRY_BITS = $clog2(WINDOW_DEPTH);
+
+  logic [127:0][ENTRY_BITS-1:0] slot_entry;
+  logic [7:0]                   write_gathered;
 
   // Each port's sixteen slots have their own copy of the gather register, to keep its fan-out low.
   for (genvar p = 0; p < 8; p++) begin : g_port
@@ -46,7 +51,7 @@ module icache_bank_slots (
       logic pending_gathered;
 
       assign pending = write_valid[p] && write_slot[p] == 4'(s);
-      assign held_gathered = slot_valid[I] && gather && slot_entry[I] == gather_entry;
+      assign held_gathered = slot_valid[I] && gather && 5'(slot_entry[I]) == gather_entry;
       assign pending_gathered = pending & write_gathered[p];
       assign gather_mask[I] = held_gathered | pending_gathered;
 
@@ -62,7 +67,7 @@ module icache_bank_slots (
 
       always_ff @(posedge clk) begin
         if (pending) begin
-          slot_entry[I] <= write_entry[p];
+          slot_entry[I] <= write_entry[p][ENTRY_BITS-1:0];
         end
       end
     end

@@ -10,8 +10,7 @@ module icache_bank_window #(
   input  logic [7:0]                    cutoff,
   input  logic                          invalidate,
 
-  input  logic                          alloc,
-  input  logic [4:0]                    alloc_entry,
+  input  logic [WINDOW_DEPTH-1:0]       alloc_select,
   input  logic [39:0]                   alloc_line,
 
   input  logic                          compare_valid,
@@ -22,6 +21,7 @@ module icache_bank_window #(
   input  logic                          fill_close,
 
   output logic [WINDOW_DEPTH-1:0][39:0] entry_line,
+  output logic [WINDOW_DEPTH-1:0][39:0] entry_line_next,
   output logic [WINDOW_DEPTH-1:0]       entry_live,
   output logic [WINDOW_DEPTH-1:0]       entry_open,
   output logic [WINDOW_DEPTH-1:0]       entry_free,
@@ -59,7 +59,7 @@ module icache_bank_window #(
   for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
     logic allocate;
 
-    assign allocate = alloc && alloc_entry == 5'(e);
+    assign allocate = alloc_select[e];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -97,10 +97,11 @@ module icache_bank_window #(
       end
     end
 
+    // The merge stage compares each fetch with the line after this edge.
+    assign entry_line_next[e] = allocate ? alloc_line : entry_line[e];
+
     always_ff @(posedge clk) begin
-      if (allocate) begin
-        entry_line[e] <= alloc_line;
-      end
+      entry_line[e] <= entry_line_next[e];
     end
 
     assign entry_free[e] = state[e] == FREE;

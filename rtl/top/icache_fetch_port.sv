@@ -1,8 +1,8 @@
-// One fetch port. A fetch is sent to the banks in the cycle after its transfer, then waits in two
+// One fetch port. A fetch is sent to the banks in the cycle after its transfer, then waits in three
 // pending stages until its bank reports it taken or rejected. A rejected fetch moves to the retry
 // register and fetch_ready drops for one cycle at the same edge, so the retry is always sent in the
 // next cycle and the retry register is empty again before the next rejection can arrive. The port
-// therefore never holds more than four fetches that are not yet taken.
+// therefore never holds more than five fetches that are not yet taken.
 module icache_fetch_port (
   input  logic        clk,
   input  logic        rst,
@@ -31,6 +31,10 @@ module icache_fetch_port (
   logic [3:0]  second_bank;
   logic [39:0] second_line;
   logic [3:0]  second_slot;
+
+  logic [3:0]  third_bank;
+  logic [39:0] third_line;
+  logic [3:0]  third_slot;
   logic        rejected;
 
   logic        retry_valid;
@@ -77,9 +81,11 @@ module icache_fetch_port (
     if (rst) begin
       first_bank <= 4'b0000;
       second_bank <= 4'b0000;
+      third_bank <= 4'b0000;
     end else begin
       first_bank <= send_bank;
       second_bank <= first_bank;
+      third_bank <= second_bank;
     end
   end
 
@@ -88,10 +94,12 @@ module icache_fetch_port (
     first_slot <= send_slot;
     second_line <= first_line;
     second_slot <= first_slot;
+    third_line <= second_line;
+    third_slot <= second_slot;
   end
 
-  // The addressed bank answers two cycles after the send.
-  assign rejected = (second_bank != 4'b0000) && ((second_bank & req_taken) == 4'b0000);
+  // The addressed bank answers three cycles after the send.
+  assign rejected = (third_bank != 4'b0000) && ((third_bank & req_taken) == 4'b0000);
 
   // retry register
   always_ff @(posedge clk) begin
@@ -103,10 +111,10 @@ module icache_fetch_port (
   end
 
   always_ff @(posedge clk) begin
-    if (second_bank != 4'b0000) begin
-      retry_bank <= second_bank;
-      retry_line <= second_line;
-      retry_slot <= second_slot;
+    if (third_bank != 4'b0000) begin
+      retry_bank <= third_bank;
+      retry_line <= third_line;
+      retry_slot <= third_slot;
     end
   end
 
