@@ -98,10 +98,11 @@ $(TOP)/.inputs/detail_route: FORCE $(TOP)/5_1_global_route.odb $(TOP_LATE) $(FLO
 $(TOP)/5_2_route.odb: $(TOP)/.inputs/detail_route
 	$(call openroad_stage,icache_top,detail_route,5_2_route,$(TOP_SDC))
 
-$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/.inputs/eco
+	$(call openroad_stage,icache_top,eco_extract,5_3_eco_extract,$(TOP_SDC))
 	$(call openroad_stage,icache_top,eco,5_3_eco,$(TOP_SDC))
 
 $(TOP)/.inputs/final: FORCE $(TOP)/5_3_eco.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl

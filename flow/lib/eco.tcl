@@ -15,10 +15,8 @@ source $layer_rc_tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics of the routed wires, one extraction for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco_routed.spef
+# Parasitics of the routed wires, extracted in a session of its own (eco_extract.tcl): extraction
+# drops the detailed router's patches from the database in memory, and the ECO keeps the wires.
 read_spef $build/5_3_eco_routed.spef
 
 # Port budgets from the mean clock arrival on the extracted wires
@@ -97,11 +95,8 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion {*}[incremental_route_args] \
     -congestion_report_file $build/reports/eco_global_route_congestion.rpt
 
-# Nets whose pins changed, moved or are new are counted. Once the incremental global route has given
-# them guides, every signal net loses its wires and is routed again from the guides: on the bank, a
-# detailed route that kept the other nets' wires reported 1.8 million violations before the end of its
-# first round, and was stopped. The wires go only after the global route, which otherwise takes every
-# net without wires as new and stopped with GRT-0232.
+# Only the nets whose pins changed, moved or are new lose their wires. The wires go after the global
+# route, which otherwise takes every net without wires as new and stopped with GRT-0232.
 set pins_after [net_pins]
 set changed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -109,15 +104,16 @@ foreach net [[ord::get_db_block] getNets] {
     if {![dict exists $pins_after $name]} {
         continue
     }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-        incr changed
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
+        continue
     }
+    incr changed
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 70 "$changed nets changed by the repair, every signal net is routed again"
+utl::info FLW 70 "$changed nets changed by the repair are routed again"
 set route_args [list -output_drc $build/reports/eco_detail_route_drc.rpt -verbose 1]
 if {[info exists route_rounds]} {
     lappend route_args -droute_end_iter $route_rounds
