@@ -310,3 +310,148 @@ logic's east-west wires spread over the data SRAMs:
 
 .. image:: images/bank_closure_routed.png
    :width: 480
+
+Run J: the compare stage, to sign-off
+-------------------------------------
+
+The compare stage of ``runs/bank_merge_stage.rst`` went into the RTL at commit d59c372 (hit latency 9 in
+every bank, review row C11). The bank was then built from an empty build folder through make (``make
+bank-place``, ``bank-route``, ``bank-eco``, ``bank-gds``, ``bank-views``, eight threads) with the scripts
+of run H and one change to the ECO stage (below). The stages now run in minutes where run H took hours,
+because no stage has a missed clock to repair: place 5 min, tree 5 min, global route 3 min (two extra
+rounds to zero overflow, where run H needed 22), detailed route 16 min to zero violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Cells
+     - Notes
+   * - placement
+     - +5.8
+     - +11.8
+     - 25,905
+     - ideal clocks
+   * - clock tree
+     - -17.8
+     - +4.1
+     - 27,437
+     - 612 hold cells (417 in run H)
+   * - global route
+     - +21.0
+     - +6.0
+     - 27,474
+     - 15 hold cells, overflow 0
+   * - detailed route, extracted
+     - +22.8
+     - -5.1
+     - 27,474
+     - 0 violations; the hold misses are fill-slice data inputs
+   * - ECO
+     - +22.8
+     - +0.7
+     - 27,573
+     - 198 nets routed again, 0 violations in 4 rounds
+   * - sign-off
+     - +22.8
+     - +2.2
+     - 27,573
+     - flow's last report within 0.1 ps (setup) and 1.5 ps (hold)
+
+The ECO stage of run H routed every signal net again from its guides and lost 78 ps on the way (-229.8
+ps before the repair, -307.9 ps after the reroute). Its earlier attempt to keep the unchanged nets' wires
+had reported 1.8 million violations, and that session had extracted parasitics in memory before routing,
+which is the same extraction that drops the router's patches. The ECO now reads parasitics extracted in a
+session of its own (``flow/lib/eco_extract.tcl``) and routes again only the nets whose pins changed. On run
+H's routed database the kept-wire route started at 12,751 violations after its first round (the full route
+of run J started at 7,967) and was stopped there, since run J's own ECO gave the answer: 228, 94, 92 and 0
+violations in four rounds, nine minutes in all, with setup unchanged at +22.8 ps.
+
+The sign-off run (``signoff run signoff/icache_bank.toml --record``, GDS of commit 2981406) passes every
+check; slack, clocks and electrical, which failed in run H, pass too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run H
+     - Run J
+   * - setup, SS / TT / FF
+     - -308 / -47 / -0.4 ps
+     - +22.8 / +135.0 / +174.6 ps
+   * - hold, FF / TT / SS
+     - -14.6 ps at FF
+     - +2.2 / +11.7 / +18.7 ps
+   * - port registers from the mean arrival at SS (limit 47)
+     - 67 ps
+     - 24.3 ps
+   * - clock skew, clock-pin slew
+     - 150 ps, passes
+     - 39 ps, 17.7 ps
+   * - slew violations at SS
+     - 31
+     - 0
+   * - cells (placed, without fill)
+     - 32,617
+     - 27,573
+   * - cell area
+     - 4,413 um2
+     - 3,985 um2
+   * - IR drop, power on the workload
+     - 0.71%, 38.5 mW
+     - 0.65%, 38.4 mW
+
+Without the missed merge cycle, setup repair no longer upsized and buffered the fetch fan-out, and the port
+registers' spread stayed near the tree stage's. The hold margin inside the bank is 2.2 ps at sign-off,
+short of the 5 ps that flat timing is expected to take away; the ECO repaired hold to +6.0 ps on its own
+parasitics, and the reroute of the 198 nets took 5.3 ps of it. Flat timing decides whether it holds.
+
+.. image:: images/bank_run_j_routed.png
+   :width: 480
+
+Why run H's port registers spread after routing
+-----------------------------------------------
+
+We measured the port registers' arrivals (the 1,617 registers on paths to or from ports, against the mean of
+all 3,613 clock sinks, SS) on each of run H's databases. The tree's cells were the same 847 in every one of
+them, and the ECO's full reroute added only 0.4 ps; the growth came with the wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run H database
+     - Worst port register
+     - Over 47 ps
+     - Fill slices
+     - Return slices
+   * - tree stage (its M5 clock-wire estimate)
+     - 28.4 ps
+     - 0
+     - +0.1 ps
+     - +1.2 ps
+   * - global route (estimate)
+     - 56.5 ps
+     - 153
+     - +40.3 ps
+     - +17.1 ps
+   * - detailed route (extracted)
+     - 66.5 ps
+     - 471
+     - +48.2 ps
+     - +15.0 ps
+   * - final (its SPEF)
+     - 66.9 ps
+     - 487
+     - +48.6 ps
+     - +14.8 ps
+
+Two things combine. The tree builder clustered the 19 slice clock gates in groups of up to four over a
+diameter of 168 um, so the nets above the gates run 60 to 130 um, and the tree was balanced with the M5
+clock-wire estimate (19 ohm/um, 0.17 fF/um) where the routed clock wires extract at 22 to 32 ohm/um and 0.20
+to 0.34 fF/um with many vias. ``clknet_1_0__leaf_clk``, above fill gates 0, 1 and 6, went from 20 to 56
+ps of wire delay. A trial tree on run H's placement with an estimate of 50 ohm/um and 0.25 fF/um and gate
+clusters of at most 30 um read 35.5 ps on a global route, but took 961 hold cells against 417, and was not
+routed further. Run J's routed bank reads 24.3 ps with the committed tree settings, so the change was not
+made; it stays the first thing to try if a later netlist spreads again.

@@ -5,8 +5,9 @@ After bank run H (``runs/bank_closure.rst``) the bank still misses setup at the 
 sign-off, and every one of the worst paths has one shape: from the fetch input register ``in_line``
 through the compare of the fetch with the window and the port arbitration into ``u_merge/tracked_slot``
 or ``u_merge/reject_count``. This record explains the cause and the change that was prepared for it. The
-change is not in the RTL yet; it was run in a second checkout through the bench, coverage, mutants, the
-protocol models and the bank's flow up to its global route.
+change was first run in a second checkout through the bench, coverage, mutants, the protocol models and the
+bank's flow up to its global route, and went into the RTL at commit d59c372 (run J in
+``runs/bank_closure.rst``, which signs the bank off).
 
 Cause
 -----

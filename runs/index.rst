@@ -209,6 +209,16 @@ in the first column.
      - 0 (router, sign-off's checker and deck)
      - 20,502 die, 4,413 cells
      - 32,617
+   * - bank_closure (run J, compare stage, commit 2981406)
+     - bank
+     - GDS and sign-off: SIGNOFF PASS
+     - +22.8 (sign-off, SS)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (router, sign-off's checker and deck)
+     - 20,594 die, 3,985 cells
+     - 27,573
    * - top_closure (trial: commit 6d225af flow, first pass's netlist and bank views)
      - top
      - clock tree, hold repaired (4,175 cells)
