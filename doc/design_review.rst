@@ -286,5 +286,6 @@ The last column says whether the covering test or run has been made. Bench runs 
      - The line compare gets a stage of its own ahead of the merge decision, against the window's lines as
        they will stand in the decision cycle. The hit latency becomes 9 in all banks, and ``req_taken``
        answers three cycles after the send.
-     - Bench hit latency 9/9/9/9 (``+test=workload``), and the bank's global route at +21.0 ps WNS.
-     - open: bench passed and global route at +21.0 ps; not yet through detailed routing
+     - Bench hit latency 9/9/9/9 (``+test=workload``), and the bank's sign-off, run J in
+       ``runs/bank_closure.rst``: setup +22.8 ps at SS.
+     - closed for the bank (SIGNOFF PASS, run J); the top's flat timing with it is still to run

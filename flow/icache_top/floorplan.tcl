@@ -305,8 +305,8 @@ foreach inst [$block_db getInsts] {
 # The L2 pins stand on the west edge at the mouths of the south and north strips, 170 um from the miss
 # path and the fill buffer in the spine, and a port budget of 420 ps leaves about 490 ps for the register
 # and the wire. The registers that drive or take an L2 pin directly, or through one inverter, therefore
-# sit at the west end of the strip whose mouth holds the pin (the south strip's own region, or the return
-# strip's), and the wire across the die runs inside the cycle between them and the spine.
+# sit at the west end of the strip whose mouth holds the pin, and the wire across the die runs inside the
+# cycle between them and the spine.
 set l2_group [placement_region l2_port $core_left $core_bottom [expr {$core_left + $l2_region_width}] $bank0_bottom]
 proc move_to_group {group inst} {
     if {[$inst getGroup] ne "NULL"} {
@@ -314,7 +314,9 @@ proc move_to_group {group inst} {
     }
     $group addInst $inst
 }
-set north_l2_group [lindex $region_cells 0]
+# The request registers get a region of their own at the strip's west end. In the whole return strip the
+# placer took them to the spine (x = 170 um), and the request paths missed by 65 ps at placement.
+set north_l2_group [placement_region l2_request $core_left $bank2_top [expr {$core_left + $l2_region_width}] $core_top]
 foreach bterm [$block_db getBTerms] {
     set net [$bterm getNet]
     if {![string match l2_* [$bterm getName]] || $net eq "NULL"} {
