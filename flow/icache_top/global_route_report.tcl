@@ -36,9 +36,15 @@ set regions [list \
 
 # Each marker of the congestion report names a congested gcell and its direction.
 set markers [dict create]
-set congestion [open $build/reports/global_route_congestion.rpt r]
+# The router writes no congestion report for a route without overflow.
+set congestion_lines {}
+if {[file exists $build/reports/global_route_congestion.rpt]} {
+    set congestion [open $build/reports/global_route_congestion.rpt r]
+    set congestion_lines [split [read $congestion] "\n"]
+    close $congestion
+}
 set direction ""
-while {[gets $congestion line] >= 0} {
+foreach line $congestion_lines {
     regexp {violation type: *(\S+)} $line -> direction
     if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
         set x [expr {round(($x0 + $x1) / 2 * $dbu)}]
@@ -53,7 +59,6 @@ while {[gets $congestion line] >= 0} {
         dict incr markers "$where, [string tolower $direction]"
     }
 }
-close $congestion
 puts $report "\nCongested gcells by region and direction (the report holds at most 20000)"
 foreach key [lsort [dict keys $markers]] {
     puts $report [format "%-24s %d" $key [dict get $markers $key]]

@@ -3,24 +3,35 @@
 # reaches M8, and an obstruction over the whole die keeps signals off M8, which carries power only.
 set block_db [ord::get_db_block]
 set die [$block_db getDieArea]
-set power_layer [[ord::get_db_tech] findLayer M8]
+set tech [ord::get_db_tech]
+set power_layer [$tech findLayer M8]
 odb::dbObstruction_create $block_db $power_layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 set_routing_layers -signal $min_routing_layer-[$power_layer getName] -clock $clock_min_layer-$max_routing_layer
 
-# The clock tree's non-default rule (double spacing) comes off every net. The top's overflow over the
-# banks cannot be cleared, and with rules on, the router ended each set of rip-up rounds by dropping the
-# rule from a few clock nets and starting the rounds again, four times in 40 minutes.
-set ruled 0
-foreach net [$block_db getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ruled
+# M7 over the banks
+# The router halves a layer's capacity wherever a macro obstructs the layer below, when the default via
+# from that layer up lands wider than 0.8 of its pitch, to leave room for the vias. VIA78 lands 54 nm on
+# M7 (pitch 64 nm), so M7 lost half its tracks over every bank, where no signal via can stand at all:
+# M6 below is the bank's and M8 above carries power. The south banks' returns and the north banks'
+# fetch buses then found too few tracks over the other row, and the rip-up rounds pushed them into the
+# channel's mouth at the spine, which took more overflow the more rounds ran. A via from M7 up with a
+# 32 nm landing is named the router's default for M7, so M7 is not halved. The default vias of the layers
+# below are named as well, since naming any default replaces the router's own choice for every layer,
+# and they are the kit's only vias. The detailed router keeps VIA78, and no signal is routed above M7,
+# so the new via is never drawn.
+if {[$tech findVia VIA78_ROUTE] eq "NULL"} {
+    foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
+        odb::dbStringProperty_create [$tech findVia $name] OR_DEFAULT ""
     }
+    set via [odb::dbTechVia_create $tech VIA78_ROUTE]
+    odb::dbBox_create $via [$tech findLayer M7] -16 -16 16 16
+    odb::dbBox_create $via [$tech findLayer V7] -16 -16 16 16
+    odb::dbBox_create $via $power_layer -27 -20 27 20
+    odb::dbStringProperty_create $via OR_DEFAULT ""
 }
-utl::info FLW 63 "non-default rule taken off $ruled nets"
 
-# Over a bank the router leaves about 2.2 of the 8.9 M7 tracks of a gcell for signals (2.9 held back in
-# the strips), fewer than the 4.2 return wires a micron that cross each north bank: the south banks'
-# returns alone overflowed by 2,808 with 0.15 on M7, and by 216 with none. M7 over a bank carries only
-# straight runs, so it gets no adjustment.
+# M7 over a bank carries only straight runs, so it gets no adjustment.
 set_global_routing_layer_adjustment M7 0.0
+
+# A route without overflow writes no congestion report, so one left by an earlier run is removed.
+file delete $build/reports/global_route_congestion.rpt

@@ -35,22 +35,12 @@ set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}
 # Passes of setup repair after the tree and after global routing
 set repair_passes 100
 
-# The top's first full pass goes to GDS however dirty. Its trial global route still overflowed by 16,185
-# after five rip-up rounds, almost all of it over the banks, where only M7 is free, and one rip-up round
-# took over two minutes once the clock tree stood. The global route therefore stops after ten rounds,
-# the stage carries its overflow into detailed routing instead of stopping, and detailed routing is
-# bounded (its first round alone took over half an hour): route_rounds 1 ran two rounds.
-# Whatever is left shows in the run record and in sign-off.
-set global_route_rounds 10
-set route_overflow_limit 1000000000
-set route_rounds 1
+# Rip-up rounds of the first global route. With M7 over the banks at its full capacity
+# (flow/icache_top/global_route_setup.tcl) the route after the tree left 65 of overflow after three rounds
+# and 7 after ten, so it gets thirty, and any overflow left stops the stage.
+set global_route_rounds 30
+set route_overflow_limit 0
 
-# An incremental global route after a repair (and in the ECO) runs its rip-up rounds again over the whole
-# design while overflow is left, about two minutes a round at the top: two rounds each.
-set incremental_route_rounds 2
-
-# In this dirty pass the top is routed as its clock tree stage left it (hold repaired, setup not): the
-# incremental route after the global route's electrical repair (1,032 buffers) had not ended after 18
-# minutes on the overflowing top. The ECO passes the routed database on unchanged as well.
-set global_route_repair 0
-set eco_repair 0
+# An incremental global route after a repair runs its rip-up rounds again over the whole design while
+# overflow is left, about half a minute a round at the top.
+set incremental_route_rounds 10
