@@ -315,14 +315,20 @@ proc move_to_group {group inst} {
     $group addInst $inst
 }
 # The request registers get a region of their own at the strip's west end. In the whole return strip the
-# placer took them to the spine (x = 170 um), and the request paths missed by 65 ps at placement.
-set north_l2_group [placement_region l2_request $core_left $bank2_top [expr {$core_left + $l2_region_width}] $core_top]
+# placer took them to the spine (x = 170 um), and the request paths missed by 65 ps at placement. The high
+# fill bits stay in the return strip: with them in that region too, the global route after the repairs
+# overflowed in 151 gcells of that corner (GRT-0232).
+set north_l2_group [lindex $region_cells 0]
+set request_group [placement_region l2_request $core_left $bank2_top [expr {$core_left + $l2_region_width}] $core_top]
 foreach bterm [$block_db getBTerms] {
     set net [$bterm getNet]
     if {![string match l2_* [$bterm getName]] || $net eq "NULL"} {
         continue
     }
     set group [expr {[$bterm getName] in $north_ports ? $north_l2_group : $l2_group}]
+    if {[string match l2_req_* [$bterm getName]]} {
+        set group $request_group
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]

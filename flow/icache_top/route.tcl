@@ -44,3 +44,8 @@ set route_overflow_limit 0
 # An incremental global route after a repair runs its rip-up rounds again over the whole design while
 # overflow is left, about half a minute a round at the top.
 set incremental_route_rounds 10
+
+# Detailed routing stops after twenty rounds. On a trial of this floorplan it was at 8 violations after
+# thirteen rounds and at 3 from the fifteenth to the twenty-second, about a minute a round; the ECO's
+# route works on what is left.
+set route_rounds 20
