@@ -214,7 +214,8 @@ The last column says whether the covering test or run has been made. Bench runs 
        the strips' mouths, the die grows to the area goal less 0.5%, and M7 has no layer adjustment.
      - Trial global route of the placed top at zero overflow, then the routed top at zero violations
        (``runs/top_closure.rst``).
-     - open: trial route 639 before the tree, 588 after it on the first pass's bank views
+     - global route closed: 0 overflow after the tree and after both repairs, once M7 over the banks kept its
+       full capacity (commit 4e042ee); the routed top has 1 router violation left (``runs/top_closure.rst``)
    * - C2
      - Thousands of hold cells at both levels (2,420 in the bank's tree stage, 6,361 at the top) come from
        clock skew, not short paths.
@@ -223,22 +224,24 @@ The last column says whether the covering test or run has been made. Bench runs 
        the port buffers of registered inputs. Top: open.
      - Clock-tree record with the arrivals at the worst hold endpoints before and after, and the
        hold-cell count (``runs/bank_closure.rst``).
-     - bank: 417 hold cells in the tree stage; top: 1,179 on the final bank views
+     - bank: 612 hold cells in the tree stage, 19 after it (run J); top: 1,044 in the tree stage and 314 in
+       the ECO on run J's bank views
    * - C3
      - Shift-mode hold gets no repair in the flow.
      - serious
      - The scan flops' hold check on SI is unconditional, so the flow's func-mode repair already covers
        every scan link; a shift-mode check with ``scan_en`` free was clean on the bank (+4.2 ps).
      - Sign-off's hold in scan_shift at SS and FF on both levels.
-     - bank: hold -14.6 ps at FF in scan_shift on three scan links (run H); top open
+     - passed for the bank (run J, +2.2 ps at FF in both modes); top +1.2 ps at FF in both modes (commit
+       4e042ee)
    * - C4
      - The flow's last report disagreed with sign-off by over 1 ns in the first pass.
      - serious
      - The final and ECO reports read the extracted parasitics, then the constraints, so the budgets'
        mean clock arrival is measured on the wires.
      - Both figures within 10 ps in the closure record.
-     - bank: setup -307.9 ps in the flow against -308.0 in sign-off, hold -11.2 against -14.6 (run H); top
-       open
+     - bank: setup +22.8 ps against +22.8, hold +0.7 against +2.2 (run J); top: setup -117.0 against
+       -118.6, hold +5.7 against +1.2 (commit 4e042ee)
    * - C5
      - The bank's merge logic is crowded beneath the data SRAMs.
      - minor
@@ -252,31 +255,32 @@ The last column says whether the covering test or run has been made. Bench runs 
      - serious
      - Bank: a fanout limit of 8 while the tree is built adds a level. Top: open.
      - Sign-off's clocks check and the own clock-slew check on the final layouts.
-     - bank: sign-off's clock-pin slew passes (run H); own clock-path check and top open
+     - bank passes (17.7 ps, run J); top clock-pin slew 22 ps, passes (commit 4e042ee)
    * - C7
      - Port registers up to 269 ps (bank) and 169 ps (top) from the mean arrival.
      - serious
      - As C2 and C6.
      - Sign-off's clocks check.
-     - open: bank 67 ps after routing (28 ps placed); top -31 to +13 ps on a trial placement
+     - bank passes (24.3 ps, run J); top clk passes, ring_clk 304 ps against 250 (commit 4e042ee)
    * - C8
      - The top's IR drop is 6.85% at the fill-buffer register files.
      - serious
      - Denser M8, five M9 straps under each bump column, a grid of its own for each register file.
      - Sign-off's IR check with the banks loaded.
-     - open: own analysis 1.35% / 1.60% on the first pass's loads, no sign-off run yet
+     - passed: sign-off 1.89% (commit 4e042ee)
    * - C9
      - The top's LVS traced nothing, because the bank's GDS and abstract differ.
      - serious
      - The bank's LEF, Liberty and GDS all come from its one final database.
      - Sign-off's lvs on the top.
-     - open
+     - passed: sign-off's lvs on the top (commit 4e042ee)
    * - C10
      - All stages after placement were run by hand, with stamps set back by hand.
      - serious
      - Every stage runs through make from an empty build folder.
      - One ``make signoff`` from a clean checkout.
-     - open: the bank's closure pass ran through make; no whole ``make signoff`` yet
+     - open: both levels of run J ran through make stage by stage from an empty build folder; no whole
+       ``make signoff`` from a clean checkout yet
    * - C11
      - After global route the bank's setup path from ``in_line`` through the line compare and the
        arbitration to ``tracked_slot`` needs 1,178 ps where 861 ps are available at the slow corner. The eight

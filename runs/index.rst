@@ -249,3 +249,23 @@ in the first column.
      - not run
      - 107,288 die, 5,213 cells
      - 32,968
+   * - top_closure (make, run J's bank views, commit e6d1088: L2 request and high fill bits in one region)
+     - top
+     - global route, stopped by GRT-0232 after the repairs
+     - -44.3 after the tree; -102.0 at global route before repair
+     - not reached
+     - -30.0 before repair
+     - 151 gcells (incremental route)
+     - not run
+     - 107,288 die
+     - 1,252 hold cells in the tree stage
+   * - top_closure (make, run J's bank views, commit 4e042ee)
+     - top
+     - GDS and sign-off: 20 checks pass, drc, lvs, ir, equiv and levels among them
+     - -118.6 (sign-off, SS)
+     - not recorded here
+     - +1.2 (FF)
+     - 0
+     - 1 (router and sign-off's checker)
+     - 107,288 die, 5,452 cells
+     - 34,595

@@ -150,3 +150,220 @@ beside their bank pins and a utilization of 0.833. Its tree stage (``make top-ct
 6,361 in the first pass), 204 port buffers of registered inputs made delay cells, and 32,968 cells. The
 north banks' conflict between fill inputs and mask returns came from the first pass bank's clock spread,
 and the final bank's narrower tree removed most of it. Nothing after the tree stage has been run.
+
+The top on run J's bank
+-----------------------
+
+With the compare stage in the RTL (commit d59c372) the bank was signed off (run J in
+``runs/bank_closure.rst``), and the top was built on its final views through make from an empty build
+folder (``make top-cts``, ``top-global-route``, ``top-route``).
+
+Placement
+~~~~~~~~~
+
+The first placement read -65.2 ps at the slow corner with ideal clocks, on the L2 request paths: the input
+``l2_req_ready`` (budget 420 ps) through the register enables into ``u_miss_unit/l2_req_addr``, and those
+registers into the ``l2_req_addr`` outputs. The floorplan meant these registers to sit at the west end of
+the strip whose mouth holds their pins, but the north strip's L2 registers only joined the return strip's
+region, which spans the die, and the placer took them to the spine::
+
+    u_miss_unit/l2_req_addr[1]$_DFFE_PP_   170.478 275.13   (pins at x = 0, y = 280.7 to 284.1)
+    wire1015/Y -> wire16963/A              263.2 ps slew, 87.1 ps of wire
+
+The request registers now get a region of their own, 40 um wide at the west end of the north strip. A first
+version put the high fill bits there as well; it placed at +21.4 ps, but after the repairs at global route
+the incremental route overflowed in 151 gcells of that corner and stopped the stage (GRT-0232). With only
+the request registers in the region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS (ps)
+     - Hold (ps)
+     - Cells
+     - Notes
+   * - placement, request registers by the spine
+     - -65.2
+     - not judged
+     - 31,503
+     - ideal clocks
+   * - placement, request region
+     - +17.9
+     - not judged
+     - 31,403
+     - ideal clocks
+   * - clock tree
+     - -53.0
+     - +5.5
+     - 33,356
+     - 1,044 hold cells (1,179 on run H's bank, 6,361 in the first pass)
+   * - global route, before repair
+     - -123.9
+     - -51.1
+     -
+     - overflow 0 after 14 rip-up rounds (route 2 min 56 s)
+   * - global route, after repair
+     - +9.4
+     - -0.6
+     - 34,201
+     - 28 buffers for slew, 13 for setup, 186 resized, 1 hold cell
+
+Global route
+~~~~~~~~~~~~
+
+The trial global routes on run H's databases found why the top overflowed after its tree (588 after ten
+rounds with the committed settings, 296 after five). The router halves a layer's capacity wherever a
+block obstructs the layer below, if the default via from that layer upward lands wider than 0.8 of the
+layer's pitch, to leave room for the vias. VIA78 lands 54 nm on M7, whose pitch is 64 nm, so M7 lost half
+its tracks over every bank, where no signal via can stand at all (M6 below belongs to the bank, M8 above
+carries power). The south banks' returns and the north banks' fetch buses then lacked tracks over the other
+row, and the rip-up rounds pushed the excess into the channel's mouth at the spine, the cut with the
+smallest margin in the cut table (515 wires against 595 tracks), which took more overflow the more rounds
+ran. ``flow/icache_top/global_route_setup.tcl`` now names a via with a 32 nm landing on M7 as the router's
+default for M7 (and the kit's own vias for the layers below, since naming one default replaces the
+router's choice on every layer). M7's capacity went from 1,366,929 to 2,571,279. The detailed router
+keeps VIA78 and no signal is routed above M7, so the new via is never drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (run H's top after its tree)
+     - Rip-up rounds
+     - Overflow
+   * - committed settings
+     - 2 / 5
+     - 2,957 / 296
+   * - 0.05 on M2, M4 and M6
+     - 2 / 20
+     - 3,046 / 5,979
+   * - 12 um placement blockage at each channel end (placement and tree run again)
+     - 10
+     - 6,308
+   * - M7 not halved
+     - 3 / 10
+     - 65 / 7
+   * - M7 not halved, global-route stage (30 rounds allowed, no overflow left)
+     - 15
+     - 0
+
+Region adjustments lower than the global one gave the router corrupt capacities (about 38.7 million on M4
+and M6), so none is used. The clock tree's non-default rules stay on: the drawn tree gives no net a rule,
+so the code that took them off had nothing to do. The trial's detailed route on run H's top went from
+14,461 violations after the first round to 8 after the thirteenth and stayed at 3 (M4 spacing) from the
+fifteenth to the twenty-second, where it was stopped; the stage is therefore bounded at twenty rounds and
+the ECO's route works on what is left.
+
+Detailed route and ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-route`` ran the detailed router's twenty rounds in 24 min 47 s: 14,174 violations after the first,
+2,317 and 1,591 after the next two, 3 after the tenth, and 2 at the end, both M3 spacing to VSS beside
+bank 1's west edge (x = 202 um)::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net13521
+        bbox = (201.8520, 91.2290) - (201.8700, 91.2430) on Layer M3
+
+``make top-gds`` then ran the ECO stage (parasitics extracted in their own session, unchanged wires kept),
+the final stage and the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS (ps)
+     - Hold (ps)
+     - Cells
+     - Notes
+   * - detailed route, extracted
+     - -35.4
+     - -15.0
+     - 34,201
+     - 2 router violations
+   * - ECO repair (its own estimate)
+     - +0.4
+     - +6.0
+     -
+     - 78 buffers for slew, 35 resized, 314 hold cells; 867 nets routed again
+   * - ECO route, final report
+     - -117.0 (43 endpoints, TNS -868.5)
+     - +5.7
+     - 34,595
+     - 1 router violation (M3 spacing to VSS at x = 202 um) after twenty rounds
+
+The ECO made setup worse. Its worst path after the reroute is an L2 fill input through a hold cell that
+the repair added::
+
+    l2_fill_data[151] (in)                                   950.4
+    hold19593/Y (HB4xp67_ASAP7_75t_R)   7.8 fF  146.4 ps slew  1128.6
+    wire19422/Y (BUFx2_ASAP7_75t_L)                         1210.9
+    wire9158/Y (HB4xp67_ASAP7_75t_R)                        1456.7
+    u_miss_unit/fill_write_data[151]$_DFF_P_/D              1457.2   slack -117.0
+
+The hold repair placed the delay cell at the port, where it drives the long wire to the next repeater.
+During the repair the new net had no parasitics (the extracted SPEF does not hold it, EST-0027), so the
+delay cell looked like it drove nothing; routed, it takes 178 ps. The bank's ECO added only 4 hold cells
+and did not meet this. The fix is for the ECO to judge the nets that it creates on wires: after the
+incremental global route, estimate the new and changed nets from their guides and repair once more before
+the detailed route. It was not run in this pass.
+
+Sign-off and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/icache_top.toml`` on the GDS of commit 4e042ee, with the bank of run J, passes 20 checks:
+drc (0 judged markers on 221 of 1,102 windows), lvs, equiv, rtl, structure, ir (1.89% against the top's 2%,
+fed over the M9 pins), levels, power (248.2 mW), goals, bench, coverage and mutants among them. The first
+pass's drc, lvs, ir, equiv and rtl failures are gone. It fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass
+     - This run
+   * - slack
+     - setup -364 ps, output -518 ps, hold -97 ps (SS) and -92 ps (FF)
+     - setup -118.6 ps at SS (45 endpoints, the ECO's hold cell above), TT +54.4 ps, FF +127.3 ps; hold +1.2 ps at FF
+   * - routing
+     - 13,048 violations
+     - 1 (M3 spacing to VSS)
+   * - clocks
+     - clk port registers 169 ps from the mean, clock-pin slew 143 ps
+     - clk passes (clock-pin slew 22 ps); ring_clk port registers 304 ps from the mean (limit 250, 9 of 72)
+   * - electrical
+     - 2,476 slews
+     - 44 slews at SS, worst 826 ps at ``u_miss_unit/place11345/A``
+   * - gatesim
+     - passed
+     - ``+test=contention`` fails on both netlists from random starts and from all ones: core 2 is never
+       rejected by bank 0, so the case does not form (the RTL bench passes)
+
+``make flat-timing`` on the two sign-off runs' netlists and parasitics (both levels flat in OpenSTA):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - -108.8
+     - +5.0
+   * - func, FF
+     - +125.8
+     - -9.7
+   * - scan_shift, SS
+     - +664.2
+     - +17.5
+   * - scan_shift, FF
+     - +808.9
+     - +5.8
+
+The flat setup miss is the top's own (the L2 fill inputs above, -108.8 ps flat against -118.6 ps on the
+bank's views). The flat hold miss is on the interface: bank 3's return registers
+(``u_bank3/u_return/g_slice[1].slice_word[17]``) into the top's return registers
+(``u_return3/g_slice[2].slice_word[17]``), -9.7 ps flat where the top's sign-off on the bank's Liberty view
+reads +1.2 ps at worst, so the view is about 11 ps optimistic on these paths, more than the 5 ps that the
+bank keeps inside (+2.2 ps in run J). Each flat session logged 156 warnings that an object named NULL was not
+found while reading the parasitics; they were not traced.

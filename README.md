@@ -8,10 +8,9 @@ cycle, misses go to the cluster's L2, and a slow register ring configures the ca
 The top level (`icache_top`) holds the fetch ports, the return stage, the miss path with its fill buffer and
 the ring's top node.
 
-<img src="runs/images/top_routed.png" width="360" alt="top level of the first pass, routed however dirty">
+<img src="runs/images/top_run_j_routed.png" width="360" alt="routed top level with its four banks">
 
-The picture is the top of the first pass, routed however dirty on the first bank's layout (the routed
-bank of this pass is in `runs/images/bank_closure_routed.png`). The documents
+The picture is the routed top with its four banks (blue), M5 in red and M6 in orange. The documents
 are in `doc/`: the specification (`doc/specification.rst`), the port and register contract
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`) and the derivation of the bank's port budgets (`doc/budgets.rst`). Runs that
@@ -19,49 +18,50 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The bank partition was rebuilt this pass from an empty build folder through
-make, stage by stage, with a new clock tree for hold, routing capacity held back by layer, detailed routing
-to zero router violations and a scripted ECO on the routed database (`runs/bank_closure.rst`). Its whole
-sign-off run (GDS of commit d2c6b8e) passes 23 checks, routing, drc and lvs among them; slack (setup -308 ps
-at SS on the merge path, hold -15 ps on three scan links), electrical (31 slews) and clocks (port registers
-up to 67 ps from the mean, against 47) fail, each in `signoff/pending`. The merge cycle's logic does not fit
-the clock at the slow corner (about 830 ps of the 861 available before any wire), so the bank needs a
-compare stage in its merge pipeline, which moves the hit latency from 8 to 9 cycles in every bank; that
-change was prepared and reviewed but is not in the RTL yet (see Open). The top's floorplan, clock tree and
-power grid were redesigned from counts and trials on the first pass's databases (`runs/top_closure.rst`),
-and the top has not been run again to GDS. Its sign-off figures are still those of the first pass.
+The design is not signed off. The bank partition is: with a line compare stage ahead of its merge decision
+(hit latency 9 in every bank, review row C11), it was rebuilt from an empty build folder through make and
+its sign-off run (run J, GDS of commit 2981406, `signoff run --record`) says SIGNOFF PASS, with setup +22.8 ps
+at SS and hold +2.2 ps at FF (`runs/bank_closure.rst`). The top was then built on that bank's views through
+make to GDS (commit 4e042ee): its global route has no overflow since M7 over the banks keeps its full
+capacity, detailed routing ended at 2 violations and the ECO at 1, and its sign-off run passes 20 checks,
+drc, lvs, equiv, rtl, ir (1.89%) and levels among them. It fails slack (setup -118.6 ps at SS on 45 L2 fill
+inputs, caused by hold cells that the ECO sized without their nets' parasitics), routing (1 violation),
+clocks (ring_clk port registers 304 ps from the mean, limit 250), electrical (44 slews) and gatesim (the
+contention test on the netlists), each in `signoff/pending` (`runs/top_closure.rst`). Flat timing reads
+setup -108.8 ps at SS and hold -9.7 ps at FF on bank 3's returns into the top.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
-change needs a reason from a report, a review row or a failing test.
+change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
+stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run, commit d2c6b8e |
-| Hit latency, banks 0 to 3 | at most 10, equal in all banks | 8, 8, 8, 8 | same run |
-| Bank setup slack, routed, sign-off, SS | not negative | -308 ps (104 endpoints, merge path into `tracked_slot`); TT -47 ps, FF -0.4 ps | `signoff run` on the bank, GDS of commit d2c6b8e |
-| Bank hold slack, routed, sign-off | not negative | -15 ps at FF in both modes (3 endpoints, scan_in into a fill slice's SI) | same run |
-| Flow's last report against sign-off | within 10 ps at SS and FF | setup -307.9 against -308.0 ps; hold -11.2 against -14.6 ps | `make bank-eco` report and the sign-off run above |
-| Bank clock-pin slew, TT | at most 60 ps | passes (155 ps in the first pass) | same run |
-| Bank port registers from the mean arrival | at most 47 ps | 67 ps at SS, 61 at TT, 59 at FF | same run |
-| Bank hold cells | a few hundred | 417 in the tree stage, 632 at the global route, 166 in the ECO (3,786 in the first pass) | `runs/bank_closure.rst`, run H |
-| Bank routed, DRC and LVS | no violation | router 0 after 10 rounds; sign-off's routing, drc and lvs checks pass | same run |
-| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.71% | same run |
-| Bank power on the workload | (recorded) | 38.5 mW | same run |
-| Bank outline | die at most 20,700 um2 | 20,502 um2 (166.158 x 123.390 um) | same run |
-| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,288 um2, 1.300 (373.464 x 287.280 um) in the committed floorplan; the first pass's 103,880 um2 | `flow/icache_top/floorplan.tcl`, commit 9feaefe |
-| Top global route | no overflow | trial of the new floorplan, tree and grid after the tree: 588 after 10 rounds (first pass 24,818) | `runs/top_closure.rst` |
-| Top setup and hold, routed, sign-off | not negative | first pass only: setup -364 ps (SS), output -518 ps, hold -97 ps (SS) and -92 ps (FF) | `signoff run` on the top's first-pass GDS (commit e142f3b) |
-| Top port registers from the mean, clock-pin slew | at most 47 ps, at most 60 ps | drawn tree on the first pass's placement: -31.2 to +13.0 ps at SS, 22.1 ps at TT (first pass routed: 169 ps, 143 ps) | `runs/top_closure.rst` |
-| Top static IR drop | at most 2% | new grid, own analysis on the first pass's loads: 1.35% VDD, 1.60% VSS; first pass sign-off 6.11% and 6.85% | `runs/top_closure.rst` |
-| Top power on the workload | (recorded) | 250.8 mW with each bank at 38.44 mW (first pass) | first-pass top sign-off |
-| Bank cells, placed | about 26,000 | 30,141 at placement, 32,617 routed | run H |
-| Top cells, placed | about 18,000 | 30,873 at placement on the final bank views (setup +21.1 ps, ideal clocks), 32,968 after the tree (1,179 hold cells) | `runs/top_closure.rst` |
-| Total cells | about 122,000 | 151,437 at placement (4 x 30,141 + 30,873) | the two rows above |
-| SLVT share | at most 35% | bank 12.4% routed, top 0.7% after the tree | the records above |
+| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run J (GDS of commit 2981406) |
+| Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 (8 before the compare stage) | same run |
+| Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF (run H: -308 ps at SS) | `signoff run --record` on the bank, run J, GDS of commit 2981406 |
+| Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, +11.7 ps at TT, +18.7 ps at SS, both modes | same run |
+| Flow's last report against sign-off | within 10 ps at SS and FF | setup +22.8 against +22.8 ps; hold +0.7 against +2.2 ps | `make bank-final` report and the sign-off run above |
+| Bank clock-pin slew, TT | at most 60 ps | 17.7 ps (155 ps in the first pass) | same run |
+| Bank port registers from the mean arrival | at most 47 ps | 24.3 ps at SS (run H: 67 ps) | same run |
+| Bank hold cells | a few hundred | 612 in the tree stage, 15 at the global route, 4 in the ECO (3,786 in the first pass) | `runs/bank_closure.rst`, run J |
+| Bank routed, DRC and LVS | no violation | router 0 after 16 min, ECO route 0 in four rounds; sign-off's routing, drc and lvs checks pass | run J |
+| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | run J |
+| Bank power on the workload | (recorded) | 38.4 mW | run J |
+| Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | run J |
+| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | top sign-off, GDS of commit 4e042ee |
+| Top global route | no overflow | 0 after 14 rip-up rounds after the tree, and after both repairs (first pass 24,818) | `make top-global-route`, commit 4e042ee |
+| Top setup and hold, routed, sign-off | not negative | setup -118.6 ps at SS (45 endpoints), +54.4 ps TT, +127.3 ps FF; hold +1.2 ps at FF | top sign-off, GDS of commit 4e042ee |
+| Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk passes; ring_clk 304 ps (9 of 72 registers); clock-pin slew 22 ps | same run |
+| Top static IR drop | at most 2% | 1.89% (first pass 6.85%) | same run |
+| Top power on the workload | (recorded) | 248.2 mW with each bank at 38.41 mW | same run |
+| Bank cells, placed | about 26,000 | 25,905 at placement, 27,573 routed | run J |
+| Top cells, placed | about 18,000 | 31,403 at placement, 34,595 routed | `runs/top_closure.rst`, commit 4e042ee |
+| Total cells | about 122,000 | 134,995 routed (4 x 27,573 + 34,595); 109,557 logic cells by sign-off's count | the two rows above and the top sign-off |
+| SLVT share | at most 35% | bank 4.9% routed, top 1.6% routed | `runs/bank_closure.rst`, `runs/top_closure.rst` |
 | Channels between banks | at most 12 um | 11.906 um | `scripts/check_targets.py` on the first pass's placed top, commit ffc7ce7 |
-| Bank starting utilization | 52% | 52.0% | bank floorplan report, run H |
-| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | landing checks at commit 6d225af |
-| Coverage | 90% of lines and branches | 100% and 100% | landing checks at commit 6d225af |
+| Bank starting utilization | 52% | 52.0% | bank floorplan report, run J |
+| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of run J (bank and top) |
+| Coverage | 90% of lines and branches | 100% and 100% | same runs |
 
 The cell counts are over the plan's estimates and are reported as they are. WINDOW_DEPTH is at the low end
 of its allowed range; most of the excess at the bank is buffering of the fetch lines to the window
@@ -113,27 +113,19 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- The bank's merge cycle misses setup at the slow corner by about 300 ps after routing: on the worst path
-  from `in_line` through the compare with the window and the arbitration into `u_merge/tracked_slot`, the
-  flop, compare and arbitration take about 830 ps of the 861 available before any wire. A compare stage
-  ahead of the decision, with the hit latency moving from 8 to 9 cycles in every bank (the plan allows a
-  register in all banks alike), met timing at the bank's global route (+21.0 ps against -211.3) with the
-  bench, coverage and mutants passing, and a review found no fault against the single-cycle merge
-  decision (`runs/bank_merge_stage.rst`). It is not in the RTL yet: it lands with the rebuild of both
-  levels that it needs.
-- The bank's ECO repair did not hold through its route: repair ended at -158 ps, the routed result read
-  -308 ps, because buffered nets had no parasitics during the repair and the route took other paths.
-- Bank port registers are up to 67 ps from the mean arrival after routing (47 allowed); the placed tree
-  measured 28 ps.
-- The top was placed and its tree built through make on the new floorplan and the final bank views
-  (setup -52.2 ps, hold +6.0 ps with 1,179 hold cells), but its global route's repair, detailed routing to zero violations, ECO, GDS and sign-off remain, and its figures in
-  `signoff/pending` are the first pass's. Its trial global route after the tree still overflows by 588,
-  mostly on M6 in the strips and over the fill-buffer macros; the new grid was not yet taken through
-  detailed routing.
-- The top's IR analysis feeds the grid over whole M9 straps, as sign-off does at the top's M9 pins; fed at
-  single points under the bumps, the new grid reads about 2.2% in the own analysis.
-- `make flat-timing`, `make handoff` and a whole `make signoff` from a clean checkout have not been run on
-  the new databases.
+- Top setup misses by 118.6 ps at SS on 45 L2 fill inputs. The ECO's hold repair put delay cells at the
+  ports while their new nets had no parasitics (EST-0027), and routed they drive long wires (178 ps for one
+  cell). The ECO should judge the nets it creates on their global routes and repair once more before its
+  detailed route (`runs/top_closure.rst`).
+- The top's gate-level simulation fails `+test=contention` from random starts and from all ones, while the
+  RTL bench passes: after reset the case depends on some register's power-up value. The cause was not
+  found in this pass.
+- Top: 1 router violation (M3 spacing to VSS beside bank 1), 44 slews at SS, and ring_clk port registers
+  304 ps from the mean (limit 250).
+- Flat timing holds -9.7 ps at FF on bank 3's returns into the top's return registers, where the bank's
+  Liberty view reads about 11 ps better; the bank keeps only 2.2 ps of hold inside.
+- No release run: `make signoff` from a clean checkout, `signoff run --release` and the hand-off views
+  (`make handoff`) have not been run on these databases.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
