@@ -255,7 +255,8 @@ The last column says whether the covering test or run has been made. Bench runs 
      - serious
      - Bank: a fanout limit of 8 while the tree is built adds a level. Top: open.
      - Sign-off's clocks check and the own clock-slew check on the final layouts.
-     - bank passes (17.7 ps, run J); top clock-pin slew 22 ps, passes (commit 4e042ee)
+     - passed: bank 17.7 ps (run J); top clock-pin slew 22 ps, own clock-path check 202.7 ps on clk and
+       89.2 ps on ring_clk at SS (commit 4e042ee)
    * - C7
      - Port registers up to 269 ps (bank) and 169 ps (top) from the mean arrival.
      - serious

@@ -367,3 +367,7 @@ bank's views). The flat hold miss is on the interface: bank 3's return registers
 reads +1.2 ps at worst, so the view is about 11 ps optimistic on these paths, more than the 5 ps that the
 bank keeps inside (+2.2 ps in run J). Each flat session logged 156 warnings that an object named NULL was not
 found while reading the parasitics; they were not traced.
+
+``make check-targets-top`` on the same sign-off run passes: channels at most 11.892 um (limit 12), SLVT 1.6%
+(569 of 34,595 cells), and the clock-path slew at SS at most 202.7 ps on clk (``clkbuf_u_bank0/A``) and 89.2
+ps on ring_clk, against the SDC's 320 ps (first pass: 362 and 447 ps).

@@ -750,6 +750,10 @@ module icache_tb;
     // cores on the bank, a fetch loses the arbitration at most twice and
     // then waits behind at most two reservations, so it is taken by its
     // fifth send: at most 20 cycles late.
+    // Core 2 is ahead of core 0 in the round-robin whichever of cores 0 and
+    // 1 allocated last, so it is rejected only when it meets core 1 in core
+    // 1's own cycle. Its sends step through all four cycles of the pattern,
+    // because a random offset can miss that cycle in every round.
     void'(u_merge.take_port_delay_max(2));
     for (int round = 0; round < 3; round++) begin
       model_start(200);
@@ -760,7 +764,7 @@ module icache_tb;
         u_cores.push(1, code_line(5, 0, (n + 16 * round) % 64), 16, (n == 0) ? start + round : 0);
       end
       for (int index = 0; index < 8; index++)
-        u_cores.push(2, code_line(6, 0, 4 * ((index + 8 * round) % 16)), 16, start + 3 + 24 * index + int'($urandom_range(3, 0)));
+        u_cores.push(2, code_line(6, 0, 4 * ((index + 8 * round) % 16)), 16, start + 3 + 24 * index + (index + round) % 4);
       drain();
       model_stop();
     end

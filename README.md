@@ -58,7 +58,7 @@ stage (commit d59c372, `runs/bank_merge_stage.rst`).
 | Top cells, placed | about 18,000 | 31,403 at placement, 34,595 routed | `runs/top_closure.rst`, commit 4e042ee |
 | Total cells | about 122,000 | 134,995 routed (4 x 27,573 + 34,595); 109,557 logic cells by sign-off's count | the two rows above and the top sign-off |
 | SLVT share | at most 35% | bank 4.9% routed, top 1.6% routed | `runs/bank_closure.rst`, `runs/top_closure.rst` |
-| Channels between banks | at most 12 um | 11.906 um | `scripts/check_targets.py` on the first pass's placed top, commit ffc7ce7 |
+| Channels between banks | at most 12 um | 11.892 um | `make check-targets-top` on the top sign-off of commit 4e042ee |
 | Bank starting utilization | 52% | 52.0% | bank floorplan report, run J |
 | Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of run J (bank and top) |
 | Coverage | 90% of lines and branches | 100% and 100% | same runs |
