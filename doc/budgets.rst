@@ -60,6 +60,41 @@ the bank's own side is short: 339.3 ps from its clock pin to ``rsp_valid``, or 9
 arrival, where the budget leaves it 553.4 ps. A negative margin therefore means that the bank's sign-off no
 longer covers that placement, not that the path fails.
 
+Results of run J
+~~~~~~~~~~~~~~~~
+
+``make handoff`` on run J's bank and the top of commit 4e042ee wrote ``doc/generated/bank_budgets.csv`` (the
+budgets with the outside delay of each placement and the least margin) and the pin orders
+``doc/generated/bank_pin_order.csv`` and ``doc/generated/top_pin_order.csv``; each file names its generator.
+Four groups have a negative least margin, so the bank's sign-off does not cover every placement there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (ps)
+     - Worst outside (ps)
+     - Least margin (ps)
+   * - ``rsp_*`` output
+     - 360.0
+     - 499.0
+     - -139.0
+   * - ``scan_*[1:7]`` output
+     - 600.0
+     - 665.7
+     - -65.7
+   * - ``miss_*`` input
+     - 420.0
+     - 438.9
+     - -18.9
+   * - ``req_*`` input
+     - 590.0
+     - 598.9
+     - -8.9
+
+The budgets in the bank's SDC were not changed after this run. The table of the first pass below is kept
+for comparison.
+
 Results of the first pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -371,3 +371,13 @@ found while reading the parasitics; they were not traced.
 ``make check-targets-top`` on the same sign-off run passes: channels at most 11.892 um (limit 12), SLVT 1.6%
 (569 of 34,595 cells), and the clock-path slew at SS at most 202.7 ps on clk (``clkbuf_u_bank0/A``) and 89.2
 ps on ring_clk, against the SDC's 320 ps (first pass: 362 and 447 ps).
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` built every view of both levels from run J's bank and this top (GDS, abstract LEF,
+Liberty at SS, TT and FF each in a session of its own, both netlists, SPEF at each corner, the SDC of each
+mode, budgets and pin order, with a manifest). ``make handoff-check`` read them in a fresh session and
+passed: the top timed on its own views against its SDC at the slow corner gave setup -118.6 ps and hold
++21.0 ps, as sign-off did, and the LEF outlines, supply pins and pin counts match. Not compared: timing at
+TT and FF and in scan_shift, the top's Liberty arcs against its netlist, and the GDS against the LEF.

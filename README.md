@@ -124,8 +124,12 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   304 ps from the mean (limit 250).
 - Flat timing holds -9.7 ps at FF on bank 3's returns into the top's return registers, where the bank's
   Liberty view reads about 11 ps better; the bank keeps only 2.2 ps of hold inside.
-- No release run: `make signoff` from a clean checkout, `signoff run --release` and the hand-off views
-  (`make handoff`) have not been run on these databases.
+- Port budgets: on run J's databases four groups leave a negative margin in the worst of the four
+  placements (`rsp_*` outputs -139.0 ps, scan outputs -65.7 ps, `miss_*` inputs -18.9 ps, `req_*` inputs
+  -8.9 ps; `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
+- No release run: `make signoff` from a clean checkout and `signoff run --release` have not been run.
+  `make handoff` built every view of both levels from the signed-off bank and the top of commit 4e042ee;
+  `doc/integration.rst` still carries the first pass's figures.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
