@@ -336,8 +336,8 @@ pass's drc, lvs, ir, equiv and rtl failures are gone. It fails:
      - 44 slews at SS, worst 826 ps at ``u_miss_unit/place11345/A``
    * - gatesim
      - passed
-     - ``+test=contention`` fails on both netlists from random starts and from all ones: core 2 is never
-       rejected by bank 0, so the case does not form (the RTL bench passes)
+     - ``+test=contention`` failed on both netlists from random starts and from all ones: core 2 was never
+       rejected by bank 0, so the case did not form (the RTL bench passed)
 
 ``make flat-timing`` on the two sign-off runs' netlists and parasitics (both levels flat in OpenSTA):
 
@@ -381,3 +381,11 @@ mode, budgets and pin order, with a manifest). ``make handoff-check`` read them 
 passed: the top timed on its own views against its SDC at the slow corner gave setup -118.6 ps and hold
 +21.0 ps, as sign-off did, and the LEF outlines, supply pins and pin counts match. Not compared: timing at
 TT and FF and in scan_shift, the top's Liberty arcs against its netlist, and the GDS against the LEF.
+
+The gatesim failure was the bench's. Core 2 ranks ahead of core 0 in the round-robin whichever of cores 0
+and 1 allocated last, so it can lose only when it meets core 1 in core 1's own cycle, and its random send
+offset missed that cycle in every round on some random streams. Forcing all 8,717 top-level registers to 0
+or to 1 at time zero changed nothing, and the merge model accepted every decision of the failing run. Core
+2's sends now step through the four cycles of the pattern (commit fe177aa). ``signoff run
+signoff/icache_top.toml --only gatesim`` on the same netlists then passes every run, and the bench, coverage
+and mutants of both levels pass in the landing checks.

@@ -26,8 +26,9 @@ make to GDS (commit 4e042ee): its global route has no overflow since M7 over the
 capacity, detailed routing ended at 2 violations and the ECO at 1, and its sign-off run passes 20 checks,
 drc, lvs, equiv, rtl, ir (1.89%) and levels among them. It fails slack (setup -118.6 ps at SS on 45 L2 fill
 inputs, caused by hold cells that the ECO sized without their nets' parasitics), routing (1 violation),
-clocks (ring_clk port registers 304 ps from the mean, limit 250), electrical (44 slews) and gatesim (the
-contention test on the netlists), each in `signoff/pending` (`runs/top_closure.rst`). Flat timing reads
+clocks (ring_clk port registers 304 ps from the mean, limit 250) and electrical (44 slews), each in
+`signoff/pending` (`runs/top_closure.rst`). Its gate-level simulation failed the contention test on a bench
+weakness, which is fixed (commit fe177aa); `signoff run --only gatesim` on the same netlists then passes. Flat timing reads
 setup -108.8 ps at SS and hold -9.7 ps at FF on bank 3's returns into the top.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
@@ -117,9 +118,6 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   ports while their new nets had no parasitics (EST-0027), and routed they drive long wires (178 ps for one
   cell). The ECO should judge the nets it creates on their global routes and repair once more before its
   detailed route (`runs/top_closure.rst`).
-- The top's gate-level simulation fails `+test=contention` from random starts and from all ones, while the
-  RTL bench passes: after reset the case depends on some register's power-up value. The cause was not
-  found in this pass.
 - Top: 1 router violation (M3 spacing to VSS beside bank 1), 44 slews at SS, and ring_clk port registers
   304 ps from the mean (limit 250).
 - Flat timing holds -9.7 ps at FF on bank 3's returns into the top's return registers, where the bank's
