@@ -55,6 +55,8 @@ stage (commit d59c372, `runs/bank_merge_stage.rst`).
 | Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk passes; ring_clk 304 ps (9 of 72 registers); clock-pin slew 22 ps | same run |
 | Top static IR drop | at most 2% | 1.89% (first pass 6.85%) | same run |
 | Top power on the workload | (recorded) | 248.2 mW with each bank at 38.41 mW | same run |
+| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup -108.8 ps, func FF hold -9.7 ps (bank 3's returns into the top); scan_shift passes | `make flat-timing` on the bank's run J and the top of commit 4e042ee, `runs/top_closure.rst` |
+| Hand-off views | built and read back | `make handoff` and `make handoff-check` pass (top setup -118.6 ps on its own views, as in sign-off) | same databases |
 | Bank cells, placed | about 26,000 | 25,905 at placement, 27,573 routed | run J |
 | Top cells, placed | about 18,000 | 31,403 at placement, 34,595 routed | `runs/top_closure.rst`, commit 4e042ee |
 | Total cells | about 122,000 | 134,995 routed (4 x 27,573 + 34,595); 109,557 logic cells by sign-off's count | the two rows above and the top sign-off |
