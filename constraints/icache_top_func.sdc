@@ -41,6 +41,13 @@ if {[info procs ::flow_bank_insertion] ne ""} {
     } else {
         set_clock_latency [expr {-[::flow_bank_insertion]}] $bank_clock_pins
     }
+    # The banks' Liberty views hold one table an arc, written from the latest clock-to-output, which at the
+    # fast corner lies about 6 ps after the earliest on the return outputs, and flat timing reads hold
+    # inside a block a further 4 to 6 ps worse than the block alone. Flat timing of the first top run
+    # missed hold by 9.7 ps on return registers that sign-off on the views passed by 1.2 ps, and every
+    # endpoint within 15 ps of a hold miss from a bank was a return register. The flow's hold repair
+    # therefore counts 12 ps more hold uncertainty at the registers that capture the banks' returns.
+    set_clock_uncertainty -hold 20 [get_pins u_return*/CLK]
 }
 
 # Scan enable is held low, so the shift path and the clock gates' test enable take no part in this mode.

@@ -669,7 +669,8 @@ foreach iterm [$ring_net getITerms] {
         lappend ring_registers $iterm
     }
 }
-set ring_loads [lmap leaf [leaf_buffers $ring_net $ring_registers ring_clk] {$leaf findITerm A}]
+set ring_leaves [leaf_buffers $ring_net $ring_registers ring_clk]
+set ring_loads [lmap leaf $ring_leaves {$leaf findITerm A}]
 lappend ring_loads {*}$ring_pins
 set lowest [tcl::mathfunc::min {*}[lmap iterm $ring_loads {lindex [pin_point $iterm] 1}]]
 set ring_pin [lindex [[$block findBTerm ring_clk] getBPins] 0]
@@ -706,3 +707,23 @@ foreach iterm $ring_loads {
 }
 
 estimate_parasitics -placement
+
+# Ring balance
+# A leaf on a trunk buffer near the pin runs far ahead of those at the trunk's end in the spine: the ring
+# outputs by the west edge were clocked 304 ps before the ring's port registers' mean at the slow corner
+# in the first top run, against a limit of 250 ps. Each leaf gets the delay line that brings its registers'
+# mean arrival nearest the mean of all the ring's registers, at the slow and the fast corner together.
+lassign [mean_arrival $ring_net] ring_slow ring_fast ring_count
+set ring_lines 0
+foreach leaf $ring_leaves {
+    lassign [mean_arrival [output_net $leaf]] slow fast
+    set count [delay_count [expr {$ring_slow - $slow}] [expr {$ring_fast - $fast}] $step_slow $step_fast]
+    if {$count} {
+        delay_line [$leaf findITerm A] $count [$leaf getName]_delay
+        incr ring_lines $count
+    }
+}
+estimate_parasitics -placement
+lassign [mean_arrival $ring_net] balanced_slow balanced_fast
+utl::info FLW 87 [format "ring registers at %.1f / %.1f ps (slow / fast): %d delay buffers before their leaves bring them to %.1f / %.1f ps" \
+    $ring_slow $ring_fast $ring_lines $balanced_slow $balanced_fast]

@@ -17,6 +17,11 @@ set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires, extracted in a session of its own (eco_extract.tcl): extraction
 # drops the detailed router's patches from the database in memory, and the ECO keeps the wires.
+# Placement estimates are made first, so that each net that the repair creates or changes is estimated
+# from its pins' places while the others keep their extracted parasitics. Without them the repair judged
+# such nets by wire load (EST-0027): in the first top ECO a hold cell at l2_fill_data[151] then drove
+# 178 ps over its new wire, and sign-off read -118.6 ps of setup there.
+estimate_parasitics -placement
 read_spef $build/5_3_eco_routed.spef
 
 # Port budgets from the mean clock arrival on the extracted wires
@@ -113,7 +118,34 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 70 "$changed nets changed by the repair are routed again"
+# The nets of the violations that the detailed route left are routed again too: in the first top run its
+# two M3 spacing violations beside a supply via stack were on nets that the repair did not touch, and one
+# of them stayed through the ECO's route.
+set drc_nets {}
+if {[file exists $build/reports/detail_route_drc.rpt]} {
+    set report [open $build/reports/detail_route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set drc_nets $name $net
+            }
+        }
+    }
+    close $report
+}
+dict for {name net} $drc_nets {
+    if {![dict exists $pins_before $name] || ![dict exists $pins_after $name]
+            || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+        continue
+    }
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 70 "$changed nets changed by the repair or named in the detailed route's violations ([dict size $drc_nets]) are routed again"
 set route_args [list -output_drc $build/reports/eco_detail_route_drc.rpt -verbose 1]
 if {[info exists route_rounds]} {
     lappend route_args -droute_end_iter $route_rounds
