@@ -61,6 +61,11 @@ if {[catch {
             }
         }
     }
+    # The top's settings define the flow's own procedures, under which its SDC adds implementation-only
+    # latency and hold uncertainty: flat timing reads the SDC as sign-off does.
+    if {[info procs ::flow_bank_insertion] ne ""} {
+        rename ::flow_bank_insertion ""
+    }
     suppress_msg 1212 198 199
     foreach lib [stdcell_libs $corner $flavours] {
         read_liberty [input_file $lib]
@@ -128,7 +133,11 @@ if {[catch {
             }
             set pin [get_pins -quiet $name]
             if {[llength $pin]} {
+                # The tree's dummy loads (clkload*) have no net on their output, which OpenSTA gives as NULL.
                 set net [get_nets -quiet -of_objects $pin]
+                if {$net eq "NULL"} {
+                    set net {}
+                }
             } elseif {[llength [get_ports -quiet $name]]} {
                 set net [get_nets -quiet $name]
             } else {
