@@ -17,11 +17,6 @@ set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires, extracted in a session of its own (eco_extract.tcl): extraction
 # drops the detailed router's patches from the database in memory, and the ECO keeps the wires.
-# Placement estimates are made first, so that each net that the repair creates or changes is estimated
-# from its pins' places while the others keep their extracted parasitics. Without them the repair judged
-# such nets by wire load (EST-0027): in the first top ECO a hold cell at l2_fill_data[151] then drove
-# 178 ps over its new wire, and sign-off read -118.6 ps of setup there.
-estimate_parasitics -placement
 read_spef $build/5_3_eco_routed.spef
 
 # Port budgets from the mean clock arrival on the extracted wires
@@ -68,12 +63,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 global_route -start_incremental
 
+# Placement estimates go in ahead of the extracted parasitics, so that each net that the repair creates or
+# changes is estimated from its pins' places while the others keep their extracted values. Without them the
+# repair judged such nets by wire load (EST-0027): in the first top ECO a hold cell at l2_fill_data[151]
+# then drove 178 ps over its new wire, and sign-off read -118.6 ps of setup there. Made before the
+# incremental route was started, they stopped the top's setup repair with GRT-0703.
+estimate_parasitics -placement
+read_spef $build/5_3_eco_routed.spef
+read_constraints
+set_propagated_clock [all_clocks]
+
 # The repair: slew and capacitance first (the incremental route after the global route's own repair
 # can leave long detours behind, 350 ps of slew on the bank), then setup, bounded in passes, then hold
 # with the block's margin. Unchanged cells are held where they stand while the new and resized ones are
 # legalized.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -verbose
+# A setup repair that stops on an error keeps the moves it made before it, and sign-off judges the result.
+if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -verbose} message]} {
+    utl::warn FLW 75 "setup repair stopped: $message"
+}
 # A hold repair that reaches its buffer budget (RSZ-0060) keeps what it inserted; the hold that is left
 # shows in the stage report and in sign-off.
 if {[catch {repair_hold -verbose} message]} {
@@ -126,8 +134,12 @@ if {[file exists $build/reports/detail_route_drc.rpt]} {
     set report [open $build/reports/detail_route_drc.rpt]
     foreach line [split [read $report] "\n"] {
         foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            # The report escapes brackets in bus names (ring_data\[16\]).
+            set name [string map {\\ ""} $name]
             set net [[ord::get_db_block] findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            if {$net eq "NULL"} {
+                utl::warn FLW 73 "net $name of the detailed route's violations is not in the database"
+            } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
                 dict set drc_nets $name $net
             }
         }
