@@ -134,9 +134,12 @@ if {[file exists $build/reports/detail_route_drc.rpt]} {
     set report [open $build/reports/detail_route_drc.rpt]
     foreach line [split [read $report] "\n"] {
         foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-            # The report escapes brackets in bus names (ring_data\[16\]).
-            set name [string map {\\ ""} $name]
+            # Bus names stand escaped in the report (ring_data\[16\]), and in the database either way.
             set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                set name [string map {\\ ""} $name]
+                set net [[ord::get_db_block] findNet $name]
+            }
             if {$net eq "NULL"} {
                 utl::warn FLW 73 "net $name of the detailed route's violations is not in the database"
             } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -162,7 +165,35 @@ set route_args [list -output_drc $build/reports/eco_detail_route_drc.rpt -verbos
 if {[info exists route_rounds]} {
     lappend route_args -droute_end_iter $route_rounds
 }
-detailed_route {*}$route_args
+# A pin that the new cells leave without an access point stops the router (DRT-1231), on a net that the
+# repair did not touch: that net's wires go too, and the route runs again.
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 4 || ![llength $pins]} {
+        utl::error FLW 76 "the ECO's detailed route failed: $message"
+    }
+    foreach {all pin} $pins {
+        set inst [$block findInst [file dirname $pin]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 77 "pin $pin of DRT-1231 is not in the database"
+        }
+        set net [$iterm getNet]
+        utl::warn FLW 78 "pin $pin has no access point: net [$net getName] is routed again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 if {![design_is_routed]} {
     utl::error FLW 71 "nets are left unrouted after the ECO"
 }
