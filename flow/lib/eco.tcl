@@ -74,14 +74,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # The repair: slew and capacitance first (the incremental route after the global route's own repair
-# can leave long detours behind, 350 ps of slew on the bank), then setup, then hold with the block's
-# margin. Unchanged cells are held where they stand while the new and resized ones are legalized.
+# can leave long detours behind, 350 ps of slew on the bank), then hold with the block's margin. Unchanged
+# cells are held where they stand while the new and resized ones are legalized. Setup is repaired at the
+# global route only. On the top the ECO's setup repair reached -36.2 ps by its 35th iteration, gained
+# nothing after it and stopped with GRT-0703 in its 63rd, with max_passes at 30 as well; caught and passed
+# over, that error left a detailed route of 3,368 violations. On the bank it found nothing to do.
 repair_design
-
-# The setup repair takes at most 30 passes. On the top it reached -36.2 ps by its 35th pass, gained
-# nothing after it and stopped with GRT-0703 in its 63rd. Caught and passed over, that error left a
-# detailed route of 3,368 violations.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes [expr {min($repair_passes, 30)}] -verbose
 # A hold repair that reaches its buffer budget (RSZ-0060) keeps what it inserted; the hold that is left
 # shows in the stage report and in sign-off.
 if {[catch {repair_hold -verbose} message]} {
