@@ -1,359 +1,334 @@
 Getafe-IC integration notes
 ===========================
 
-Getafe-IC is delivered as one hard macro, ``icache_top``, for each shader cluster. It holds four copies of
-the bank partition ``icache_bank`` and is handed over with its GDS, abstract LEF, Liberty views at three
-corners, netlists, parasitics and constraints (see `Views and corners`_). These notes are for the engineer
-who places it in the cluster.
+Getafe-IC is placed in each shader cluster as one hard macro, ``icache_top``. It contains four placements of
+the bank partition ``icache_bank`` (``u_bank0`` and ``u_bank1`` in the south row, ``u_bank2`` and
+``u_bank3`` in the north row), the fetch ports in a strip along the south edge, the return registers in a
+strip along the north edge, and the miss path, fill buffer, ring node and reset logic in a spine between the
+bank columns.
 
-The design is not signed off. Every figure below is from the first pass, in which the top was taken to GDS
-with routing violations and without timing repair after its clock tree. The misses are listed under
-`Open items`_, and the figures will be replaced by those of the final run. Since that pass the top's
-floorplan has changed: the die is 373.464 x 287.280 µm, and the L2 port enters at the mouths of the two
-strips instead of the channel's (*Getafe-IC specification*, section Routing across the die). The outline
-and pin positions below are still the first pass's.
+The top is not signed off. The bank partition is, but the top built on it still fails sign-off (slack,
+routing, lvs and electrical in the release run), and flat timing across both levels misses setup at the
+slow corner (see `Open items`_).
+
+Runs
+----
+
+Each figure in these notes names the run that produced it by one of the labels below, and each is given in
+one place. When a release run replaces them, this table and the tables and sentences that cite a label are
+the places to change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Label
+     - Run
+   * - bank run J
+     - ``signoff run signoff/icache_bank.toml --record`` on the bank's GDS of commit 2981406, with SIGNOFF PASS
+   * - top 4e042ee
+     - ``signoff run signoff/icache_top.toml`` on the top's GDS of commit 4e042ee, built through make on the
+       views of bank run J. Not signed off.
+   * - flat 4e042ee
+     - ``make flat-timing`` on the netlists and extracted parasitics of the two sign-off runs above
+   * - hand-off 4e042ee
+     - ``make handoff`` and ``make handoff-check`` on the same two databases
 
 Outline and pins
 ----------------
 
-The macro is 367.47 x 282.69 µm, with its origin at the south-west corner. The four banks sit in two rows
-with a vertical spine between the columns. The pins of each interface are on one edge, as listed below
-(positions in µm from the south-west corner, from ``pin_order.csv`` of the hand-off).
+The macro is 373.464 x 287.280 µm (top 4e042ee), with its origin at the south-west corner. Each interface
+has its pins on one edge. The offsets below are measured along the edge from the south-west corner and
+come from ``doc/generated/top_pin_order.csv`` (hand-off 4e042ee), which lists each pin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 10 12 38
+=================  ===============  =======  ================  ============================================
+Edge               Layers           Pins     Offset (µm)       Ports
+=================  ===============  =======  ================  ============================================
+south              M5               384      x 43.0 to 330.5   ``fetch_valid``, ``fetch_ready``, ``fetch_addr``, ``fetch_slot``
+north              M5 and M7,       2,732    x 3.3 to 370.1    ``ret_valid``, ``ret_data``, ``ret_addr``, ``ret_mask``
+                   alternating
+west, south strip  M6 and M4        119      y 1.0 to 15.4     ``l2_fill_data[111:0]``, ``l2_fill_valid``, ``l2_fill_ready``,
+                                                               ``l2_fill_id``, ``l2_fill_beat``
+west, channel      M4 and M6        39       y 141.9 to 151.0  ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_*``,
+                                                               ``ring_out_*``, ``scan_en``, ``scan_in``, ``scan_out``
+west, north strip  M4 and M6        192      y 274.6 to 286.3  ``l2_fill_data[255:112]``, ``l2_req_valid``, ``l2_req_ready``,
+                                                               ``l2_req_addr``, ``l2_req_id``
+straps             M9               45 + 48  see `Power`_      ``VDD``, ``VSS``
+=================  ===============  =======  ================  ============================================
 
-   * - Ports
-     - Pins
-     - Edge
-     - Layers
-     - Position
-   * - ``fetch_valid``, ``fetch_ready``, ``fetch_addr``, ``fetch_slot``
-     - 384
-     - south
-     - M5
-     - x = 42.2 to 325.3
-   * - ``ret_valid``, ``ret_data``, ``ret_addr``, ``ret_mask``
-     - 2,732
-     - north
-     - M5 and M7, alternating
-     - x = 2.9 to 364.5
-   * - ``clk``, ``l2_fill_beat`` and 215 bits of ``l2_fill_data``
-     - 217
-     - west
-     - M4 and M6
-     - y = 138.8 to 150.7, the mouth of the channel between the bank rows
-   * - the other ``l2_*`` pins, ``ring_*``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 133
-     - west
-     - M4 and M6
-     - y = 274.1 to 281.9, the mouth of the north strip
-   * - ``VDD``, ``VSS``
-     - 9 + 9
-     - straps
-     - M9
-     - see `Power`_
-
-The abstract blocks M1 to M7 over the whole outline and shows the supply straps on M9. The top's grid also
-draws 26 straps of each supply on M8, which the abstract does not show, so the cluster must not route over
-the macro on M8 either (see `Open items`_).
+The abstract obstructs M1 to M9 over the whole outline, so the cluster routes nothing across the macro and
+connects to it only at these pins.
 
 Power
 -----
 
-The supply pins are vertical M9 straps, 1.6 µm wide and as tall as the core, at a pitch of 40 µm for each
-supply. Their centres are at x = 31.1 + 40k µm for ``VDD`` and x = 11.1 + 40k µm for ``VSS`` (k = 0 to 8).
-They are meant to be fed at the cluster's bumps, which have the same 40 µm pitch.
+The supply pins are vertical M9 straps, 1.6 µm wide, from y = 1.07 to 286.21 µm. They stand in columns of
+five straps on a 4 µm pitch, one column under each of the cluster's bumps, and the bumps of each supply lie
+on a 40 µm pitch. The ``VSS`` columns are centred at x = 11.08 + 40k µm (k = 0 to 9, the last column cut to
+three straps by the east edge) and the ``VDD`` columns at x = 31.08 + 40k µm (k = 0 to 8).
 
-Inside, the top has straps on M8 and M9 and reaches each bank's M6 supply pins through M7. A bank has M1
-and M2 rails and M5 and M6 straps. The static IR drop limit of 3% per rail is shared between the levels
-because their drops add.
+Inside, the top has M1 and M2 rails, M7 and M8 straps on a 5.4 µm pitch for each supply, and the M9 straps.
+It reaches the M6 straps of each bank, which are the bank's supply pins, through M7. A bank has M1 and M2
+rails and M5 and M6 straps, and each fill-buffer register file in the spine has a separate grid on M5 and
+M6.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The bank
+gets 1% and the top 2% of the typical 0.70 V supply. Both analyses are static, take the power of the bench's
+sustained workload at the typical corner, and feed each supply over the whole length of its pins. The top's
+analysis loads each bank instance with the power of bank run J, drawn at the bank's M6 pins.
 
-   * - Level
-     - Share of the 3%
-     - Static drop, first pass
-   * - ``icache_bank``
-     - 1% (7 mV)
-     - 0.82%, from the bank's sign-off run
-   * - ``icache_top``
-     - 2% (14 mV)
-     - 6.11% on ``VDD`` and 6.85% on ``VSS``, worst at the fill-buffer register files in the spine
-       (the top's sign-off run, with each bank loaded with its own 38.4 mW)
+========================  =========================  ==========  ===============  ===============  ============
+Level                     Power                      Share       ``VDD`` drop     ``VSS`` drop     Run
+========================  =========================  ==========  ===============  ===============  ============
+``icache_bank``           38.41 mW                   1% (7 mV)   0.65% (4.5 mV)   0.54% (3.8 mV)   bank run J
+``icache_top``            248.2 mW, banks included   2% (14 mV)  1.16% (8.1 mV)   1.89% (13.3 mV)  top 4e042ee
+sum of the worst drops                               3%          1.81%            2.44%
+========================  =========================  ==========  ===============  ===============  ============
 
-The top draws 250.8 mW on the bench's sustained workload in that run, 233.4 mW of it in the macros and the
-banks.
+The top's worst drop lies at the fill-buffer register files in the spine. Sign-off feeds the whole M9
+straps, and the bump connection of the cluster must spread the current along them as well. A PDNSim trial of the
+same grid on an earlier placement of the top, fed at single points under the bumps, read about 0.6 to 0.9
+points more than when fed over whole straps (``runs/top_closure.rst``, section Power grid).
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 68
+=======================  =========  ==================================================
+Clock                    Period     Use
+=======================  =========  ==================================================
+``clk``                  0.9434 ns  Core clock (1.06 GHz) of the banks and most of the top
+``ring_clk``             5.0 ns     Register ring (200 MHz), asynchronous to ``clk``
+both, in ``scan_shift``  10 ns      Scan shift at 100 MHz, both clocks driven by the tester
+=======================  =========  ==================================================
 
-   * - Clock
-     - Period
-     - Use
-   * - ``clk``
-     - 0.9434 ns
-     - Core clock (1.06 GHz), every bank and most of the top
-   * - ``ring_clk``
-     - 5.0 ns
-     - Register ring (200 MHz), asynchronous to ``clk``
-   * - both
-     - 10 ns
-     - Scan shift at 100 MHz, both clocks driven by the tester
+Both clocks enter at the channel's mouth on the west edge. The port budgets of the macro count from the
+mean arrival of their clock at the macro's registers, each register taken midway between its early and late
+arrival. That mean is the insertion delay that the cluster's tree must balance against, and the port
+registers are held within 5% of the period of it (the limits in the table below). The arrivals
+below are in ps from the clock pin in the ``func`` mode, and include the ``BUFx4`` that sign-off puts on
+each clock port as the cluster's driver.
 
-Both clocks enter on the west edge. Every port budget of the macro counts from the mean clock arrival at
-its registers, so that mean is the insertion delay to balance against in the cluster's tree. The figures
-below are the arrivals from the clock pin, midway between early and late, measured with the hand-off's
-netlist, parasitics and views. They include the driving cell (``BUFx4``) that the top's SDC puts on each
-clock port, which adds 49 ps to ``clk`` and 28 ps to ``ring_clk`` at the slow corner.
+============  ======  ============  ===================  ================================================
+Clock         Corner  Mean arrival  Distance (limit)     Port register farthest from the mean, arrival
+============  ======  ============  ===================  ================================================
+``clk``       SS      483.4         40.3 (47)            ``g_port[7].u_port/send_bank[0]``, 443.2
+``clk``       TT      371.1         28.6 (47)            ``g_port[7].u_port/send_bank[0]``, 342.6
+``clk``       FF      307.6         26.5 (47)            ``g_port[2].u_port/send_line[4]``, 334.0
+``ring_clk``  SS      349.7         304.0 (250), fails   ``ring_out_data[5]``, 45.7
+``ring_clk``  TT      274.1         241.0 (250)          ``ring_out_data[5]``, 33.1
+``ring_clk``  FF      231.4         205.0 (250)          ``ring_out_data[5]``, 26.4
+============  ======  ============  ===================  ================================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Arrival (ps)
-     - SS
-     - TT
-     - FF
-   * - ``clk``, mean over the registers
-     - 585
-     - 458
-     - 389
-   * - ``clk``, latest register
-     - 755
-     - 610
-     - 532
-   * - ``clk`` at the four bank clock pins
-     - 219 to 351
-     - 170 to 280
-     - 146 to 243
-   * - ``ring_clk``, mean over the registers
-     - 405
-     - 330
-     - 291
-   * - ``ring_clk``, latest register
-     - 474
-     - 390
-     - 344
-
-Inside a bank the registers' mean arrival is a further 243 ps after its clock pin at the slow corner. The
-spread of the top's registers is far beyond the specification's 47 ps around the mean in this pass (see
-`Open items`_). The ``min_clock_tree_path`` and ``max_clock_tree_path`` values of the top's Liberty views
-(216 and 354 ps for ``clk`` at SS) do not match these arrivals and should not be used for balancing until
-this is understood.
+All figures are from top 4e042ee. The Liberty views are written without the clock driver and give each
+clock pin's earliest and latest register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The port budgets count from neither of these, only from the mean.
 
 Resets
 ------
 
 ``rst_n`` resets the core logic and ``ring_rst_n`` the ring. Each is asserted asynchronously and released
 through a synchronizer in the top, and a register pipeline of the same depth carries it to the top's logic
-and to all four banks. The SDC bounds each reset from its pin to its synchronizer by one core cycle. The
-rules below are those of *Getafe-IC interface*, section Resets.
+and to all four banks. The SDC bounds each reset from its pin to its synchronizer by one core cycle
+(943.4 ps) and gives it no other budget. The rules below are those of *Getafe-IC interface*, section Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 14 22 64
 
    * - Reset
      - Minimum length
      - A reset of this domain alone
    * - ``rst_n``
      - 32 ``clk`` cycles and 6 ``ring_clk`` cycles, with both clocks running
-     - Clears the fetch buffers, merge windows, slot tables, valid bits, miss entries, fill buffer state
-       and counters, and returns both sides of every ring-to-core handshake to idle. The ring registers
-       keep their values, and every node sends them to the core again after the reset.
+     - Clears the fetch buffers, the windows, the slot tables, the valid bits, the miss entries, the fill
+       buffer state and the counters, and returns both sides of every ring-to-core handshake to idle. The
+       ring registers keep their values, and each node sends them to the core again after the reset ends.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles, with both clocks running
-     - Sets every ring register to its reset value and discards any partial packet. The cache keeps
-       running on the configuration in force until each node has sent its reset values.
+     - Sets every ring register to its reset value, discards any partial packet and returns both sides of
+       every ring-to-core handshake to idle. The cache keeps running on the configuration in force until
+       each node has sent its reset values, which it does after the reset ends.
 
-Counting from the first rising edge of the reset's clock after the reset falls, a port can still transfer
-at edges 1 to 4 and no port of that clock transfers from edge 5 on. After ``rst_n`` rises,
-``fetch_ready`` stays low until every node has sent its configuration, within 64 ``clk`` cycles with
-``ring_clk`` at 200 MHz. After ``ring_rst_n`` rises, ``ring_in_valid`` must stay low for the first 8
-rising edges of ``ring_clk``. The L2 must discard every request and fill of this cache while ``rst_n`` is
-asserted.
+Take edge 1 as the first rising edge of the reset's clock after the reset falls. A port can still transfer
+at edges 1 to 4, and from edge 5 until the reset ends no port of that clock transfers. After ``rst_n``
+rises, ``fetch_ready`` stays low until every node has sent its configuration, which takes at most 64
+``clk`` cycles with ``ring_clk`` at 200 MHz. After ``ring_rst_n`` rises, ``ring_in_valid`` must stay low
+at the first 8 rising edges of ``ring_clk``. The L2 must discard every request and fill of this cache
+while ``rst_n`` is asserted.
 
 Scan
 ----
 
-The design is full scan, with eight chains at each level. Chain 0 holds only ``ring_clk`` registers and
-chains 1 to 7 only ``clk`` registers, and each chain of the top runs through the same chain of all four
-banks. Only the flops of the two reset synchronizers are outside the chains.
+The design is full scan with eight chains. Each chain of the top runs through its segment of the top and
+then through the same chain of all four banks. Chain 0 holds only ``ring_clk`` flops and chains 1 to 7
+only ``clk`` flops, so no chain changes clock. Only the flops of the two reset synchronizers are left out.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
+==========  ============  ==================================  ==============================
+Chain       Clock         Length (top segment + four banks)   Ports
+==========  ============  ==================================  ==============================
+0           ``ring_clk``  559 (91 + 4 x 117)                  ``scan_in[0]``, ``scan_out[0]``
+1           ``clk``       3,381 (1,209 + 4 x 543)             ``scan_in[1]``, ``scan_out[1]``
+3, 5        ``clk``       3,382 (1,210 + 4 x 543)             ``scan_in[k]``, ``scan_out[k]``
+2, 4, 6, 7  ``clk``       3,386 (1,210 + 4 x 544)             ``scan_in[k]``, ``scan_out[k]``
+==========  ============  ==================================  ==============================
 
-   * - Chain
-     - Clock
-     - Length
-     - Ports
-   * - 0
-     - ``ring_clk``
-     - 559
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 6
-     - ``clk``
-     - 3,219 each
-     - ``scan_in[k]``, ``scan_out[k]``
-   * - 7
-     - ``clk``
-     - 3,224
-     - ``scan_in[7]``, ``scan_out[7]``
-
-The lengths are those of the scan shift simulation of the final top with the banks' final netlists, which
-passed. ``scan_en`` high selects the scan path of every flop and opens every clock gate. The tester shifts
-both clocks at 100 MHz and gives scan data 2.0 ns outside the cycle. In the functional mode the scan pins
-of chains 1 to 7 take the L2 port's 420 ps and chain 0 the ring's 2.5 ns.
+The lengths are those of the flow's chain stitching for bank run J and top 4e042ee. ``scan_en`` high
+selects the scan input of each flop and opens the clock gates. The tester drives both clocks at the shift
+rate of `Clocks`_, with the scan data budget of `Port budgets`_. In the ``func`` mode ``scan_en`` is held
+low, the scan pins of chains 1 to 7 take the budget of the L2 port and those of chain 0 the budget of the
+ring.
 
 Port budgets
 ------------
 
-Each budget below is the delay that the neighbour spends outside the macro, given in the SDC against the
-mean clock arrival at the macro's registers. The SDC drives every input with ``BUFx4`` and loads every
-output with 4 fF, and it limits transitions to 320 ps.
+Each budget is the delay that the neighbour spends outside the macro, given in the SDC as the port's
+maximum input or output delay against the mean clock arrival of `Clocks`_. The minimum delays are 0. An
+input must therefore stay stable until that mean arrival, and an output may change from it on. The SDC
+drives the inputs with ``BUFx4_ASAP7_75t_R``, loads the outputs with 4 fF and limits transitions to 320 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 16 46
+   :widths: 28 12 12 48
 
    * - Ports
      - Clock
-     - Outside delay
+     - Outside
      - What it assumes of the neighbour
    * - ``fetch_*``, in and out
      - ``clk``
      - 380 ps
-     - The wave dispatchers abut the south edge, so their registers lie within a short wire of the pins.
+     - The wave dispatchers abut the south edge, so their registers lie a short wire from the pins.
    * - ``ret_*``, out
      - ``clk``
      - 470 ps
      - The cores' instruction buffers lie across the cluster spine from the north edge. There is no
-       backpressure, so each buffer must take a line in every cycle that ``ret_valid`` is high.
+       backpressure, so a buffer must take a line in every cycle in which its ``ret_valid`` is high.
    * - ``l2_*``, in and out
      - ``clk``
      - 420 ps
-     - The cluster's L2 port spends at most 420 ps on its side of each handshake. The cache holds
-       ``l2_fill_ready`` high at every edge outside reset.
-   * - ``ring_*``, in and out
+     - The cluster's L2 port spends at most 420 ps on its side of each handshake. It is never held off,
+       because ``l2_fill_ready`` is high at every edge outside reset.
+   * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 2.5 ns
-     - The cluster's ring, clocked by the same ``ring_clk``.
+     - The previous and next nodes of the cluster's ring, on the same ``ring_clk``
    * - ``scan_in``, ``scan_out``
      - tester
      - 2.0 ns
-     - Scan shift mode only.
+     - The tester, in ``scan_shift``. The other ports also take 2.0 ns in that mode.
 
-On the first pass the top misses setup at its outputs by up to 518 ps (``u_bank2/scan_out[5]`` to
-``scan_out[5]``), 308 ps at ``l2_req_id[1]``, and hold by 97 ps at the ``l2_fill_data`` inputs, all at the
-slow corner. The budgets inside the macro, between the top and its banks, are set out in *Getafe-IC bank port
-budgets*.
+Inside the macro the bank ports have budgets too (``doc/budgets.rst``). On the databases of bank run
+J and top 4e042ee four groups leave a negative margin in the worst placement, so bank run J does not cover
+every placement. The top's sign-off and flat timing time those paths directly, and their results are below.
+
+Timing results
+--------------
+
+Slack in ps, ``func`` mode unless named. Setup is signed off at SS with 5% OCV and 30 ps of uncertainty,
+and hold at SS and FF with 8 ps. Flat timing runs at SS and FF only.
+
+======================================  ============  ===========================  ============
+Check                                   bank run J    top 4e042ee                  flat 4e042ee
+======================================  ============  ===========================  ============
+setup, SS                               +22.8         -118.6 (45 endpoints)        -108.8
+setup, TT                               +135.0        +54.4                        not run
+setup, FF                               +174.6        +127.3                       +125.8
+hold, SS                                +18.7         +21.0                        +5.0
+hold, TT                                +11.7         +10.6                        not run
+hold, FF                                +2.2          +1.2                         -9.7
+output setup at the top's ports, SS                   +40.3 (``scan_out[7]``)
+output hold at the top's ports, FF                    +14.8 (``ring_out_valid``)
+``scan_shift``, setup at SS             +664.2        +699.7                       +664.2
+``scan_shift``, hold at FF              +2.2          +1.2                         +5.8
+======================================  ============  ===========================  ============
+
+The bench of both sign-off runs measures a hit latency of 9 cycles in each of the four banks and 4.000
+line reads per cycle on its sustained workload, as *Getafe-IC interface*, section Hit latency, fixes. The
+gate-level simulation in top 4e042ee failed one bench run on a weakness of the bench. With the bench fixed
+(commit fe177aa), ``signoff run signoff/icache_top.toml --only gatesim`` on the same netlists passes.
 
 Views and corners
 -----------------
 
-``make handoff`` writes each level's views into ``build/handoff/LEVEL`` from its final database, with a
-``MANIFEST.txt`` that gives every file's sha256 and what it was made from. ``make handoff-check`` reads the
-views again in a session of their own, times the top from its netlist, parasitics and SDC with the bank's
-slow view and compares the worst setup and hold slack with the top's sign-off run (within 2 ps), and holds
-both abstracts to the sign-off outlines and to the pins of the netlist and Liberty views.
+``make handoff`` writes each level's views into ``build/handoff/LEVEL`` from the database that was signed
+off, with a ``MANIFEST.txt`` that gives each file's sha256 and what it was made from. It fails if the
+bank's views differ from those that the top's sign-off run lists. The corners are SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 34 66
 
    * - File
      - Content
    * - ``LEVEL.gds``
-     - The layout, with the kit's cells. The SRAM and register-file macros have no layout in the kit and
-       are empty cells.
+     - The signed-off GDS. The kit has no layout for the SRAM and register-file macros, so they are empty
+       cells, and sign-off took them as their LEF pins.
    * - ``LEVEL.lef``
-     - Abstract with pins and blockages
+     - Abstract with pins and obstructions
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing views at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C)
-   * - ``LEVEL.v``
-     - Netlist for simulation and timing, without fill, decap or taps
-   * - ``LEVEL_lvs.v``
-     - Netlist with every cell and the supply connections, for LVS
+     - Timing views, each written by ``write_timing_model`` at one corner in a separate OpenROAD session,
+       with the parasitics and, for the top, the bank's view of that corner
+   * - ``LEVEL.v``, ``LEVEL_lvs.v``
+     - Netlist without fill, decap or taps, for simulation and timing, and one with every cell and the
+       supply connections, for LVS
    * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - Extracted parasitics. The kit has one set of extraction rules, so the three files are the same.
+     - The sign-off run's extraction. The kit has one set of extraction rules, so the three files are the
+       same.
    * - ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``
-     - Constraints of each mode. They source ``/opt/signoff/sdc.tcl`` of the sign-off installation for the
-       mean clock arrival.
-   * - ``pin_order.csv``
-     - Every pin with edge, layer and offset
-   * - ``budgets.csv`` (bank only)
-     - The bank's port budgets against the routed top
+     - Constraints of each mode. They source ``/opt/signoff/sdc.tcl`` of the sign-off installation for
+       ``at_mean_arrival``, which a flow without it must replace by its own reference to the mean arrival.
+   * - ``pin_order.csv``, ``budgets.csv`` (bank only)
+     - Pins with edge, layer and offset, and the bank's budgets against the routed top, from the script
+       that also writes the files under ``doc/generated``
 
-The bank's LEF and Liberty views are those that the top was built and signed off with, and the hand-off
-fails if the top's sign-off report names other ones. Setup is signed off at SS with 5% OCV, and hold at SS
-and FF.
+``make handoff-check`` reads the views in a fresh session. In hand-off 4e042ee it timed the top on its
+views at SS with the worst setup and hold slack of top 4e042ee, and found both abstracts to match the
+sign-off outlines and the pins of the netlists and Liberty views (3,468 pins at the top). It did not
+compare timing at TT and FF or in ``scan_shift``, the top's Liberty arcs against its netlist, or the GDS
+against the LEF. The ASAP7 kit has no LVS deck, so sign-off's LVS traced metal and vias to the cells' pins
+without extracting devices.
+
+The bank's Liberty views give each arc one table, written from the latest clock-to-output. At the fast
+corner that lies about 6 ps after the earliest on the return outputs, so hold at the bank's outputs read
+from the views is optimistic by that much, and flat timing reads hold inside a block a further 4 to 6 ps
+worse than the block alone. This is why flat 4e042ee misses hold at FF from bank 3's return registers into the
+top's, which top 4e042ee passes (`Timing results`_). The flow's hold repair now counts 12 ps more hold
+uncertainty at the top's return registers to cover both (commit b7225b8). It applies only in the
+implementation flow, so sign-off and the handed-over SDC keep the specification's uncertainty, and the top of commit 4e042ee was built
+before it. The top's own views are written the same way, so the cluster should allow a few ps of the same
+optimism for hold at the top's outputs. That was not measured.
 
 Estimates
 ---------
 
 The kit's SRAM and register-file models have a typical view only, which stands for every corner with a 10%
-derate instead of 5%. Every figure that involves them is an estimate: the banks' paths into and out of their
-five SRAMs (and so every arc of the bank's views that passes one), the top's paths through the fill-buffer
-register files, among them its worst register-to-register setup path (``u_miss_unit`` into a register file's
-write enable, -364 ps), and the macros' power, which is the fixed figure of the specification for IR drop.
+derate instead of 5%. These figures therefore rest on them and are estimates:
 
-Hit latency
------------
-
-A fetch that allocates an entry on its first send and hits returns 9 cycles after its handshake in every
-bank, as the specification fixes. The testbench measures it on its sustained workload.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 12 12 12 12
-
-   * - Run
-     - Bank 0
-     - Bank 1
-     - Bank 2
-     - Bank 3
-   * - ``signoff run signoff/icache_top.toml --only lock,design,bench``, RTL at commit e6fcf54
-     - 8
-     - 8
-     - 8
-     - 8
-   * - The top's sign-off run of the first pass, bench on RTL
-     - 8
-     - 8
-     - 8
-     - 8
-   * - The same run, gate-level simulation of the top's final netlist, four starting states
-     - 8
-     - 8
-     - 8
-     - 8
+* the delay and slack of any path into or out of a bank's tag and data SRAMs or the top's fill-buffer
+  register files (the worst paths of `Timing results`_ touch no macro)
+* all power figures, and with them the IR drops, since a macro counts only what its Liberty gives plus the
+  specification's fixed figure (3.0 mW for ``fakeram_256x128``, 2.0 mW for ``fakeram7_64x256`` and 0.8 mW
+  for ``fakeregfile_32x46``)
 
 Open items
 ----------
 
-Nothing is signed off. The first pass leaves these misses, each in ``signoff/pending`` with its figure:
+The release run (``runs/release_1_0.rst``) rebuilt both levels through ``make signoff``. Its bank is that of
+bank run J. Its top differs from top 4e042ee in the figures below, which the tables above do not yet carry,
+and each of its misses stands in ``signoff/pending``.
 
-- Top timing at the slow corner: setup -364 ps inside and -518 ps at the outputs, hold -97 ps (and -92 ps
-  at FF). No repair ran after the clock tree.
-- Top clocks: port registers up to 169 ps from the mean against 47 ps, and clock-pin slew 143 ps against
-  60 ps. The bank budgets miss by up to 427 ps in the routed top, mostly from this skew
-  (*Getafe-IC bank port budgets*).
-- Bank timing: setup -1,066 ps and hold -244 ps from its first pass, which also sets the flat timing.
-- Top routing and DRC: the global route's overflow went into detailed routing, and 44,540 DRC violations
-  remain. LVS does not trace through the banks yet.
-- Top IR drop: 6.85% against its 2%.
+=====================================  ==========================  ===========================================
+Check                                  top 4e042ee                 release run (top GDS of commit a28ac74)
+=====================================  ==========================  ===========================================
+setup, SS                              -118.6 (45 endpoints)       -55.3 (290 endpoints, L2 and fetch inputs)
+hold, FF                               +1.2                        +6.1
+``ring_clk`` port registers, SS        304.0 from the mean         57.2 from the mean, passes
+slews over 320 ps, SS                  44                          12
+routing and lvs                        1 router violation          15 router violations and 2 shorts at bank
+                                                                   1's west edge, from the ECO's route
+flat timing                            SS -108.8, FF hold -9.7     SS -46.4, FF hold +0.8
+=====================================  ==========================  ===========================================
 
-Three faults of the views themselves are open. The top's SDC sets its clock driving cell even for the timing
-views, so every arc of the top's Liberty views carries the 49 ps of that driver at SS. The top's abstract
-leaves M8 open although the grid has straps there. The clock tree path values of the top's views do not
-match the measured arrivals.
+The bank port budgets leave a negative margin in the worst placement for four groups (``doc/budgets.rst``),
+and ``make handoff`` has not been run on the release run's databases.

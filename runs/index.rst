@@ -269,3 +269,33 @@ in the first column.
      - 1 (router and sign-off's checker)
      - 107,288 die, 5,452 cells
      - 34,595
+   * - release_1_0 (make signoff from a clean clone of b7225b8, bank)
+     - bank
+     - GDS and sign-off, SIGNOFF PASS
+     - +22.8
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 20,594 die, 3,985 cells
+     - 27,573
+   * - release_1_0 (top ECO at b7225b8, ed3a46d, 251a503 and 6e6f665)
+     - top
+     - ECO: GRT-0703 in the setup repair (three times), DRT-1231 and a second route at 3,368 violations
+     - -54.3 before the ECO
+     - not recorded here
+     - -14.6 before the ECO
+     - 0
+     - 3,368 (251a503)
+     - 107,289 die
+     - 36,237 before the ECO
+   * - release_1_0 (top, commit a28ac74)
+     - top
+     - GDS and sign-off: 24 checks pass, drc and ir among them; lvs (2 shorts) fails, slack, routing and electrical open
+     - -55.3 (sign-off, SS)
+     - -5,206 (sign-off)
+     - +6.1 (FF)
+     - 0
+     - 15 (sign-off's router check; the ECO's route reported 3,253)
+     - 107,289 die
+     - 36,616

@@ -1,0 +1,307 @@
+Release 1.0 run
+===============
+
+This is the run of the release commit: ``make signoff`` from a clean clone into an empty build folder,
+then ``signoff run --record`` and ``signoff run --release`` on both levels. The bank is signed off again
+with run J's figures. The top is not, and neither is the flat design, so release 1.0 is not signed off.
+
+How the run was made
+--------------------
+
+We cloned commit b7225b8 into a new folder with an empty build folder and ran ``make signoff``. The bank
+and the top's stages up to the detailed route ran from that clone. The top's ECO stage then failed three
+times (below), and each time we changed ``flow/lib/eco.tcl``, took the change into the build and ran
+``make`` again. Since every stage is redone when the content of its inputs changes, only the ECO stages of
+both levels and what follows them ran again. The bank's ECO gave the same database each time (198 nets
+routed again, +22.8 ps and +0.7 ps), so its final database, its views and the top's stages before the ECO
+stood. The last two changes (commits 6e6f665 and a28ac74) ran in a copy of that build folder, from a second
+clone. The release commit holds the scripts that made every stage.
+
+Changes since the previous top run
+----------------------------------
+
+The previous top run (GDS of commit 4e042ee, ``runs/top_closure.rst``) left slack, routing, clocks and
+electrical open, and flat timing missed hold at FF by 9.7 ps. The flow changed in four places:
+
+* ``ring_clk``. Each leaf of the ring's tree gets the delay line that brings its registers' mean arrival
+  nearest the ring's mean. The ring outputs by the west edge hung on the trunk buffer at the pin and were
+  clocked 304 ps before the ring's mean. The tree stage now reports::
+
+      [INFO FLW-0087] ring registers at 356.7 / 199.7 ps (slow / fast): 33 delay buffers before their
+      leaves bring them to 383.5 / 213.6 ps
+
+* Hold at the banks' returns. The banks' Liberty views give each arc one table from the latest
+  clock-to-output. For ``rsp_data[68]`` of bank 3 the fast view's arc is 227.5 ps at the smallest input
+  slew, while the bank timed alone reaches the output 221.5 ps after its clock pin at the earliest
+  (derates off) and flat timing 216.3 ps before derating. We checked that ``write_timing_model`` writes
+  the same view whether the session's derates are set or not. The top's flow SDC section therefore adds
+  12 ps of hold uncertainty at the 2,812 clock pins of ``u_return*``, where every bank-launched hold path
+  within 15 ps of failing ends. Sign-off and flat timing keep the specification's 8 ps.
+* The ECO. New and changed nets are estimated from placement while the other nets keep their extracted
+  parasitics, the nets of the detailed route's violations are routed again, a pin that the new cells leave
+  without an access point (DRT-1231) has its net's wires taken up and the route runs again, and the setup
+  repair takes at most 30 passes (below).
+* Flat timing. ``scripts/flat_timing.tcl`` sourced the top's flow settings for their Vt list, which defined
+  the flow's own procedure and so switched on the SDC's implementation-only section. It now removes the
+  procedure first. The 156 warnings of the previous flat runs came from the tree's dummy loads
+  (``clkload*``), whose outputs have no net and which OpenSTA gives as ``NULL``; they are now skipped
+  without a warning.
+
+Bank
+----
+
+The bank's stages are those of run J and give the same figures. ``signoff run signoff/icache_bank.toml
+--record`` on this build reports SIGNOFF PASS with 28 checks passed: setup +22.8 ps at SS, hold +2.2 ps at
+FF, 27,573 cells, die 20,594 um2, 38.409 mW, hit latency 9 in each bank.
+
+.. image:: images/bank_release_routed.png
+   :width: 480
+
+Top
+---
+
+The top's stages through the detailed route ran once, from the clean clone. Slack is the stage report's,
+at SS for setup and FF for hold, with the flow's 12 ps of extra hold uncertainty at the return registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Notes
+   * - placement
+     - +16.5
+     - -0.8
+     - 31,405
+     - (previous run: +17.9, 31,403)
+   * - clock tree and hold repair
+     - -51.2
+     - +4.6
+     - 35,109
+     - 2,757 hold cells for 2,733 endpoints (previous run: 1,044), nearly all at the return registers;
+       33 ring delay buffers
+   * - global route and repair
+     - -2.5
+     - -5.0
+     - 36,237
+     - 0 overflow after 13 rip-up rounds; before repair -105.9 and -48.0; 217 cells resized, 26 slew
+       buffers, 2 hold cells
+   * - detailed route, extracted
+     - -54.3
+     - -14.6
+     - 36,237
+     - 20 rounds in 27 min 47 s, 3 violations left, all at bank 1's west edge against the bank's
+       obstruction (M6 and M4)
+   * - ECO (a28ac74), final report
+     - -54.1
+     - +3.2
+     - 36,616
+     - 85 slew buffers, 10 hold cells, 760 nets routed again; DRT-1231 on the first route, 3,253
+       violations after the second
+
+The 2,757 hold cells of the tree stage are the price of the 12 ps at the return registers: the return
+registers are clocked about 50 ps after the bank's own return registers at the fast corner (53 ps for bank
+3 in the previous run's flat timing), and with 20 ps of uncertainty nearly every one of them needed a
+delay cell. The fix that removes them is in
+the tree: join each bank's clock pin so that its return registers launch no earlier than the top's return
+registers capture, which the tree's current search trades against the fill inputs' hold. It was not tried.
+
+The setup miss after the detailed route is on the fetch ports' valid inputs, which fan out to the 512
+enables of each port's send line::
+
+    fetch_valid[0] (in)                         877.6
+    input14178/Y (BUFx2_ASAP7_75t_L)  28.5 fF  189.6 ps slew   951.1
+    ...
+    g_port[0].u_port/send_line[24]$_DFFE_PP_/D           slack -54.3 (extracted)
+
+It met its budget at the global route (-2.5 ps for the whole top) and lost about 50 ps to the detailed
+route's wires.
+
+The ECO took four tries. Each started from the same routed database, extracted at -54.3 ps of setup and
+-14.6 ps of hold (the hold figure counts the 12 ps at the return registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Commit
+     - ECO
+     - Result
+   * - b7225b8
+     - placement estimates for new nets made before the incremental global route started
+     - ``repair_design`` added 85 buffers; the setup repair stalled at -36.2 ps from its 35th iteration on
+       ``g_port[0].u_port/send_line[24]`` and stopped with GRT-0703 in its 63rd. The stage failed.
+   * - ed3a46d
+     - estimates made after the incremental route started; the setup repair's error caught
+     - the same GRT-0703 at the same iteration, caught; 10 hold cells; the detailed route then stopped with
+       DRT-1231 (``u_return0/g_slice[9].slice_word[0]$_DFF_P_/SE`` had no access point). The stage failed.
+   * - 251a503
+     - as above, with that pin's net routed again after a DRT-1231
+     - the second route ran its twenty rounds and ended at 3,368 violations (1,643 shorts), on the nets that
+       the repair had made. We stopped this build before sign-off.
+   * - 6e6f665
+     - the setup repair bounded at 30 passes, its error no longer caught
+     - GRT-0703 at the same 63rd iteration: the iteration count is not bounded by ``-max_passes``. The
+       stage failed.
+   * - a28ac74
+     - no setup repair in the ECO, only slew, capacitance and hold
+     - ``repair_design`` added 85 buffers and the hold repair 10 cells (339 endpoints found); 760 nets lost
+       their wires. The route stopped with DRT-1231 on the same pin, and the second route reported 3,253
+       violations after twenty rounds (1,610 shorts, 929 end-of-line keep-outs) on 1,077 nets, most on the
+       new buffers' nets (``net21383`` and ``net21389`` over 300 each). Sign-off's router check on the GDS
+       counts 15 (below).
+
+Both routes that followed a DRT-1231 in the same session reported over 3,000 violations, with GRT-0703
+before them (251a503) and without it (a28ac74), while sign-off's router check finds 15 in the second's
+GDS. We did not find out which count is right for the router's own rules, so the retry in the same session
+stays suspect. We read the GRT-0703 as a fault of the incremental global route under the repair
+on this database, since the previous ECO, without placement estimates, ran clean; we did not trace it
+further.
+
+.. image:: images/top_release_routed.png
+   :width: 480
+
+Sign-off
+--------
+
+``signoff run signoff/icache_top.toml --record`` on the top's GDS of commit a28ac74 (with the bank of the
+same run) passes 24 checks: drc, ir (1.89%), equiv, rtl, structure, levels, power (248.3 mW), goals,
+bench, coverage, mutants and gatesim among them. It fails lvs and clocks, and slack, routing and
+electrical stand open under their pending rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Check
+     - Previous top run (commit 4e042ee)
+     - Release run (commit a28ac74)
+   * - slack
+     - setup -118.6 ps at SS (45 endpoints, an ECO hold cell at ``l2_fill_data[151]``), TT +54.4, FF
+       +127.3; hold +1.2 ps at FF
+     - setup -55.3 ps at SS (290 endpoints, TNS -5.2 ns, ``l2_req_ready`` into
+       ``u_miss_unit/l2_req_addr[23]``), TT +48.0, FF +101.4; hold +6.1 ps at FF, +20.0 at SS
+   * - clocks
+     - ``ring_clk`` port registers 304 ps from the mean (limit 250)
+     - every item passes (``ring_clk`` within limit, clock-pin slew 22.5 ps); the check fails only on its
+       pending row, which nothing fails under any more and which is now removed
+   * - electrical
+     - 44 slews at SS, worst 826 ps
+     - 12 slews at SS (25 at FF), worst 406.7 ps at ``u_miss_unit/place11315/A``
+   * - routing
+     - 1 violation (M3 spacing to VSS)
+     - 15 on M6 at bank 1's west edge (6 shorts, 9 end-of-line keep-outs)
+   * - lvs
+     - passed
+     - 2 shorts, the routing check's
+   * - drc
+     - passed
+     - passed
+
+The routing and lvs misses are the ECO's own doing. The detailed route had left three spacing violations
+between ``net11938`` and ``ring_data[16]`` and bank 1's obstruction beside its M6 pins. The ECO took up
+those nets' wires and routed them again, and they now run over the bank pins ``fill_data[582]``,
+``fill_data[638]`` and ``bank_scan_out[29]``. Sign-off's router check counts 15 violations where the
+ECO's route reported 3,253; the ECO's count came from its second route after the DRT-1231, and we did not
+trace the difference.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the two sign-off runs' netlists and parasitics (both levels flat in OpenSTA, the
+sign-off SDC of each mode) misses setup at SS with the top's own misses and passes everything else. The
+hold miss at FF on the banks' returns (-9.7 ps in the previous run) is gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 30 10 37
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func, SS
+     - -46.4
+     - ``l2_req_ready`` to ``u_miss_unit/l2_req_addr[23]``
+     - +20.0
+     - ``u_fill_bus/g_bank[2].g_slice[6].slice_word[10]`` to ``u_miss_unit/stage_addr[20]``
+   * - func, FF
+     - +101.6
+     - ``l2_req_ready`` to ``u_miss_unit/l2_req_addr[0]``
+     - +0.8
+     - ``u_bank2/u_return/g_slice[9].slice_word[54]`` to ``u_return2/g_slice[19].slice_word[22]``
+   * - scan_shift, SS
+     - +664.2
+     - ``u_bank0/core_rst`` to ``u_bank0/u_node.u_crossing.u_core_rst_sync.stage[0]``
+     - +22.1
+     - ``g_port[5].u_port/retry_line[17]`` to ``g_port[5].u_port/send_line[30]``
+   * - scan_shift, FF
+     - +808.9
+     - as at SS
+     - +5.9
+     - ``u_bank0/u_fill.line[30]`` to ``u_bank0/u_lookup/lookup_line[36]``
+
+The flat FF hold on the returns is now +0.8 ps where the top's sign-off on the bank's views reads +6.1 ps
+at worst, so the 12 ps of flow-only uncertainty covered the views' optimism with little to spare. No flat
+session logged a warning.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Check
+     - Result
+     - Figures
+   * - ``check-targets-bank``
+     - pass
+     - starting utilization 0.5198 (target 0.52), SLVT 4.9%; clock slew not judged, since no bank SDC limits
+       it
+   * - ``check-targets-top``
+     - pass
+     - channels at most 11.892 um, SLVT 1.5% (562 of 36,616), clock-path slew at SS at most 160.7 ps on
+       clk (``clkbuf_u_bank0/A``) and 78.5 ps on ring_clk, against the SDC's 320 ps
+   * - ``flat-timing``
+     - fail
+     - func SS setup -46.4 ps (above)
+   * - ``scan-sim-bank``
+     - pass
+     - 8 chains, 644 cycles, every flop in place
+   * - ``scan-sim-top``
+     - pass
+     - 8 chains through the top and all four banks, 3,486 cycles, every flop in place
+   * - ``xprop``
+     - pass
+     - no control output unknown after any reset
+
+The bank's checks ran on the same bank databases as its sign-off. The landing checks (``.ci/run`` on a
+clean clone of commit a28ac74 with an empty HOME) passed in 10 min 30 s.
+
+Release
+-------
+
+RELEASE
+
+What failed or was not checked
+------------------------------
+
+* The top fails sign-off: setup -55.3 ps at SS, 15 router violations and 2 LVS shorts from the ECO's
+  route, 12 slews. Flat timing fails setup at SS by 46.4 ps.
+* The top's ECO does not repair setup any more, and its retry after DRT-1231 is suspect (above). Neither
+  GRT-0703 nor DRT-1231 was traced to its cause.
+* The 2,757 hold cells of the top's tree stage come from clocking the return registers late against the
+  banks' returns; the tree was not changed to remove them.
+* The run was not one uninterrupted ``make signoff``: the ECO stages were redone three times with fixes
+  taken in, and the last two in a copy of the build folder. The sign-off runs, the own checks and the
+  release runs were started by hand on that build rather than by ``make signoff``'s own recipe, which
+  runs the same commands one after another.
+* ``make handoff`` and ``make handoff-check`` were not run on these databases, and ``doc/integration.rst``
+  keeps the previous top run's figures in its tables, with this run's differences listed under its open
+  items.
+* The bank's budgets (``doc/budgets.rst``) were not derived again from this top.

@@ -8,7 +8,7 @@ cycle, misses go to the cluster's L2, and a slow register ring configures the ca
 The top level (`icache_top`) holds the fetch ports, the return stage, the miss path with its fill buffer and
 the ring's top node.
 
-<img src="runs/images/top_run_j_routed.png" width="360" alt="routed top level with its four banks">
+<img src="runs/images/top_release_routed.png" width="360" alt="routed top level with its four banks">
 
 The picture is the routed top with its four banks (blue), M5 in red and M6 in orange. The documents
 are in `doc/`: the specification (`doc/specification.rst`), the port and register contract
@@ -18,52 +18,56 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The bank partition is: with a line compare stage ahead of its merge decision
-(hit latency 9 in every bank, review row C11), it was rebuilt from an empty build folder through make and
-its sign-off run (run J, GDS of commit 2981406, `signoff run --record`) says SIGNOFF PASS, with setup +22.8 ps
-at SS and hold +2.2 ps at FF (`runs/bank_closure.rst`). The top was then built on that bank's views through
-make to GDS (commit 4e042ee): its global route has no overflow since M7 over the banks keeps its full
-capacity, detailed routing ended at 2 violations and the ECO at 1, and its sign-off run passes 20 checks,
-drc, lvs, equiv, rtl, ir (1.89%) and levels among them. It fails slack (setup -118.6 ps at SS on 45 L2 fill
-inputs, caused by hold cells that the ECO sized without their nets' parasitics), routing (1 violation),
-clocks (ring_clk port registers 304 ps from the mean, limit 250) and electrical (44 slews), each in
-`signoff/pending` (`runs/top_closure.rst`). Its gate-level simulation failed the contention test on a bench
-weakness, which is fixed (commit fe177aa); `signoff run --only gatesim` on the same netlists then passes. Flat timing reads
-setup -108.8 ps at SS and hold -9.7 ps at FF on bank 3's returns into the top.
+Release 1.0 is not signed off. The bank partition is: rebuilt through make from a clean clone, its
+sign-off run says SIGNOFF PASS with setup +22.8 ps at SS and hold +2.2 ps at FF, the figures of run J
+(`runs/release_1_0.rst`, `runs/bank_closure.rst`). The top, built through make on that bank's views,
+passes 24 sign-off checks, drc, ir (1.89%), equiv and levels among them, and its clocks now meet every
+limit (ring_clk port registers 57.2 ps from the mean, against 304 ps in the previous run). It misses setup
+by 55.3 ps at SS on the L2 and fetch ports' inputs and has 12 slews over the limit, and its ECO left 15
+routing violations and 2 shorts at bank 1's west edge, so routing and lvs fail. Flat timing across both
+levels misses setup at SS by 46.4 ps on the same L2 input and passes hold at FF (+0.8 ps, where the
+previous run missed by 9.7 ps). Each miss stands in `signoff/pending` with its figure and cause, and under
+Open below.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
 stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
+The table gives the figures of the release run (`runs/release_1_0.rst`): `make signoff` from a clean clone,
+with the ECO fixes of commits ed3a46d to a28ac74 pulled in as it went, then `signoff run --record` on each
+level. The release commit holds the scripts that made every stage.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run J (GDS of commit 2981406) |
-| Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 (8 before the compare stage) | same run |
-| Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF (run H: -308 ps at SS) | `signoff run --record` on the bank, run J, GDS of commit 2981406 |
-| Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, +11.7 ps at TT, +18.7 ps at SS, both modes | same run |
-| Flow's last report against sign-off | within 10 ps at SS and FF | setup +22.8 against +22.8 ps; hold +0.7 against +2.2 ps | `make bank-final` report and the sign-off run above |
-| Bank clock-pin slew, TT | at most 60 ps | 17.7 ps (155 ps in the first pass) | same run |
-| Bank port registers from the mean arrival | at most 47 ps | 24.3 ps at SS (run H: 67 ps) | same run |
-| Bank hold cells | a few hundred | 612 in the tree stage, 15 at the global route, 4 in the ECO (3,786 in the first pass) | `runs/bank_closure.rst`, run J |
-| Bank routed, DRC and LVS | no violation | router 0 after 16 min, ECO route 0 in four rounds; sign-off's routing, drc and lvs checks pass | run J |
-| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | run J |
-| Bank power on the workload | (recorded) | 38.4 mW | run J |
-| Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | run J |
-| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | top sign-off, GDS of commit 4e042ee |
-| Top global route | no overflow | 0 after 14 rip-up rounds after the tree, and after both repairs (first pass 24,818) | `make top-global-route`, commit 4e042ee |
-| Top setup and hold, routed, sign-off | not negative | setup -118.6 ps at SS (45 endpoints), +54.4 ps TT, +127.3 ps FF; hold +1.2 ps at FF | top sign-off, GDS of commit 4e042ee |
-| Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk passes; ring_clk 304 ps (9 of 72 registers); clock-pin slew 22 ps | same run |
-| Top static IR drop | at most 2% | 1.89% (first pass 6.85%) | same run |
-| Top power on the workload | (recorded) | 248.2 mW with each bank at 38.41 mW | same run |
-| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup -108.8 ps, func FF hold -9.7 ps (bank 3's returns into the top); scan_shift passes | `make flat-timing` on the bank's run J and the top of commit 4e042ee, `runs/top_closure.rst` |
-| Hand-off views | built and read back | `make handoff` and `make handoff-check` pass (top setup -118.6 ps on its own views, as in sign-off) | same databases |
-| Bank cells, placed | about 26,000 | 25,905 at placement, 27,573 routed | run J |
-| Top cells, placed | about 18,000 | 31,403 at placement, 34,595 routed | `runs/top_closure.rst`, commit 4e042ee |
-| Total cells | about 122,000 | 134,995 routed (4 x 27,573 + 34,595); 109,557 logic cells by sign-off's count | the two rows above and the top sign-off |
-| SLVT share | at most 35% | bank 4.9% routed, top 1.6% routed | `runs/bank_closure.rst`, `runs/top_closure.rst` |
-| Channels between banks | at most 12 um | 11.892 um | `make check-targets-top` on the top sign-off of commit 4e042ee |
-| Bank starting utilization | 52% | 52.0% | bank floorplan report, run J |
-| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of run J (bank and top) |
+| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run, release run |
+| Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 | same run |
+| Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank, release run (same figures as run J, GDS of commit 2981406) |
+| Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, both modes | same run |
+| Flow's last report against sign-off, bank | within 10 ps at SS and FF | setup +22.8 against +22.8 ps; hold +0.7 against +2.2 ps | `make bank-final` report and the sign-off run above |
+| Bank clock-pin slew, TT | at most 60 ps | 17.7 ps | same run |
+| Bank port registers from the mean arrival | at most 47 ps | 24.3 ps at SS | same run |
+| Bank hold cells | a few hundred | 612 in the tree stage, 15 at the global route, 4 in the ECO | `runs/bank_closure.rst` |
+| Bank routed, DRC and LVS | no violation | router 0, ECO route 0; sign-off's routing, drc and lvs pass | release run |
+| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | release run |
+| Bank power on the workload | (recorded) | 38.4 mW | release run |
+| Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | release run |
+| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of commit a28ac74, release run |
+| Top global route | no overflow | 0 after 13 rip-up rounds after the tree, and after the repair | `make top-global-route`, release run |
+| Top setup and hold, routed, sign-off | not negative | setup -55.3 ps at SS (290 endpoints, TNS -5.2 ns), +48.0 ps TT, +101.4 ps FF; hold +6.1 ps at FF, +20.0 ps at SS (previous run -118.6 and +1.2) | top sign-off, release run |
+| Flow's last report against sign-off, top | within 10 ps at SS and FF | setup -54.1 against -55.3 ps; hold +3.2 against +6.1 ps, where the flow counts 12 ps more hold uncertainty at the return registers | `make top-final` report and the sign-off run above |
+| Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk 41.4 ps, ring_clk 57.2 ps (previous run 304 ps), clock-pin slew 22.5 ps | same run |
+| Top routed, DRC and LVS | no violation | sign-off's router check 15 on M6 at bank 1's west edge (6 shorts), lvs 2 shorts, drc passes | same run |
+| Top slews | at most 320 ps | 12 pins over at SS, worst 406.7 ps (previous run 44, 826 ps) | same run |
+| Top static IR drop | at most 2% | 1.89% | same run |
+| Top power on the workload | (recorded) | 248.3 mW with each bank at 38.41 mW | same run |
+| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup -46.4 ps (the top's L2 input), hold +20.0 ps; func FF +101.6 ps, hold +0.8 ps (previous run -9.7 ps); scan_shift +664.2 / +22.1 ps at SS and +808.9 / +5.9 ps at FF | `make flat-timing` on the release run's sign-off runs |
+| Hand-off views | built and read back | not rebuilt for the release run; `make handoff` and `handoff-check` passed on the previous top run (commit 4e042ee) | `runs/top_closure.rst` |
+| Top cells | about 18,000 | 31,405 at placement, 36,616 routed | release run |
+| Total cells | about 122,000 | 146,908 routed (4 x 27,573 + 36,616); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
+| Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, release run |
+| Bank cells, routed | about 26,000 | 25,905 at placement, 27,573 routed | release run |
+| SLVT share | at most 35% | bank 4.9%, top 1.5% | `make check-targets-bank`, `check-targets-top`, release run |
+| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of the release run |
 | Coverage | 90% of lines and branches | 100% and 100% | same runs |
 
 The cell counts are over the plan's estimates and are reported as they are. WINDOW_DEPTH is at the low end
@@ -83,8 +87,7 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 (unconstrained endpoints, SDC patterns that match nothing, macro legality, supply pins, floorplan and scan
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
-13 min 43 s (commit 936c7db), and 15 min 41 s at commit 6d225af while routing runs held most of the
-machine (run at the lowest priority).
+10 min 30 s at commit a28ac74, while the release run's ECO held eight cores.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
@@ -116,20 +119,22 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- Top setup misses by 118.6 ps at SS on 45 L2 fill inputs. The ECO's hold repair put delay cells at the
-  ports while their new nets had no parasitics (EST-0027), and routed they drive long wires (178 ps for one
-  cell). The ECO should judge the nets it creates on their global routes and repair once more before its
-  detailed route (`runs/top_closure.rst`).
-- Top: 1 router violation (M3 spacing to VSS beside bank 1), 44 slews at SS, and ring_clk port registers
-  304 ps from the mean (limit 250).
-- Flat timing holds -9.7 ps at FF on bank 3's returns into the top's return registers, where the bank's
-  Liberty view reads about 11 ps better; the bank keeps only 2.2 ps of hold inside.
+- Release 1.0 is not signed off: the top and flat timing fail, as listed in `signoff/pending` and in
+  `runs/release_1_0.rst`.
+- The top's ECO. Its setup repair stops with GRT-0703 on this database, and after a DRT-1231 on a
+  pin that the new cells leave without access, the second detailed route in the same session sticks at over
+  3,000 violations. The ECO now repairs slew and hold only; the DRT-1231 needs a fix that keeps the pin's
+  access (moving the new cell beside it, or the retry in a session of its own). The previous top run
+  (commit 4e042ee), without placement estimates in the ECO, ended at 1 router violation and -118.6 ps.
+- Top setup at SS on the fetch ports' valid inputs, which fan out to each port's 512 send-line enables:
+  -2.5 ps at the global route, about -54 ps once routed.
+- The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
+  stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
+  registers are clocked together, which the current search trades against the fill inputs' hold.
 - Port budgets: on run J's databases four groups leave a negative margin in the worst of the four
   placements (`rsp_*` outputs -139.0 ps, scan outputs -65.7 ps, `miss_*` inputs -18.9 ps, `req_*` inputs
   -8.9 ps; `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
-- No release run: `make signoff` from a clean checkout and `signoff run --release` have not been run.
-  `make handoff` built every view of both levels from the signed-off bank and the top of commit 4e042ee;
-  `doc/integration.rst` still carries the first pass's figures.
+- `make handoff` and `doc/integration.rst` carry the previous top run's figures (commit 4e042ee).
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
