@@ -286,7 +286,15 @@ clean clone of commit a28ac74 with an empty HOME) passed in 10 min 30 s.
 Release
 -------
 
-RELEASE
+``signoff run --release`` on each level, after the ``--record`` runs, from the same build:
+
+* ``icache_bank``: SIGNOFF PASS, 29 checks passed, the record's 28 figures equal.
+* ``icache_top``: SIGNOFF FAIL, 26 checks passed (clocks among them, with its stale pending row gone) and
+  the record's 32 figures equal; routing, lvs, slack and electrical fail, since a release run counts an
+  open item as a failure.
+
+Release 1.0 is therefore not signed off: the top and flat timing miss as listed below and in
+``signoff/pending``.
 
 What failed or was not checked
 ------------------------------

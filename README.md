@@ -35,7 +35,9 @@ stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
 The table gives the figures of the release run (`runs/release_1_0.rst`): `make signoff` from a clean clone,
 with the ECO fixes of commits ed3a46d to a28ac74 pulled in as it went, then `signoff run --record` on each
-level. The release commit holds the scripts that made every stage.
+level. The release commit holds the scripts that made every stage. `signoff run --release` then says
+SIGNOFF PASS for the bank and SIGNOFF FAIL for the top (routing, lvs, slack and electrical), with both
+records' figures equal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
