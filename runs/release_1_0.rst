@@ -201,6 +201,18 @@ electrical stand open under their pending rows.
      - passed
      - passed
 
+The tool's own lines for the failing items::
+
+    slack setup/func/SS   -0.055333 ns (at least 0), l2_req_ready to u_miss_unit/l2_req_addr[23]$_DFFE_PP_/D;
+                          290 of 22034 endpoints miss, by 5.206 ns in all
+    electrical slew/func/SS   12 pins over; worst u_miss_unit/place11315/A 0.4067 ns (at most 0.32)
+    routing shorts        3 shorts: fill_data[582] to ring_data[16] on M6 at 205.712 54.608 um,
+                          fill_data[638] to net11938 on M6 at 205.758 83.024 um,
+                          bank_scan_out[29] to net11938 on M6 at 205.648 173.392 um
+    lvs shorts            2 shorts: bank_scan_out[29] to fill_data[638] to net11938, fill_data[582] to ring_data[16]
+    clocks port_skew/func/SS/ring_clk   0.057168 ns (at most 0.25), ring_out_data[5]$_SDFF_PP0_/CLK at
+                          0.3166, mean 0.3737; 0 of 72 port registers over
+
 The routing and lvs misses are the ECO's own doing. The detailed route had left three spacing violations
 between ``net11938`` and ``ring_data[16]`` and bank 1's obstruction beside its M6 pins. The ECO took up
 those nets' wires and routed them again, and they now run over the bank pins ``fill_data[582]``,

@@ -35,7 +35,10 @@ stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
 The table gives the figures of the release run (`runs/release_1_0.rst`): `make signoff` from a clean clone,
 with the ECO fixes of commits ed3a46d to a28ac74 pulled in as it went, then `signoff run --record` on each
-level. The release commit holds the scripts that made every stage. `signoff run --release` then says
+level. In the table, "release run" means the bank's GDS as built from commit b7225b8 (its ECO gave the
+same database under every later fix) and the top's GDS of commit a28ac74; the records and this README
+stand at the release commit 6f8b5ea and after it. The release commit holds the scripts that made every
+stage. `signoff run --release` then says
 SIGNOFF PASS for the bank and SIGNOFF FAIL for the top (routing, lvs, slack and electrical), with both
 records' figures equal.
 
