@@ -74,12 +74,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # The repair: slew and capacitance first (the incremental route after the global route's own repair
-# can leave long detours behind, 350 ps of slew on the bank), then hold with the block's margin. Unchanged
-# cells are held where they stand while the new and resized ones are legalized. Setup is repaired at the
-# global route only. On the top the ECO's setup repair reached -36.2 ps by its 35th iteration, gained
-# nothing after it and stopped with GRT-0703 in its 63rd, with max_passes at 30 as well; caught and passed
-# over, that error left a detailed route of 3,368 violations. On the bank it found nothing to do.
+# can leave long detours behind, 350 ps of slew on the bank), then setup, then hold with the block's
+# margin. Unchanged cells are held where they stand while the new and resized ones are legalized.
 repair_design
+# Setup is repaired by sizing and threshold swaps only. With buffering and cloning as well, the top's
+# repair stopped with GRT-0703 in its 63rd iteration, whatever max_passes said.
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -repair_tns 100 -max_passes $repair_passes -verbose
 # A hold repair that reaches its buffer budget (RSZ-0060) keeps what it inserted; the hold that is left
 # shows in the stage report and in sign-off.
 if {[catch {repair_hold -verbose} message]} {
@@ -159,27 +159,32 @@ dict for {name net} $drc_nets {
     }
 }
 utl::info FLW 70 "$changed nets changed by the repair or named in the detailed route's violations ([dict size $drc_nets]) are routed again"
-set route_args [list -output_drc $build/reports/eco_detail_route_drc.rpt -verbose 1]
-if {[info exists route_rounds]} {
-    lappend route_args -droute_end_iter $route_rounds
+# A block may route the ECO in an OpenROAD session of its own (eco_route_session), from the database
+# written here. A pin that the new cells leave without an access point stops the router (DRT-1231) on a
+# net that the repair did not touch. That net's wires are then taken up as well and the route starts again
+# in a new session: run again in the session that had failed, the top's route of the release run reported
+# 3,253 violations where sign-off counted 15 in its layout, and left shorts to bank pins.
+if {![info exists eco_route_session] || !$eco_route_session} {
+    set eco_in_session 1
+    source $flow_lib/eco_route.tcl
+    exit
 }
-# A pin that the new cells leave without an access point stops the router (DRT-1231), on a net that the
-# repair did not touch: that net's wires go too, and the route runs again.
-set block [ord::get_db_block]
+set retry_file $build/reports/eco_route_retry.txt
+set db_block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
-    if {!$failed} {
+    write_db $build/5_3_eco_unrouted.odb
+    file delete $retry_file
+    if {![catch {exec openroad -no_init -no_splash -exit $flow_lib/eco_route.tcl >@ stdout 2>@ stderr}]} {
         break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 4 || ![llength $pins]} {
-        utl::error FLW 76 "the ECO's detailed route failed: $message"
+    if {$attempt == 4 || ![file exists $retry_file]} {
+        utl::error FLW 76 "the ECO's detailed route failed (try $attempt)"
     }
-    foreach {all pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
+    set file [open $retry_file]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
+    foreach pin $pins {
+        set inst [$db_block findInst [file dirname $pin]]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             utl::error FLW 77 "pin $pin of DRT-1231 is not in the database"
@@ -192,19 +197,4 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
 }
-if {![design_is_routed]} {
-    utl::error FLW 71 "nets are left unrouted after the ECO"
-}
-global_connect
-
-# The database is written before the extraction, which drops the router's patches: written after it, the
-# bank's final layout had 10,997 V1 enclosure and 2,400 corner-spacing errors that the router had mended.
-write_db $build/5_3_eco.odb
-
-# Timing after the ECO, on parasitics extracted again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef $build/5_3_eco.spef
-read_constraints
-set_propagated_clock [all_clocks]
-report_stage eco
+file delete $build/5_3_eco_unrouted.odb
