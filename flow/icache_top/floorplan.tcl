@@ -346,6 +346,54 @@ foreach bterm [$block_db getBTerms] {
     }
 }
 
+# Request enable
+# The request registers load when l2_req_ready is high or they are empty. In the spine region with the
+# rest of the miss path, the enable gate and the registers' input muxes took l2_req_ready 170 um east and
+# brought it back, and sign-off missed setup by 55 ps there (release run). The cells on the paths from
+# l2_req_ready to the request registers therefore join the registers' region.
+proc logic_cone {nets forward} {
+    set cells [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {($forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal])
+                    || [$master isBlock] || [$master isSequential] || [dict exists $cells [$inst getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            foreach next [$inst getITerms] {
+                if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                    lappend nets [$next getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+set request_inputs {}
+foreach inst [$request_group getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend request_inputs [$iterm getNet]
+            }
+        }
+    }
+}
+set ready_cone [logic_cone [list [[$block_db findBTerm l2_req_ready] getNet]] 1]
+set request_cone [logic_cone $request_inputs 0]
+set moved 0
+dict for {name inst} $ready_cone {
+    if {[dict exists $request_cone $name]} {
+        move_to_group $request_group $inst
+        incr moved
+    }
+}
+utl::info FLW 44 "$moved cells between l2_req_ready and the request registers join their region"
+
 # Every kit scan flop has only QN, so synthesis puts an inverter after each register output. The inverter
 # of a grouped register joins its group, or the placer leaves it where the group's area is full and the
 # register's wire runs back from there.
