@@ -49,7 +49,3 @@ set incremental_route_rounds 10
 # thirteen rounds and at 3 from the fifteenth to the twenty-second, about a minute a round; the ECO's
 # route works on what is left.
 set route_rounds 20
-
-# The ECO's detailed route runs in a session of its own (flow/lib/eco.tcl), which starts again after a
-# DRT-1231.
-set eco_route_session 1

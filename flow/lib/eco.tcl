@@ -159,16 +159,11 @@ dict for {name net} $drc_nets {
     }
 }
 utl::info FLW 70 "$changed nets changed by the repair or named in the detailed route's violations ([dict size $drc_nets]) are routed again"
-# A block may route the ECO in an OpenROAD session of its own (eco_route_session), from the database
-# written here. A pin that the new cells leave without an access point stops the router (DRT-1231) on a
-# net that the repair did not touch. That net's wires are then taken up as well and the route starts again
-# in a new session: run again in the session that had failed, the top's route of the release run reported
-# 3,253 violations where sign-off counted 15 in its layout, and left shorts to bank pins.
-if {![info exists eco_route_session] || !$eco_route_session} {
-    set eco_in_session 1
-    source $flow_lib/eco_route.tcl
-    exit
-}
+# The route runs in an OpenROAD session of its own, from the database written here. A pin that the new
+# cells leave without an access point stops the router (DRT-1231) on a net that the repair did not touch.
+# That net's wires are then taken up as well and the route starts again in a new session: run again in the
+# session that had failed, the top's route of the release run reported 3,253 violations where sign-off
+# counted 15 in its layout, and left shorts to bank pins.
 set retry_file $build/reports/eco_route_retry.txt
 set db_block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {

@@ -1,18 +1,16 @@
-# Detailed route of the ECO stage: sourced by eco.tcl, or run in a session of its own that eco.tcl starts
+# Detailed route of the ECO stage, in a session of its own that eco.tcl starts
 
-if {![info exists eco_in_session]} {
-    source [file join [file dirname [info script]] common.tcl]
-    source $root/flow/$block/route.tcl
-    set_thread_count $threads
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/$block/route.tcl
+set_thread_count $threads
 
-    read_views_corners
-    read_db $build/5_3_eco_unrouted.odb
-    set ::clock_tree_built 1
-    read_constraints
-    source $layer_rc_tcl
-    set_propagated_clock [all_clocks]
-    source $flow_lib/report.tcl
-}
+read_views_corners
+read_db $build/5_3_eco_unrouted.odb
+set ::clock_tree_built 1
+read_constraints
+source $layer_rc_tcl
+set_propagated_clock [all_clocks]
+source $flow_lib/report.tcl
 
 set route_args [list -output_drc $build/reports/eco_detail_route_drc.rpt -verbose 1]
 if {[info exists route_rounds]} {
@@ -23,11 +21,10 @@ set failed [catch {detailed_route {*}$route_args} message]
 set log [utl::redirectStringEnd]
 puts -nonewline $log
 
-# In a session of its own, the pins without an access point go back to eco.tcl, which routes their nets
-# again from a new session.
+# Pins without an access point go back to eco.tcl, which routes their nets again from a new session.
 if {$failed} {
     set pins [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
-    if {[info exists eco_in_session] || ![llength $pins]} {
+    if {![llength $pins]} {
         utl::error FLW 76 "the ECO's detailed route failed: $message"
     }
     set file [open $build/reports/eco_route_retry.txt w]
