@@ -73,6 +73,41 @@ read_spef $build/5_3_eco_routed.spef
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Hold cells on paths that miss setup
+# Hold after the tree is repaired on placement parasitics, and on the top's fetch inputs it stacked up to
+# three HB4 cells (226 ps at SS) on paths that then missed setup by 19 ps on the extracted wires with 22 ps
+# of hold to spare at FF (release run). The hold cells on the worst path of each endpoint that misses
+# setup at the slow corner are taken out here, and the hold repair below puts back what hold needs within
+# the setup slack.
+set failing_hold_cells [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+        set lib_cell [[$pin instance] liberty_cell]
+        if {$lib_cell ne "NULL" && [lsearch -exact [lmap name $hold_cells {string match $name* [$lib_cell name]}] 1] >= 0} {
+            dict set failing_hold_cells [get_full_name [$pin instance]] [sta::sta_to_db_inst [$pin instance]]
+        }
+    }
+}
+# Each goes the way of a buffer: its loads move to its input net. (remove_buffers with a list of
+# instances removed every buffer of the design, 13,220 on the top.)
+dict for {name inst} $failing_hold_cells {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} {
+        dict unset failing_hold_cells $name
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+utl::info FLW 79 "[dict size $failing_hold_cells] hold cells on paths that miss setup are taken out"
+
 # The repair: slew and capacitance first (the incremental route after the global route's own repair
 # can leave long detours behind, 350 ps of slew on the bank), then setup, then hold with the block's
 # margin. Unchanged cells are held where they stand while the new and resized ones are legalized.
