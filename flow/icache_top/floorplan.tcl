@@ -394,6 +394,51 @@ dict for {name inst} $ready_cone {
 }
 utl::info FLW 44 "$moved cells between l2_req_ready and the request registers join their region"
 
+# Send registers of the fetch ports
+# Each port's send registers take its fetch inputs within the port budget. Left to the placer, the send
+# valid registers and the enable logic of the send line sat near the spine, 100 um east of port 0's
+# pins, while its send line registers sat by the pins, and the fetch_valid paths crossed that distance
+# twice (-42.8 ps at SS in the release sign-off). Each port's send registers, and the cells on the paths
+# from its fetch inputs to them, get a region over the port's slice of the south strip.
+set fetch_slice [expr {($bank1_right - $bank0_left) / 8.0}]
+for {set port 0} {$port < 8} {incr port} {
+    set from [expr {$bank0_left + $port * $fetch_slice}]
+    set group [placement_region fetch_port_$port $from $core_bottom [expr {$from + $fetch_slice}] $bank0_bottom]
+    set registers {}
+    set register_inputs {}
+    foreach inst [$block_db getInsts] {
+        if {[string match [string cat {g_port\\\[} $port {\\\].u_port/send_*}] [$inst getName]]
+                && [[$inst getMaster] isSequential]} {
+            lappend registers $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend register_inputs [$iterm getNet]
+                }
+            }
+        }
+    }
+    set port_inputs {}
+    foreach bterm [$block_db getBTerms] {
+        if {[regexp {^fetch_(valid|addr|slot)\[(\d+)\]$} [$bterm getName] -> kind bit]
+                && $bit / [dict get {valid 1 addr 42 slot 4} $kind] == $port && [$bterm getNet] ne "NULL"} {
+            lappend port_inputs [$bterm getNet]
+        }
+    }
+    set input_cone [logic_cone $port_inputs 1]
+    set register_cone [logic_cone $register_inputs 0]
+    set moved 0
+    dict for {name inst} $input_cone {
+        if {[dict exists $register_cone $name]} {
+            move_to_group $group $inst
+            incr moved
+        }
+    }
+    foreach inst $registers {
+        move_to_group $group $inst
+    }
+    utl::info FLW 45 "port $port: [llength $registers] send registers and $moved cells before them in the port's region"
+}
+
 # Every kit scan flop has only QN, so synthesis puts an inverter after each register output. The inverter
 # of a grouped register joins its group, or the placer leaves it where the group's area is full and the
 # register's wire runs back from there.
