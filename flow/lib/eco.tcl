@@ -63,22 +63,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 global_route -start_incremental
 
-# Placement estimates go in ahead of the extracted parasitics, so that each net that the repair creates or
-# changes is estimated from its pins' places while the others keep their extracted values. Without them the
-# repair judged such nets by wire load (EST-0027): in the first top ECO a hold cell at l2_fill_data[151]
-# then drove 178 ps over its new wire, and sign-off read -118.6 ps of setup there. Made before the
-# incremental route was started, they stopped the top's setup repair with GRT-0703.
-estimate_parasitics -placement
-read_spef $build/5_3_eco_routed.spef
-read_constraints
-set_propagated_clock [all_clocks]
-
 # Hold cells on paths that miss setup
 # Hold after the tree is repaired on placement parasitics, and on the top's fetch inputs it stacked up to
 # three HB4 cells (226 ps at SS) on paths that then missed setup by 19 ps on the extracted wires with 22 ps
-# of hold to spare at FF (release run). The hold cells on the worst path of each endpoint that misses
-# setup at the slow corner are taken out here, and the hold repair below puts back what hold needs within
-# the setup slack.
+# of hold to spare at FF (release run). Each hold cell on the worst path of an endpoint that misses setup
+# at the slow corner becomes the smallest buffer of its threshold, and the hold repair below puts back what
+# hold needs within the setup slack. The cells are swapped rather than removed, because the parasitics
+# then stay consistent: with the cells removed, the electrical repair stopped with EST-0104.
 set failing_hold_cells [dict create]
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
     foreach pin [[$path_end path] pins] {
@@ -88,25 +79,21 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
         }
     }
 }
-# Each goes the way of a buffer: its loads move to its input net. (remove_buffers with a list of
-# instances removed every buffer of the design, 13,220 on the top.)
 dict for {name inst} $failing_hold_cells {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {[llength [$output getBTerms]]} {
-        dict unset failing_hold_cells $name
-        continue
-    }
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    regexp {_ASAP7_75t_\w+$} [[$inst getMaster] getName] suffix
+    $inst swapMaster [[ord::get_db] findMaster BUFx2$suffix]
 }
-utl::info FLW 79 "[dict size $failing_hold_cells] hold cells on paths that miss setup are taken out"
+utl::info FLW 79 "[dict size $failing_hold_cells] hold cells on paths that miss setup become buffers"
+
+# Placement estimates go in ahead of the extracted parasitics, so that each net that the repair creates or
+# changes is estimated from its pins' places while the others keep their extracted values. Without them the
+# repair judged such nets by wire load (EST-0027): in the first top ECO a hold cell at l2_fill_data[151]
+# then drove 178 ps over its new wire, and sign-off read -118.6 ps of setup there. Made before the
+# incremental route was started, they stopped the top's setup repair with GRT-0703.
+estimate_parasitics -placement
+read_spef $build/5_3_eco_routed.spef
+read_constraints
+set_propagated_clock [all_clocks]
 
 # The repair: slew and capacitance first (the incremental route after the global route's own repair
 # can leave long detours behind, 350 ps of slew on the bank), then setup, then hold with the block's
