@@ -98,7 +98,7 @@ $(TOP)/.inputs/detail_route: FORCE $(TOP)/5_1_global_route.odb $(TOP_LATE) $(FLO
 $(TOP)/5_2_route.odb: $(TOP)/.inputs/detail_route
 	$(call openroad_stage,icache_top,detail_route,5_2_route,$(TOP_SDC))
 
-$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl flow/icache_top/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/.inputs/eco

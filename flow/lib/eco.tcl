@@ -56,7 +56,7 @@ proc net_pins {} {
 set pins_before [net_pins]
 set masters_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set masters_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
 }
 
 # The global routes in the database are taken up, so that only what changes is routed again.
@@ -90,8 +90,48 @@ utl::info FLW 79 "[dict size $failing_hold_cells] hold cells on paths that miss 
 # repair judged such nets by wire load (EST-0027): in the first top ECO a hold cell at l2_fill_data[151]
 # then drove 178 ps over its new wire, and sign-off read -118.6 ps of setup there. Made before the
 # incremental route was started, they stopped the top's setup repair with GRT-0703.
+#
+# A block may move cells before the repair (flow/BLOCK/eco.tcl). Their nets keep the placement estimates:
+# their extracted parasitics are left out of the SPEF that is read.
+set eco_estimated_nets {}
+if {[file exists $root/flow/$block/eco.tcl]} {
+    source $root/flow/$block/eco.tcl
+}
 estimate_parasitics -placement
-read_spef $build/5_3_eco_routed.spef
+set spef $build/5_3_eco_routed.spef
+if {[llength $eco_estimated_nets]} {
+    set dropped [dict create]
+    foreach name $eco_estimated_nets {
+        dict set dropped $name 1
+    }
+    set ids [dict create]
+    set source [open $spef]
+    set spef $build/5_3_eco_routed_kept.spef
+    set kept [open $spef w]
+    set in_map 0
+    set skip 0
+    while {[gets $source line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line -> id name]} {
+            if {[dict exists $dropped $name]} {
+                dict set ids $id 1
+            }
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> id]} {
+            set in_map 0
+            set skip [dict exists $ids $id]
+        }
+        if {!$skip} {
+            puts $kept $line
+        } elseif {$line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $source
+    close $kept
+    utl::info FLW 80 "[dict size $ids] of [llength $eco_estimated_nets] nets of moved cells are estimated from placement"
+}
+read_spef $spef
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -112,7 +152,7 @@ set held {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+            && [dict get $masters_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }

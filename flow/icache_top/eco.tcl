@@ -1,0 +1,89 @@
+# icache_top cells moved by the ECO: the request enable beside the L2 request registers
+#
+# The request registers sit at the west end of the north strip by their pins, while the placement region
+# of the miss path kept the gate that computes their enable from l2_req_ready, its buffers and the
+# registers' input muxes in the spine. l2_req_ready thus ran 170 um east and its result 130 um back, and
+# the release run missed setup there by 54.3 ps on the extracted wires. The cells on the paths from
+# l2_req_ready to the request registers move to the registers, and the legalizer spreads them among them.
+
+proc logic_cone {nets forward} {
+    set cells [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {($forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal])
+                    || [$master isBlock] || [$master isSequential] || [dict exists $cells [$inst getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            foreach next [$inst getITerms] {
+                if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                    lappend nets [$next getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# The request registers are the ones that drive an l2_req_* pin through buffers and inverters alone.
+set eco_block [ord::get_db_block]
+set request_registers [dict create]
+foreach bterm [$eco_block getBTerms] {
+    if {![string match l2_req_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    for {set level 0} {$level < 4 && $driver ne "NULL"} {incr level} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            dict set request_registers [$inst getName] $inst
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set driver [[$input getNet] getFirstOutput]
+    }
+}
+if {![dict size $request_registers]} {
+    utl::error FLW 81 "no L2 request registers found behind the l2_req_* pins"
+}
+
+set register_inputs {}
+set x_sum 0
+set y_sum 0
+dict for {name inst} $request_registers {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend register_inputs [$iterm getNet]
+        }
+    }
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+}
+set x [expr {$x_sum / [dict size $request_registers]}]
+set y [expr {$y_sum / [dict size $request_registers]}]
+
+set ready_cone [logic_cone [list [[$eco_block findBTerm l2_req_ready] getNet]] 1]
+set register_cone [logic_cone $register_inputs 0]
+set moved 0
+dict for {name inst} $ready_cone {
+    if {![dict exists $register_cone $name]} {
+        continue
+    }
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend eco_estimated_nets [[$iterm getNet] getName]
+        }
+    }
+    incr moved
+}
+set eco_estimated_nets [lsort -unique $eco_estimated_nets]
+utl::info FLW 82 "$moved cells between l2_req_ready and [dict size $request_registers] request registers move beside them"
