@@ -157,7 +157,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+# The block's displacement limit of the placement stage holds here too: a repair buffer on a wire that
+# crosses a bank stands over the bank, and the nearest row can be half a bank away.
+if {[info exists max_displacement]} {
+    detailed_placement -max_displacement $max_displacement
+} else {
+    detailed_placement
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
