@@ -35,3 +35,22 @@ set_global_routing_layer_adjustment M7 0.0
 
 # A route without overflow writes no congestion report, so one left by an earlier run is removed.
 file delete $build/reports/global_route_congestion.rpt
+
+# Via keep-out beside the banks' vertical edges
+# A bank's abstract obstructs M1 to M6 up to its edge. A via from M7 down on the last track before the edge
+# leaves its landing on M6 21 nm from that obstruction, and the detailed router left such pairs as
+# spacing and end-of-line violations (net11938 and ring_data[16] beside banks 1 and 3, in the release run
+# and again in its ECO). The cut layers V4 to V6 are kept free of vias for 0.1 um outside each vertical
+# edge of a bank, which leaves the pins inside the edge and the tracks further out as they were.
+set via_keepout 100
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne "icache_bank"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach name {V4 V5 V6} {
+        set cut [$tech findLayer $name]
+        odb::dbObstruction_create $block_db $cut [expr {[$box xMin] - $via_keepout}] [$box yMin] [$box xMin] [$box yMax]
+        odb::dbObstruction_create $block_db $cut [$box xMax] [$box yMin] [expr {[$box xMax] + $via_keepout}] [$box yMax]
+    }
+}
