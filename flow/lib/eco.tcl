@@ -140,8 +140,11 @@ set_propagated_clock [all_clocks]
 # margin. Unchanged cells are held where they stand while the new and resized ones are legalized.
 repair_design
 # Setup is repaired by sizing and threshold swaps only. With buffering and cloning as well, the top's
-# repair stopped with GRT-0703 in its 63rd iteration, whatever max_passes said.
-repair_timing -setup -sequence "sizeup,swap,vt_swap" -repair_tns 100 -max_passes $repair_passes -verbose
+# repair stopped with GRT-0703 in its 63rd iteration, whatever max_passes said. The block's setup margin
+# covers the route that follows: the nets of resized cells are routed again, and on the top the repair's
+# -13.0 ps on placement estimates became -27.0 ps on the extracted wires.
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $setup_margin -repair_tns 100 \
+    -max_passes $repair_passes -verbose
 # A hold repair that reaches its buffer budget (RSZ-0060) keeps what it inserted; the hold that is left
 # shows in the stage report and in sign-off.
 if {[catch {repair_hold -verbose} message]} {
