@@ -1,5 +1,9 @@
-# icache_top cells moved by the ECO: the request enable beside the L2 request registers
-#
+# icache_top ECO settings, and the cells that it moves: the request enable beside the L2 request registers
+
+# Slew is repaired to 80% of the limit. After the ECO of the first attempt 12 pins stood over 320 ps at SS
+# (454.6 ps at u_miss_unit/place11315/A) on nets that the repair had judged on placement estimates.
+set eco_slew_margin 20
+
 # The request registers sit at the west end of the north strip by their pins, while the placement region
 # of the miss path kept the gate that computes their enable from l2_req_ready, its buffers and the
 # registers' input muxes in the spine. l2_req_ready thus ran 170 um east and its result 130 um back, and

@@ -138,7 +138,13 @@ set_propagated_clock [all_clocks]
 # The repair: slew and capacitance first (the incremental route after the global route's own repair
 # can leave long detours behind, 350 ps of slew on the bank), then setup, then hold with the block's
 # margin. Unchanged cells are held where they stand while the new and resized ones are legalized.
-repair_design
+# A block may ask for a slew margin (eco_slew_margin, percent of the limit), for nets whose route will be
+# longer than their placement estimate.
+if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+} else {
+    repair_design
+}
 # Setup is repaired by sizing and threshold swaps only. With buffering and cloning as well, the top's
 # repair stopped with GRT-0703 in its 63rd iteration, whatever max_passes said. The block's setup margin
 # covers the route that follows: the nets of resized cells are routed again, and on the top the repair's
