@@ -37,6 +37,20 @@ if {![design_is_routed]} {
 }
 global_connect
 
+# Obstructions on cut layers only keep the router's vias away from a macro's edge (the top's
+# global_route_setup.tcl). They are no part of the layout, and the router's checker in sign-off would
+# count every via beside them, so they go once the last route is done.
+set keepouts 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getType] eq "CUT"} {
+        odb::dbObstruction_destroy $obstruction
+        incr keepouts
+    }
+}
+if {$keepouts} {
+    utl::info FLW 83 "$keepouts via keep-outs removed after the route"
+}
+
 # The database is written before the extraction, which drops the router's patches: written after it, the
 # bank's final layout had 10,997 V1 enclosure and 2,400 corner-spacing errors that the router had mended.
 write_db $build/5_3_eco.odb
