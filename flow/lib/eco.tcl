@@ -240,7 +240,8 @@ utl::info FLW 70 "$changed nets changed by the repair or named in the detailed r
 # cells leave without an access point stops the router (DRT-1231) on a net that the repair did not touch.
 # That net's wires are then taken up as well and the route starts again in a new session: run again in the
 # session that had failed, the top's route of the release run reported 3,253 violations where sign-off
-# counted 15 in its layout, and left shorts to bank pins.
+# counted 15 in its layout, and left shorts to bank pins. The router stops at the first such pin, and the
+# top's ECO met one on a scan pin in each of its first three sessions.
 set retry_file $build/reports/eco_route_retry.txt
 set db_block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {
@@ -249,7 +250,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {![catch {exec openroad -no_init -no_splash -exit $flow_lib/eco_route.tcl >@ stdout 2>@ stderr}]} {
         break
     }
-    if {$attempt == 4 || ![file exists $retry_file]} {
+    if {$attempt == 8 || ![file exists $retry_file]} {
         utl::error FLW 76 "the ECO's detailed route failed (try $attempt)"
     }
     set file [open $retry_file]
