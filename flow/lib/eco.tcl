@@ -241,7 +241,7 @@ utl::info FLW 70 "$changed nets changed by the repair or named in the detailed r
 # That net's wires are then taken up as well and the route starts again in a new session: run again in the
 # session that had failed, the top's route of the release run reported 3,253 violations where sign-off
 # counted 15 in its layout, and left shorts to bank pins. The router stops at the first such pin, and the
-# top's ECO met one on a scan pin in each of its first three sessions.
+# top's ECO met one on a scan pin in each of its first two sessions.
 set retry_file $build/reports/eco_route_retry.txt
 set db_block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {
