@@ -299,3 +299,43 @@ in the first column.
      - 15 (sign-off's router check; the ECO's route reported 3,253)
      - 107,289 die
      - 36,616
+   * - top_eco_closure (floorplan trial, commit 04c0b86)
+     - top
+     - placement; stopped in the tree stage
+     - -293.3
+     - -14,557
+     - -0.1
+     - not run
+     - not run
+     - 107,289 die
+     - 33,515
+   * - top_eco_closure (ECO trial, commit d8671a5)
+     - top
+     - ECO on the release route
+     - -27.0 (extracted)
+     - -1,783
+     - +3.2
+     - 0
+     - 6
+     - 107,289 die
+     - 36,619
+   * - top_eco_closure (bank, run of record)
+     - bank
+     - GDS and sign-off: SIGNOFF PASS, 27 checks
+     - +22.8 (sign-off, SS)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 27,573
+   * - top_eco_closure (top, run of record, commit 0824f26)
+     - top
+     - GDS and sign-off: 24 checks pass, routing and lvs clean (failing only on stale pending rows), slack and electrical open
+     - -1.9 (sign-off, SS)
+     - -3.3 (sign-off)
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,020

@@ -8,7 +8,7 @@ cycle, misses go to the cluster's L2, and a slow register ring configures the ca
 The top level (`icache_top`) holds the fetch ports, the return stage, the miss path with its fill buffer and
 the ring's top node.
 
-<img src="runs/images/top_release_routed.png" width="360" alt="routed top level with its four banks">
+<img src="runs/images/top_eco_routed.png" width="360" alt="routed top level with its four banks">
 
 The picture is the routed top with its four banks (blue), M5 in red and M6 in orange. The documents
 are in `doc/`: the specification (`doc/specification.rst`), the port and register contract
@@ -18,61 +18,57 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-Release 1.0 is not signed off. The bank partition is: rebuilt through make from a clean clone, its
-sign-off run says SIGNOFF PASS with setup +22.8 ps at SS and hold +2.2 ps at FF, the figures of run J
-(`runs/release_1_0.rst`, `runs/bank_closure.rst`). The top, built through make on that bank's views,
-passes 24 sign-off checks, drc, ir (1.89%), equiv and levels among them, and its clocks now meet every
-limit (ring_clk port registers 57.2 ps from the mean, against 304 ps in the previous run). It misses setup
-by 55.3 ps at SS on the L2 and fetch ports' inputs and has 12 slews over the limit, and its ECO left 15
-routing violations and 2 shorts at bank 1's west edge, so routing and lvs fail. Flat timing across both
-levels misses setup at SS by 46.4 ps on the same L2 input and passes hold at FF (+0.8 ps, where the
-previous run missed by 9.7 ps). Each miss stands in `signoff/pending` with its figure and cause, and under
-Open below.
+The design is not signed off. The bank partition is: rebuilt through make in a clean clone, its sign-off
+run says SIGNOFF PASS with setup +22.8 ps at SS and hold +2.2 ps at FF, the figures of run J
+(`runs/top_eco_closure.rst`, `runs/bank_closure.rst`). The top, rebuilt in the same clone on that bank's
+views, is routed and traced clean (0 router violations, 0 shorts, 0 opens) and passes 24 sign-off checks,
+drc, ir (1.89%), clocks and equiv among them. It misses setup at SS by 1.9 ps on three miss-path
+registers (TNS -3.3 ps) and has slews over the limit on 4 pins at SS, 15 at TT and 24 at FF. Flat timing
+across both levels misses setup at SS by the same 1.9 ps and passes everything else. Each miss stands in
+`signoff/pending` with its figure and cause, and under Open below. Release 1.0 (commit 6f8b5ea,
+`runs/release_1_0.rst`) was not signed off either; this run replaces its top.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
 stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
-The table gives the figures of the release run (`runs/release_1_0.rst`): `make signoff` from a clean clone,
-with the ECO fixes of commits ed3a46d to a28ac74 pulled in as it went, then `signoff run --record` on each
-level. In the table, "release run" means the bank's GDS as built from commit b7225b8 (its ECO gave the
-same database under every later fix) and the top's GDS of commit a28ac74; the records and this README
-stand at the release commit 6f8b5ea and after it. The release commit holds the scripts that made every
-stage. `signoff run --release` then says
-SIGNOFF PASS for the bank and SIGNOFF FAIL for the top (routing, lvs, slack and electrical), with both
-records' figures equal.
+The table gives the figures of the run of record (`runs/top_eco_closure.rst`): `make bank-gds bank-views
+top-gds` in a clean clone of commit 1a32838 into an empty build folder, with the ECO fixes up to commit
+0824f26 pulled in before the stages that read them ran, then `signoff run --record` on each level and the
+project's own checks, all on that build. The bank's database is the same as in the release run, and commit
+0824f26 holds every script that made every stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run, release run |
+| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run, run of record |
 | Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 | same run |
-| Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank, release run (same figures as run J, GDS of commit 2981406) |
+| Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank, run of record (same figures as run J and the release run) |
 | Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, both modes | same run |
 | Flow's last report against sign-off, bank | within 10 ps at SS and FF | setup +22.8 against +22.8 ps; hold +0.7 against +2.2 ps | `make bank-final` report and the sign-off run above |
 | Bank clock-pin slew, TT | at most 60 ps | 17.7 ps | same run |
 | Bank port registers from the mean arrival | at most 47 ps | 24.3 ps at SS | same run |
 | Bank hold cells | a few hundred | 612 in the tree stage, 15 at the global route, 4 in the ECO | `runs/bank_closure.rst` |
-| Bank routed, DRC and LVS | no violation | router 0, ECO route 0; sign-off's routing, drc and lvs pass | release run |
-| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | release run |
-| Bank power on the workload | (recorded) | 38.4 mW | release run |
-| Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | release run |
-| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of commit a28ac74, release run |
-| Top global route | no overflow | 0 after 13 rip-up rounds after the tree, and after the repair | `make top-global-route`, release run |
-| Top setup and hold, routed, sign-off | not negative | setup -55.3 ps at SS (290 endpoints, TNS -5.2 ns), +48.0 ps TT, +101.4 ps FF; hold +6.1 ps at FF, +20.0 ps at SS (previous run -118.6 and +1.2) | top sign-off, release run |
-| Flow's last report against sign-off, top | within 10 ps at SS and FF | setup -54.1 against -55.3 ps; hold +3.2 against +6.1 ps, where the flow counts 12 ps more hold uncertainty at the return registers | `make top-final` report and the sign-off run above |
-| Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk 41.4 ps, ring_clk 57.2 ps (previous run 304 ps), clock-pin slew 22.5 ps | same run |
-| Top routed, DRC and LVS | no violation | sign-off's router check 15 on M6 at bank 1's west edge (6 shorts), lvs 2 shorts, drc passes | same run |
-| Top slews | at most 320 ps | 12 pins over at SS, worst 406.7 ps (previous run 44, 826 ps) | same run |
-| Top static IR drop | at most 2% | 1.89% | same run |
-| Top power on the workload | (recorded) | 248.3 mW with each bank at 38.41 mW | same run |
-| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup -46.4 ps (the top's L2 input), hold +20.0 ps; func FF +101.6 ps, hold +0.8 ps (previous run -9.7 ps); scan_shift +664.2 / +22.1 ps at SS and +808.9 / +5.9 ps at FF | `make flat-timing` on the release run's sign-off runs |
+| Bank routed, DRC and LVS | no violation | router 0, ECO route 0; sign-off's routing, drc and lvs pass | run of record |
+| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | run of record |
+| Bank power on the workload | (recorded) | 38.4 mW | run of record |
+| Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | run of record |
+| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of commit 0824f26, run of record |
+| Top global route | no overflow | 0 after the tree, and after the repair | `make top-global-route`, run of record |
+| Top setup and hold, routed, sign-off | not negative | setup -1.9 ps at SS (3 endpoints, TNS -3.3 ps), +106.7 ps TT, +169.2 ps FF; hold +4.5 ps at FF, +8.3 ps at TT, +17.9 ps at SS (release run -55.3 ps and +6.1 ps) | top sign-off, run of record |
+| Flow's last report against sign-off, top | within 10 ps at SS and FF | setup -1.9 against -1.9 ps; hold +3.2 against +4.5 ps, where the flow counts 12 ps more hold uncertainty at the return registers | `make top-final` report and the sign-off run above |
+| Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk 42.1 ps, ring_clk 58.9 ps, clock-pin slew 22.5 ps | same run |
+| Top routed, DRC and LVS | no violation | router 0 (release run 15), 0 shorts and 0 opens in the trace (release run 2 shorts), drc passes | same run |
+| Top slews | at most 320 ps | 4 pins over at SS (worst 373.7 ps), 15 at TT, 24 at FF (worst 349.4 ps); release run 12 at SS | same run |
+| Top static IR drop | at most 2% | 1.89% (VSS), 1.16% (VDD) | same run |
+| Top power on the workload | (recorded) | 248.35 mW with each bank at 38.41 mW | same run |
+| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup -1.9 ps (the top's miss-path registers), hold +17.9 ps; func FF +167.7 ps, hold +2.5 ps; scan_shift +664.2 / +20.2 ps at SS and +808.9 / +2.4 ps at FF | `make flat-timing` on the run of record's sign-off runs |
 | Hand-off views | built and read back | not rebuilt for the release run; `make handoff` and `handoff-check` passed on the previous top run (commit 4e042ee) | `runs/top_closure.rst` |
-| Top cells | about 18,000 | 31,405 at placement, 36,616 routed | release run |
-| Total cells | about 122,000 | 146,908 routed (4 x 27,573 + 36,616); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
-| Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, release run |
-| Bank cells, routed | about 26,000 | 25,905 at placement, 27,573 routed | release run |
-| SLVT share | at most 35% | bank 4.9%, top 1.5% | `make check-targets-bank`, `check-targets-top`, release run |
-| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of the release run |
+| Top cells | about 18,000 | 31,405 at placement, 37,020 routed | run of record |
+| Total cells | about 122,000 | 147,312 routed (4 x 27,573 + 37,020); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
+| Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, run of record |
+| Bank cells, routed | about 26,000 | 25,905 at placement, 27,573 routed | run of record |
+| SLVT share | at most 35% | bank 4.9%, top 1.5% | `make check-targets-bank`, `check-targets-top`, run of record |
+| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of the run of record |
 | Coverage | 90% of lines and branches | 100% and 100% | same runs |
 
 The cell counts are over the plan's estimates and are reported as they are. WINDOW_DEPTH is at the low end
@@ -124,22 +120,23 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- Release 1.0 is not signed off: the top and flat timing fail, as listed in `signoff/pending` and in
-  `runs/release_1_0.rst`.
-- The top's ECO. Its setup repair stops with GRT-0703 on this database, and after a DRT-1231 on a
-  pin that the new cells leave without access, the second detailed route in the same session sticks at over
-  3,000 violations. The ECO now repairs slew and hold only; the DRT-1231 needs a fix that keeps the pin's
-  access (moving the new cell beside it, or the retry in a session of its own). The previous top run
-  (commit 4e042ee), without placement estimates in the ECO, ended at 1 router violation and -118.6 ps.
-- Top setup at SS on the fetch ports' valid inputs, which fan out to each port's 512 send-line enables:
-  -2.5 ps at the global route, about -54 ps once routed.
+- The design is not signed off: the top's setup at SS and its slews, and flat timing's setup at SS, as
+  listed in `signoff/pending` and `runs/top_eco_closure.rst`.
+- Top setup at SS: -1.9 ps on three `request_addr` bits behind `miss_ready`, which the ECO repaired to
+  +20 ps on placement estimates before the route of its 1,742 changed nets. A second ECO pass on the routed
+  result was not tried.
+- Top slews. Four return bits of bank 0, driven by a BUFx3 in the channel over bank 2, are over the limit at
+  SS, and the ECO's electrical repair left them; the flow never times TT, where 15 pins are over; 24 pins
+  are over at FF on wide fan-outs of the miss path.
+- The top's ECO route stops once on a scan pin without an access point (DRT-1231) in each of its first two
+  sessions and ends in the third, about 50 min in all; the cause in the router was not traced.
 - The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
   stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
   registers are clocked together, which the current search trades against the fill inputs' hold.
 - Port budgets: on run J's databases four groups leave a negative margin in the worst of the four
   placements (`rsp_*` outputs -139.0 ps, scan outputs -65.7 ps, `miss_*` inputs -18.9 ps, `req_*` inputs
   -8.9 ps; `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
-- `make handoff` and `doc/integration.rst` carry the previous top run's figures (commit 4e042ee).
+- `doc/integration.rst` carries the figures of the top run of commit 4e042ee in its tables.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
