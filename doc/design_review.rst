@@ -214,9 +214,8 @@ The last column says whether the covering test or run has been made. Bench runs 
        the strips' mouths, the die grows to the area goal less 0.5%, and M7 has no layer adjustment.
      - Trial global route of the placed top at zero overflow, then the routed top at zero violations
        (``runs/top_closure.rst``).
-     - global route closed: 0 overflow after the tree and after both repairs (commit 4e042ee and the
-       release run); the routed top had 1 router violation left at commit 4e042ee, and 3,253 after the
-       release run's ECO (``runs/release_1_0.rst``)
+     - closed: 0 overflow after the tree and after both repairs, and the routed top at 0 violations in
+       sign-off's router check (run of record, commit 0824f26, ``runs/top_eco_closure.rst``)
    * - C2
      - Thousands of hold cells at both levels (2,420 in the bank's tree stage, 6,361 at the top) come from
        clock skew, not short paths.
@@ -226,16 +225,17 @@ The last column says whether the covering test or run has been made. Bench runs 
      - Clock-tree record with the arrivals at the worst hold endpoints before and after, and the
        hold-cell count (``runs/bank_closure.rst``).
      - bank: 612 hold cells in the tree stage, 19 after it (run J and the release run); top: 1,044 in the
-       tree stage and 314 in the ECO at commit 4e042ee, 2,757 in the tree stage of the release run with
-       12 ps more hold uncertainty at the return registers (``runs/release_1_0.rst``)
+       tree stage and 314 in the ECO at commit 4e042ee, 2,757 in the tree stage of the release run and of
+       the run of record with 12 ps more hold uncertainty at the return registers, 12 in the latter's ECO
+       (``runs/top_eco_closure.rst``)
    * - C3
      - Shift-mode hold gets no repair in the flow.
      - serious
      - The scan flops' hold check on SI is unconditional, so the flow's func-mode repair already covers
        every scan link; a shift-mode check with ``scan_en`` free was clean on the bank (+4.2 ps).
      - Sign-off's hold in scan_shift at SS and FF on both levels.
-     - passed: bank +2.2 ps at FF in both modes (run J and the release run); top +6.1 ps at FF in both
-       modes (release run, commit a28ac74)
+     - passed: bank +2.2 ps at FF in both modes (run J and the run of record); top +4.5 ps at FF in both
+       modes (run of record, commit 0824f26)
    * - C4
      - The flow's last report disagreed with sign-off by over 1 ns in the first pass.
      - serious
@@ -243,8 +243,8 @@ The last column says whether the covering test or run has been made. Bench runs 
        mean clock arrival is measured on the wires.
      - Both figures within 10 ps in the closure record.
      - bank: setup +22.8 ps against +22.8, hold +0.7 against +2.2 (run J and the release run); top: setup
-       -54.1 against -55.3, hold +3.2 against +6.1 with the flow's 12 ps more at the return registers
-       (release run, commit a28ac74)
+       -1.9 against -1.9, hold +3.2 against +4.5 with the flow's 12 ps more at the return registers
+       (run of record, commit 0824f26)
    * - C5
      - The bank's merge logic is crowded beneath the data SRAMs.
      - minor
@@ -258,36 +258,36 @@ The last column says whether the covering test or run has been made. Bench runs 
      - serious
      - Bank: a fanout limit of 8 while the tree is built adds a level. Top: open.
      - Sign-off's clocks check and the own clock-slew check on the final layouts.
-     - passed: bank 17.7 ps (run J); top clock-pin slew 22.5 ps, own clock-path check 160.7 ps on clk and
-       78.5 ps on ring_clk at SS (release run, commit a28ac74)
+     - passed: bank 17.7 ps (run J); top clock-pin slew 22.5 ps, own clock-path check 159.9 ps on clk and
+       78.6 ps on ring_clk at SS (run of record, commit 0824f26)
    * - C7
      - Port registers up to 269 ps (bank) and 169 ps (top) from the mean arrival.
      - serious
      - As C2 and C6.
      - Sign-off's clocks check.
-     - passed: bank 24.3 ps (run J); top clk 41.4 ps, ring_clk 57.2 ps against 250 once each ring leaf
-       gets a delay line to the ring's mean (release run, commit a28ac74; 304 ps at commit 4e042ee)
+     - passed: bank 24.3 ps (run J); top clk 42.1 ps, ring_clk 58.9 ps against 250 once each ring leaf
+       gets a delay line to the ring's mean (run of record, commit 0824f26; 304 ps at commit 4e042ee)
    * - C8
      - The top's IR drop is 6.85% at the fill-buffer register files.
      - serious
      - Denser M8, five M9 straps under each bump column, a grid of its own for each register file.
      - Sign-off's IR check with the banks loaded.
-     - passed: sign-off 1.89% (commit 4e042ee and the release run)
+     - passed: sign-off 1.89% (commit 4e042ee, the release run and the run of record)
    * - C9
      - The top's LVS traced nothing, because the bank's GDS and abstract differ.
      - serious
      - The bank's LEF, Liberty and GDS all come from its one final database.
      - Sign-off's lvs on the top.
-     - passed at commit 4e042ee; the release run's top fails lvs on 2 shorts that its ECO routed over
-       bank 1's pins, not on the bank's views (``runs/release_1_0.rst``)
+     - passed: 0 shorts and 0 opens (run of record, commit 0824f26); the release run's 2 shorts came from
+       its ECO's route (``runs/top_eco_closure.rst``)
    * - C10
      - All stages after placement were run by hand, with stamps set back by hand.
      - serious
      - Every stage runs through make from an empty build folder.
      - One ``make signoff`` from a clean checkout.
-     - partly done: the release run was ``make signoff`` from a clean clone of commit b7225b8, with three
-       ECO fixes taken in as it went; only the ECO stages and what follows them ran again
-       (``runs/release_1_0.rst``)
+     - partly done: the run of record was make from an empty build folder in a clean clone of commit
+       1a32838, with the ECO fixes up to commit 0824f26 pulled in before the stages that read them; the
+       sign-off runs and own checks were started by hand on that build (``runs/top_eco_closure.rst``)
    * - C11
      - After global route the bank's setup path from ``in_line`` through the line compare and the
        arbitration to ``tracked_slot`` needs 1,178 ps where 861 ps are available at the slow corner. The eight
@@ -299,5 +299,5 @@ The last column says whether the covering test or run has been made. Bench runs 
        answers three cycles after the send.
      - Bench hit latency 9/9/9/9 (``+test=workload``), and the bank's sign-off, run J in
        ``runs/bank_closure.rst``: setup +22.8 ps at SS.
-     - closed for the bank (SIGNOFF PASS, run J and the release run); flat timing with the top in
-       ``runs/release_1_0.rst``
+     - closed for the bank (SIGNOFF PASS, run J, the release run and the run of record); flat timing with
+       the top in ``runs/top_eco_closure.rst``
