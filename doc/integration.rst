@@ -7,9 +7,9 @@ the bank partition ``icache_bank`` (``u_bank0`` and ``u_bank1`` in the south row
 strip along the north edge, and the miss path, fill buffer, ring node and reset logic in a spine between the
 bank columns.
 
-The top is not signed off. The bank partition is, but the top built on it still fails sign-off (slack,
-routing, lvs and electrical in the release run), and flat timing across both levels misses setup at the
-slow corner (see `Open items`_).
+The top is not signed off. The bank partition is, and the top built on it is routed and traced clean,
+but it misses setup at the slow corner by 1.9 ps and has slews over the limit, and flat timing across both
+levels misses setup at the slow corner by the same 1.9 ps (see `Open items`_).
 
 Runs
 ----
@@ -33,6 +33,13 @@ the places to change.
      - ``make flat-timing`` on the netlists and extracted parasitics of the two sign-off runs above
    * - hand-off 4e042ee
      - ``make handoff`` and ``make handoff-check`` on the same two databases
+   * - top of record
+     - ``signoff run signoff/icache_top.toml --record`` on the top's GDS of commit 0824f26, the run of
+       record of ``runs/top_eco_closure.rst``, built through make on a bank identical to bank run J. Not
+       signed off.
+   * - flat of record
+     - ``make flat-timing`` on the netlists and extracted parasitics of bank run J's database and the top
+       of record
 
 Outline and pins
 ----------------
@@ -227,25 +234,24 @@ Timing results
 Slack in ps, ``func`` mode unless named. Setup is signed off at SS with 5% OCV and 30 ps of uncertainty,
 and hold at SS and FF with 8 ps. Flat timing runs at SS and FF only.
 
-======================================  ============  ===========================  ============
-Check                                   bank run J    top 4e042ee                  flat 4e042ee
-======================================  ============  ===========================  ============
-setup, SS                               +22.8         -118.6 (45 endpoints)        -108.8
-setup, TT                               +135.0        +54.4                        not run
-setup, FF                               +174.6        +127.3                       +125.8
-hold, SS                                +18.7         +21.0                        +5.0
-hold, TT                                +11.7         +10.6                        not run
-hold, FF                                +2.2          +1.2                         -9.7
-output setup at the top's ports, SS                   +40.3 (``scan_out[7]``)
-output hold at the top's ports, FF                    +14.8 (``ring_out_valid``)
-``scan_shift``, setup at SS             +664.2        +699.7                       +664.2
-``scan_shift``, hold at FF              +2.2          +1.2                         +5.8
-======================================  ============  ===========================  ============
+======================================  ============  ===========================  ==============
+Check                                   bank run J    top of record                flat of record
+======================================  ============  ===========================  ==============
+setup, SS                               +22.8         -1.9 (3 endpoints)           -1.9
+setup, TT                               +135.0        +106.7                       not run
+setup, FF                               +174.6        +169.2                       +167.7
+hold, SS                                +18.7         +17.9                        +17.9
+hold, TT                                +11.7         +8.3                         not run
+hold, FF                                +2.2          +4.5                         +2.5
+output setup at the top's ports, SS                   +36.6 (``scan_out[4]``)
+output hold at the top's ports, FF                    +21.3 (``ring_out_data[6]``)
+``scan_shift``, setup at SS             +664.2        +694.9                       +664.2
+``scan_shift``, hold at FF              +2.2          +4.5                         +2.4
+======================================  ============  ===========================  ==============
 
 The bench of both sign-off runs measures a hit latency of 9 cycles in each of the four banks and 4.000
-line reads per cycle on its sustained workload, as *Getafe-IC interface*, section Hit latency, fixes. The
-gate-level simulation in top 4e042ee failed one bench run on a weakness of the bench. With the bench fixed
-(commit fe177aa), ``signoff run signoff/icache_top.toml --only gatesim`` on the same netlists passes.
+line reads per cycle on its sustained workload, as *Getafe-IC interface*, section Hit latency, fixes, and
+the gate-level simulation of the top of record passes every bench run.
 
 Views and corners
 -----------------
@@ -314,21 +320,11 @@ derate instead of 5%. These figures therefore rest on them and are estimates:
 Open items
 ----------
 
-The release run (``runs/release_1_0.rst``) rebuilt both levels through ``make signoff``. Its bank is that of
-bank run J. Its top differs from top 4e042ee in the figures below, which the tables above do not yet carry,
-and each of its misses stands in ``signoff/pending``.
+The top of record misses setup at SS by 1.9 ps on three bits of the miss path's request addresses, and has
+slews over 320 ps on 4 pins at SS (return bits of bank 0 over bank 2), 15 at TT and 24 at FF; each stands
+in ``signoff/pending``. The outline, pins, power, IR drop, clock latencies and scan figures above are those
+of top 4e042ee, whose floorplan, pins, grid and tree the top of record keeps; its power on the workload is
+248.35 mW and its IR drop 1.89% (VSS) and 1.16% (VDD), against 248.2 mW and 1.89% there. The clock
+latencies and the port budgets were not measured again on the top of record.
 
-=====================================  ==========================  ===========================================
-Check                                  top 4e042ee                 release run (top GDS of commit a28ac74)
-=====================================  ==========================  ===========================================
-setup, SS                              -118.6 (45 endpoints)       -55.3 (290 endpoints, L2 and fetch inputs)
-hold, FF                               +1.2                        +6.1
-``ring_clk`` port registers, SS        304.0 from the mean         57.2 from the mean, passes
-slews over 320 ps, SS                  44                          12
-routing and lvs                        1 router violation          15 router violations and 2 shorts at bank
-                                                                   1's west edge, from the ECO's route
-flat timing                            SS -108.8, FF hold -9.7     SS -46.4, FF hold +0.8
-=====================================  ==========================  ===========================================
-
-The bank port budgets leave a negative margin in the worst placement for four groups (``doc/budgets.rst``),
-and ``make handoff`` has not been run on the release run's databases.
+The bank port budgets leave a negative margin in the worst placement for four groups (``doc/budgets.rst``).
