@@ -936,6 +936,15 @@ column of M3 over the north-west bank. The north banks' fetch buses still cross 
 repeaters that drive one pin of each north bank (88 wires a half). One fetch send register per bank column
 would remove them, which is an RTL change that has not been made.
 
+Two rules of the detailed route come from the banks' abstracts, which obstruct M1 to M6 up to the bank's
+edge. No via from V4 to V6 may stand within 0.1 um outside a bank's vertical edges while the top is routed,
+because a via on the last track before the edge leaves its M4 or M6 landing closer to the obstruction than
+the spacing rule allows. The router left such pairs at bank 1's west edge in every run until this rule
+came in (``runs/top_eco_closure.rst``). The keep-outs are taken out after the last route, since they are no
+part of the layout. The enable of the L2 request registers and their input muxes stand beside those
+registers at the west end of the north strip. The floorplan's spine region holds them in the spine with the
+rest of the miss path, so the ECO moves them (``flow/icache_top/eco.tcl``).
+
 Size
 ----
 
