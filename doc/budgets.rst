@@ -60,13 +60,44 @@ the bank's own side is short: 339.3 ps from its clock pin to ``rsp_valid``, or 9
 arrival, where the budget leaves it 553.4 ps. A negative margin therefore means that the bank's sign-off no
 longer covers that placement, not that the path fails.
 
+Results of the run of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` on the bank and top of the run of record (``runs/top_eco_closure.rst``, the bank the same
+as run J's, the top of commit 0824f26) wrote the files under ``doc/generated`` anew. Three groups have a
+negative least margin, so the bank's sign-off still does not cover every placement there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (ps)
+     - Worst outside (ps)
+     - Least margin (ps)
+   * - ``rsp_*`` output
+     - 360.0
+     - 440.5 (``u_bank0/rsp_valid``)
+     - -80.5
+   * - ``scan_*[1:7]`` output
+     - 600.0
+     - 662.3 (``u_bank0/scan_out[3]``)
+     - -62.3
+   * - ``miss_*`` input
+     - 420.0
+     - 430.5 (``u_bank2/miss_ready``)
+     - -10.5
+
+``req_*`` inputs now leave 36.0 ps, and ``fill_*`` inputs the least positive margin, 4.0 ps. The budgets in
+the bank's SDC were not changed.
+
 Results of run J
 ~~~~~~~~~~~~~~~~
 
 ``make handoff`` on run J's bank and the top of commit 4e042ee wrote ``doc/generated/bank_budgets.csv`` (the
 budgets with the outside delay of each placement and the least margin) and the pin orders
-``doc/generated/bank_pin_order.csv`` and ``doc/generated/top_pin_order.csv``; each file names its generator.
-Four groups have a negative least margin, so the bank's sign-off does not cover every placement there:
+``doc/generated/bank_pin_order.csv`` and ``doc/generated/top_pin_order.csv``; each file names its generator,
+and the run of record has since replaced them. Four groups had a negative least margin, so the bank's
+sign-off did not cover every placement there:
 
 .. list-table::
    :header-rows: 1

@@ -291,3 +291,16 @@ What is left
 * Each ECO route session stopped once on a scan pin without an access point, so the route took three
   sessions, about 50 min. Why the router finds no access point on those pins was not traced.
 * The 2,757 hold cells of the tree stage, from the flow's 12 ps at the return registers, stand as before.
+
+Hand-off
+--------
+
+``make handoff`` built every view of both levels from this build's final databases (GDS, abstract LEF,
+Liberty at SS, TT and FF each in a session of its own, both netlists, SPEF at each corner, the SDC of each
+mode, budgets and pin order, with a manifest), and ``make handoff-check`` passed: the top timed on its own
+views at SS gives setup -1.9 ps and hold +17.9 ps, as sign-off does, and the LEF outlines, supply pins and
+pin counts (3,468 at the top, 1,657 at the bank) match. Not compared: timing at TT and FF and in
+scan_shift, the top's Liberty arcs against its netlist, and the GDS against the LEF. The budgets leave a
+negative margin in the worst placement for three groups (``rsp_*`` outputs -80.5 ps, scan outputs -62.3
+ps, ``miss_*`` inputs -10.5 ps; release run's databases were not measured, run J's gave four), and
+``doc/generated`` now holds this run's files. The pin orders are unchanged.

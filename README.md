@@ -62,7 +62,7 @@ project's own checks, all on that build. The bank's database is the same as in t
 | Top static IR drop | at most 2% | 1.89% (VSS), 1.16% (VDD) | same run |
 | Top power on the workload | (recorded) | 248.35 mW with each bank at 38.41 mW | same run |
 | Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup -1.9 ps (the top's miss-path registers), hold +17.9 ps; func FF +167.7 ps, hold +2.5 ps; scan_shift +664.2 / +20.2 ps at SS and +808.9 / +2.4 ps at FF | `make flat-timing` on the run of record's sign-off runs |
-| Hand-off views | built and read back | not rebuilt for the release run; `make handoff` and `handoff-check` passed on the previous top run (commit 4e042ee) | `runs/top_closure.rst` |
+| Hand-off views | built and read back | `make handoff` built every view of both levels with its manifest; `make handoff-check` passed (setup -1.9 ps and hold +17.9 ps at SS on the top's own views, as in sign-off; LEF outlines, supply pins and 3,468 and 1,657 pins match) | run of record |
 | Top cells | about 18,000 | 31,405 at placement, 37,020 routed | run of record |
 | Total cells | about 122,000 | 147,312 routed (4 x 27,573 + 37,020); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
 | Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, run of record |
@@ -133,10 +133,11 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 - The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
   stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
   registers are clocked together, which the current search trades against the fill inputs' hold.
-- Port budgets: on run J's databases four groups leave a negative margin in the worst of the four
-  placements (`rsp_*` outputs -139.0 ps, scan outputs -65.7 ps, `miss_*` inputs -18.9 ps, `req_*` inputs
-  -8.9 ps; `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
-- `doc/integration.rst` carries the figures of the top run of commit 4e042ee in its tables.
+- Port budgets: on the run of record's databases three groups leave a negative margin in the worst of the
+  four placements (`rsp_*` outputs -80.5 ps, scan outputs -62.3 ps, `miss_*` inputs -10.5 ps;
+  `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
+- `doc/integration.rst` gives the run of record's timing, but its outline, power, clock-latency and scan
+  tables still carry the top run of commit 4e042ee, whose floorplan, grid and tree are the same.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
