@@ -120,11 +120,12 @@ That led to commit 5889eb6.
 Run of record
 -------------
 
-``make bank-gds bank-views top-gds`` ran in a clean clone of commit 1a32838 into an empty build folder. The
-ECO fixes of commits 02fdd11 to 0824f26 were pulled into the clone before the stages that read them ran,
-and none was changed while a stage read it. The bank's ECO ran twice (before and after the pull of
-d8021c3) and gave the same database both times, the same as the release run's (sha256 4f59813b... of
-``5_3_eco.odb``). The sign-off runs, the own checks and the hand-off were then started by hand on that
+``make signoff`` started in a clean clone of commit 1a32838 with an empty build folder. We stopped it in
+the top's global placement, so that the sign-off runs could start by hand as each level was done, and
+``make bank-gds bank-views top-gds`` went on from the stages already built. The ECO fixes of commits
+02fdd11 to 0824f26 were pulled into the clone before the stages that read them ran, and none was changed
+while a stage read it. The bank's ECO ran twice (with the scripts of commits 05d3752 and d8021c3) and gave
+the same database both times, the same as the release run's (sha256 4f59813b of ``5_3_eco.odb``). The sign-off runs, the own checks and the hand-off were then started by hand on that
 build, with the commands that ``make signoff`` runs. The repository at commit 0824f26 holds every script
 that made every stage.
 
@@ -302,5 +303,5 @@ views at SS gives setup -1.9 ps and hold +17.9 ps, as sign-off does, and the LEF
 pin counts (3,468 at the top, 1,657 at the bank) match. Not compared: timing at TT and FF and in
 scan_shift, the top's Liberty arcs against its netlist, and the GDS against the LEF. The budgets leave a
 negative margin in the worst placement for three groups (``rsp_*`` outputs -80.5 ps, scan outputs -62.3
-ps, ``miss_*`` inputs -10.5 ps; release run's databases were not measured, run J's gave four), and
+ps, ``miss_*`` inputs -10.5 ps, where run J's bank with the top of commit 4e042ee gave four groups), and
 ``doc/generated`` now holds this run's files. The pin orders are unchanged.
