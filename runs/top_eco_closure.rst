@@ -75,7 +75,9 @@ Trials
 ------
 
 Three trials came before the run of record. Each started from a copy of the release run's build folder, so
-the stages before the one that changed are the release run's.
+the stages before the one that changed are the release run's. The first starts of the first two failed at
+the end of the bank's ECO stage with ``Ambiguous command name "r"``, because ``flow/lib/eco.tcl`` was
+changed while that stage read it; both were started again unchanged.
 
 The first put the request enable and, for each fetch port, its 48 send registers and the 74 cells before
 them into placement regions of their own in the floorplan. Placement then missed setup by 293.3 ps (TNS
