@@ -244,7 +244,7 @@ hold, SS                                +18.7         +17.9                     
 hold, TT                                +11.7         +8.3                         not run
 hold, FF                                +2.2          +4.5                         +2.5
 output setup at the top's ports, SS                   +36.6 (``scan_out[4]``)
-output hold at the top's ports, FF                    +21.3 (``ring_out_data[6]``)
+output hold at the top's ports, FF                    +21.3 (``ring_out_data``)
 ``scan_shift``, setup at SS             +664.2        +694.9                       +664.2
 ``scan_shift``, hold at FF              +2.2          +4.5                         +2.4
 ======================================  ============  ===========================  ==============
