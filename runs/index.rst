@@ -319,6 +319,16 @@ in the first column.
      - 6
      - 107,289 die
      - 36,619
+   * - top_eco_closure (third trial, ECO of commit d8021c3 after the routes with via keep-outs)
+     - top
+     - GDS and sign-off on a copy: setup and hold as the run of record, 1 router violation against a keep-out
+     - -1.9 (sign-off, SS)
+     - -3.3 (sign-off)
+     - +4.5 (FF)
+     - 0
+     - 1
+     - 107,289 die
+     - 37,020
    * - top_eco_closure (bank, run of record)
      - bank
      - GDS and sign-off: SIGNOFF PASS, 27 checks

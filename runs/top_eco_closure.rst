@@ -191,6 +191,9 @@ gives setup -1.9 ps (TNS -3.2 ps) and hold +3.2 ps, 37,020 cells.
 .. image:: images/top_eco_routed.png
    :width: 480
 
+The bank's routed database is the release run's, byte for byte, so its picture is
+``images/bank_release_routed.png`` of ``runs/release_1_0.rst``.
+
 Sign-off
 --------
 
