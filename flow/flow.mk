@@ -14,7 +14,7 @@ endef
 
 define openroad_stage
 	@mkdir -p $(dir $@)logs
-	set -o pipefail; BLOCK=$(1) FLOW_SDC=$(4) openroad -no_init -no_splash -exit $(FLOW_LIB)/$(2).tcl 2>&1 \
+	set -o pipefail; BLOCK=$(1) FLOW_SDC=$(4) $(5) openroad -no_init -no_splash -exit $(FLOW_LIB)/$(2).tcl 2>&1 \
 		| tee $(dir $@)logs/$(3).log
 endef
 

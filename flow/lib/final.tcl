@@ -5,8 +5,16 @@ source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
 set_thread_count $threads
 
+# The database of the last ECO pass: the first (5_3_eco) unless the block runs a second one, which the
+# make rule names in ECO_STAGE and ECO_DATABASE.
+set eco_stage eco
+set eco_database 5_3_eco
+if {[info exists ::env(ECO_DATABASE)]} {
+    set eco_stage $::env(ECO_STAGE)
+    set eco_database $::env(ECO_DATABASE)
+}
 read_views_corners
-read_db $build/5_3_eco.odb
+read_db $build/$eco_database.odb
 set ::clock_tree_built 1
 read_constraints
 source $layer_rc_tcl
@@ -42,11 +50,11 @@ set_propagated_clock [all_clocks]
 source $flow_lib/report.tcl
 report_stage final
 
-# Detailed-route violations left, from the router's last report: the ECO's when the ECO routed, else the
-# detailed route stage's. The router writes no report when it ends clean, so without either the count is
-# written as unknown, never as zero.
+# Detailed-route violations left, from the router's last report: the last ECO pass's when it routed, else
+# the detailed route stage's. The router writes no report when it ends clean, so without either the count
+# is written as unknown, never as zero.
 set violations unknown
-foreach name {eco_detail_route_drc.rpt detail_route_drc.rpt} {
+foreach name [list ${eco_stage}_detail_route_drc.rpt detail_route_drc.rpt] {
     if {[file exists $build/reports/$name]} {
         set violations 0
         set drc [open $build/reports/$name r]

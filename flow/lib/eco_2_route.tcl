@@ -1,0 +1,68 @@
+# Detailed route of an ECO pass after the first, in a session of its own that eco_procs.tcl starts
+# (ECO_STAGE names the stage, ECO_DATABASE its database)
+
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/$block/route.tcl
+set_thread_count $threads
+
+set stage $::env(ECO_STAGE)
+set name $::env(ECO_DATABASE)
+suppress_message STA 1212
+define_corners slow typical fast
+read_lefs
+read_libs SS slow
+read_libs TT typical
+read_libs FF fast
+read_db $build/${name}_unrouted.odb
+set ::clock_tree_built 1
+read_constraints
+source $layer_rc_tcl
+set_propagated_clock [all_clocks]
+source $flow_lib/report.tcl
+
+set route_args [list -output_drc $build/reports/${stage}_detail_route_drc.rpt -verbose 1]
+if {[info exists route_rounds]} {
+    lappend route_args -droute_end_iter $route_rounds
+}
+utl::redirectStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+
+# Pins without an access point go back to the pass, which routes their nets again from a new session.
+if {$failed} {
+    set pins [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
+    if {![llength $pins]} {
+        utl::error FLW 88 "the detailed route of $stage failed: $message"
+    }
+    set file [open $build/reports/${stage}_route_retry.txt w]
+    puts $file [join $pins "\n"]
+    close $file
+    exit 3
+}
+# The router writes no report when it ends clean. An empty one is left, so that the final stage reads
+# this route's count rather than an earlier route's.
+if {![file exists $build/reports/${stage}_detail_route_drc.rpt]} {
+    close [open $build/reports/${stage}_detail_route_drc.rpt w]
+}
+if {![design_is_routed]} {
+    utl::error FLW 89 "nets are left unrouted after $stage"
+}
+global_connect
+
+# The via keep-outs on cut layers (flow/BLOCK/eco_2.tcl) are no part of the layout.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getType] eq "CUT"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# Written before the extraction, which drops the router's patches from the database in memory
+write_db $build/$name.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$name.spef
+read_spef $build/$name.spef
+read_constraints
+set_propagated_clock [all_clocks]
+report_stage $stage
