@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_constraints
 source $layer_rc_tcl
 set_dont_use $dont_use
-read_spef $build/5_3_eco.spef
+read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -43,7 +43,7 @@ set places_before [instance_places]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef $build/5_3_eco.spef
+read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
+source $flow_lib/eco_procs.tcl
 set_thread_count $threads
 
 set stage $::env(ECO_STAGE)
@@ -62,7 +63,7 @@ write_db $build/$name.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$name.spef
-read_spef $build/$name.spef
+read_spef_corners $build/$name.spef
 read_constraints
 set_propagated_clock [all_clocks]
 report_stage $stage

@@ -1,5 +1,14 @@
 # Procedures of the second ECO pass (eco_2.tcl)
 
+# Without -corner, read_spef annotates the first corner of the session alone, and the others keep what they
+# had: placement estimates, or no wires at all. On the top's first ECO database the fast corner then read
+# 307 ps of slew at u_miss_unit/_10643_/A2 where a session of that corner alone, as in sign-off, read 349 ps.
+proc read_spef_corners {file} {
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $file
+    }
+}
+
 # Each net's pins, with their cells' masters and places, so that the nets that a repair touched can be
 # found afterwards
 proc net_pins {} {

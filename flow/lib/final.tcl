@@ -40,7 +40,10 @@ write_verilog -remove_cells [list {*}$fill_masters TAPCELL[cell_suffix [lindex $
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+# Without -corner, read_spef annotates the first corner alone, and the fast corner was timed without wires.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_final.spef
+}
 
 # The port budgets count from the registers' mean clock arrival, which is measured again on the extracted
 # wires. Read before them, it came from the wireless tree, and this report read 47 ps worse than sign-off.
