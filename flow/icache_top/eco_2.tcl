@@ -4,9 +4,10 @@
 # margin of 20% of the limit.
 set eco_2_slew_margin 20
 
-# The first pass left -1.9 ps at SS on three request-address endpoints. Its resized cells are routed again,
-# which moved its own figure by 14 ps on the extracted wires, so setup is repaired to 10 ps of slack.
-set eco_2_setup_margin 10
+# The first pass left -1.9 ps at SS on three request-address endpoints. The nets of resized cells are
+# routed again, and in the first trial of this pass such a route moved an endpoint by 12 ps, so setup is
+# repaired to 15 ps of slack.
+set eco_2_setup_margin 15
 
 # Via keep-out beside the banks' vertical edges, as for the first route (global_route_setup.tcl). The
 # route session removes it again.

@@ -37,16 +37,23 @@ source $root/flow/$block/eco_2.tcl
 
 set pins_before [net_pins]
 set places_before [instance_places]
-
-# As in the first pass: the global routes are taken up first, then the new and changed nets are estimated
-# from placement while every other net keeps its extracted parasitics.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 global_route -start_incremental
+
+# Setup is repaired by sizing first, on the extracted parasitics alone. A resized cell keeps its nets'
+# extracted wires here, where after estimate_parasitics the repair would judge those nets on placement
+# estimates: in the first trial of this pass two resized cells gained 13 ps on estimates, and the route
+# took it back (request_addr[656] -1.9 ps before, -2.2 ps after).
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
+    -max_passes $repair_passes -verbose
+
+# Then the new nets are estimated from placement while every other net keeps its extracted parasitics, as
+# in the first pass, and slew, setup and hold are repaired. The setup repair here mends what the new
+# buffers cost.
 estimate_parasitics -placement
 read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
-
 repair_design -slew_margin $eco_2_slew_margin
 repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
     -max_passes $repair_passes -verbose

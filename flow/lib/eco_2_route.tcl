@@ -32,7 +32,7 @@ puts -nonewline $log
 
 # Pins without an access point go back to the pass, which routes their nets again from a new session.
 if {$failed} {
-    set pins [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
+    set pins [lsort -unique [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
     if {![llength $pins]} {
         utl::error FLW 88 "the detailed route of $stage failed: $message"
     }
