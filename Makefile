@@ -44,12 +44,14 @@ check:
 	signoff run signoff/icache_top.toml --early build/icache_top/1_synth.v --out build/ci/top_early
 
 # Every level from RTL to GDS, the sign-off command on each, then the project's own checks. Every step runs
-# even after a failure, and the target fails if any did.
+# even after a failure, and the target fails if any did. SIGNOFF_FLAGS=--record adds the figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) bank-gds bank-views top-gds
 	status=0; \
-	signoff run signoff/icache_bank.toml --out build/signoff/icache_bank || status=1; \
-	signoff run signoff/icache_top.toml --out build/signoff/icache_top || status=1; \
+	signoff run signoff/icache_bank.toml --out build/signoff/icache_bank $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/icache_top.toml --out build/signoff/icache_top $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-targets-bank check-targets-top flat-timing scan-sim-bank scan-sim-top xprop; do \
 		$(MAKE) $$target || status=1; \
 	done; \
