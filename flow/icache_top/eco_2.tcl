@@ -9,10 +9,6 @@ set eco_2_slew_margin 20
 # repaired to 15 ps of slack.
 set eco_2_setup_margin 15
 
-# Iterations of the pass while its route leaves a violation. In its first trials one untouched return bit
-# of bank 0 came out of the route with twice its wire (net12903, 14.9 to 30.3 fF, 359 ps of slew).
-set eco_2_iterations 3
-
 # Via keep-out beside the banks' vertical edges, as for the first route (global_route_setup.tcl). The
 # route session removes it again.
 set via_keepout 100

@@ -1,9 +1,7 @@
 # Second ECO pass, on the first pass's routed database and its extracted parasitics. The first pass
 # judges the nets that it buffers on placement estimates, and some of them come out of its route far
 # longer: at the top a buffer that it put in front of 80 loads in the miss path drove 314 ps of slew at
-# SS through 104 ps of wire. This pass sees those wires as routed, at all three corners. It runs again on
-# its own result, in a new session, while its route leaves a violation (ECO_INPUT names the database that
-# an iteration starts from, ECO_ITERATION counts them).
+# SS through 104 ps of wire. This pass sees those wires as routed, at all three corners.
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
@@ -20,18 +18,12 @@ read_libs SS slow
 read_libs TT typical
 read_libs FF fast
 
-set input 5_3_eco
-set iteration 1
-if {[info exists ::env(ECO_INPUT)]} {
-    set input $::env(ECO_INPUT)
-    set iteration $::env(ECO_ITERATION)
-}
-read_db $build/$input.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 source $layer_rc_tcl
 set_dont_use $dont_use
-read_spef_corners $build/$input.spef
+read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -52,52 +44,28 @@ global_route -start_incremental
 # extracted wires here, where after estimate_parasitics the repair would judge those nets on placement
 # estimates: in the first trial of this pass two resized cells gained 13 ps on estimates, and the route
 # took it back (request_addr[656] -1.9 ps before, -2.2 ps after).
-# A later iteration repairs setup only where it fails: each resized cell's nets are routed again, and
-# such routes moved endpoints by up to 12 ps either way.
-if {$iteration == 1 || [sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
-        -max_passes $repair_passes -verbose
-}
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
+    -max_passes $repair_passes -verbose
 
 # Then the new nets are estimated from placement while every other net keeps its extracted parasitics, as
 # in the first pass, and slew, setup and hold are repaired. The setup repair here mends what the new
 # buffers cost.
 estimate_parasitics -placement
-read_spef_corners $build/$input.spef
+read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $eco_2_slew_margin
-if {$iteration == 1 || [sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
-        -max_passes $repair_passes -verbose
-}
-if {$iteration == 1 || [sta::worst_slack_cmd min] < 0} {
-    if {[catch {repair_hold -verbose} message]} {
-        utl::warn FLW 90 "hold repair stopped: $message"
-    }
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
+    -max_passes $repair_passes -verbose
+if {[catch {repair_hold -verbose} message]} {
+    utl::warn FLW 90 "hold repair stopped: $message"
 }
 legalize_changed $places_before
 
 global_route -end_incremental -allow_congestion {*}[incremental_route_args] \
     -congestion_report_file $build/reports/eco_2_global_route_congestion.rpt
-set last_route [expr {$iteration == 1 ? "eco" : "eco_2"}]
-set changed [unroute_changed $pins_before $build/reports/${last_route}_detail_route_drc.rpt]
-utl::info FLW 91 "$changed nets changed by the repair or named in the last route's violations are routed again"
+set changed [unroute_changed $pins_before $build/reports/eco_detail_route_drc.rpt]
+utl::info FLW 91 "$changed nets changed by the repair or named in the first pass's route violations are routed again"
 
 file delete $build/reports/eco_2_detail_route_drc.rpt
 route_in_sessions eco_2 5_4_eco_2
-
-# The route session's report decides whether another iteration runs.
-set file [open $build/reports/eco_2_summary.txt]
-set summary [read $file]
-close $file
-set file [open $build/reports/eco_2_drv.rpt]
-set electrical [regexp -all {VIOLATED} [read $file]]
-close $file
-regexp -line {^wns_ps (\S+)} $summary -> setup
-regexp -line {^hold_wns_ps (\S+)} $summary -> hold
-utl::info FLW 92 "iteration $iteration: setup $setup ps, hold $hold ps, $electrical electrical violations"
-if {($setup < 0 || $hold < 0 || $electrical > 0) && $iteration < $eco_2_iterations} {
-    exec env ECO_INPUT=5_4_eco_2 ECO_ITERATION=[expr {$iteration + 1}] \
-        openroad -no_init -no_splash -exit $flow_lib/eco_2.tcl >@ stdout 2>@ stderr
-}
