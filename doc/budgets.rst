@@ -63,9 +63,10 @@ longer covers that placement, not that the path fails.
 Results of the run of record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the bank and top of the run of record (``runs/top_eco_closure.rst``, the bank the same
-as run J's, the top of commit 0824f26) wrote the files under ``doc/generated`` anew. Three groups have a
-negative least margin, so the bank's sign-off still does not cover every placement there:
+``make handoff`` on the bank and top of the run of record (``runs/top_eco_second_pass.rst``, the bank the
+same as run J's, the top after its second ECO pass, scripts of commit e440a2c) wrote the files under
+``doc/generated`` anew. Three groups have a negative least margin, so the bank's sign-off still does not
+cover every placement there:
 
 .. list-table::
    :header-rows: 1
@@ -76,18 +77,19 @@ negative least margin, so the bank's sign-off still does not cover every placeme
      - Least margin (ps)
    * - ``rsp_*`` output
      - 360.0
-     - 440.5 (``u_bank0/rsp_valid``)
-     - -80.5
+     - 411.8 (``u_bank0/rsp_valid``)
+     - -51.8
    * - ``scan_*[1:7]`` output
      - 600.0
-     - 662.3 (``u_bank0/scan_out[3]``)
-     - -62.3
+     - 679.0 (``u_bank0/scan_out[3]``)
+     - -79.0
    * - ``miss_*`` input
      - 420.0
-     - 430.5 (``u_bank2/miss_ready``)
-     - -10.5
+     - 431.3 (``u_bank2/miss_ready``)
+     - -11.3
 
-``req_*`` inputs now leave 36.0 ps, and ``fill_*`` inputs the least positive margin, 4.0 ps. The budgets in
+``req_*`` inputs leave 36.1 ps, and ``fill_*`` inputs the least positive margin, 4.2 ps. The top of commit
+0824f26, before the second ECO pass, gave -80.5, -62.3 and -10.5 ps for these three groups. The budgets in
 the bank's SDC were not changed.
 
 Results of run J

@@ -349,3 +349,53 @@ in the first column.
      - 0
      - 107,289 die
      - 37,020
+   * - top_eco_second_pass (trial 1, commit 7595c25)
+     - top
+     - second ECO pass and final report, repair on estimates as the first pass
+     - -3.4 (flow, SS)
+     - -7.4 (flow)
+     - +5.4
+     - 0
+     - 1
+     - 107,289 die
+     - 37,109
+   * - top_eco_second_pass (trial 2b, slew to 90%)
+     - top
+     - second ECO pass and final report
+     - +2.5 (flow, SS)
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 107,289 die
+     - not counted
+   * - top_eco_second_pass (trial 3, commit 533e94e, three iterations)
+     - top
+     - second ECO pass and final report, not signed off
+     - -3.1 (flow, SS)
+     - -3.1 (flow)
+     - +5.4
+     - 0
+     - 0
+     - 107,289 die
+     - not counted
+   * - top_eco_second_pass (bank, run of record)
+     - bank
+     - GDS and sign-off: SIGNOFF PASS, 28 checks
+     - +22.8 (sign-off, SS)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 27,573
+   * - top_eco_second_pass (top, run of record, scripts of commit e440a2c)
+     - top
+     - GDS and sign-off: 27 checks pass, slack passes (failing only on a stale pending row), electrical open on one slew
+     - +0.98 (sign-off, SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,107

@@ -38,7 +38,7 @@ icache_top,bench_resend_rounds_slot_starvation,2
 icache_top,bench_resend_rounds_uncounted,9
 icache_top,bench_steady_from_ns,824.6
 icache_top,bench_steady_to_ns,2234.9
-icache_top,cell_area_um2,5757.86
+icache_top,cell_area_um2,5771.39
 icache_top,core_area_um2,105866
 icache_top,die_area_um2,107289
 icache_top,die_aspect,1.3
@@ -47,11 +47,11 @@ icache_top,exceptions,30
 icache_top,hit_latency_bank1_offset,0
 icache_top,hit_latency_bank2_offset,0
 icache_top,hit_latency_bank3_offset,0
-icache_top,hold_slack_ns,0.004455
+icache_top,hold_slack_ns,0.004975
 icache_top,max_delays_ns,0.9434
 icache_top,period_ns,0.9434
-icache_top,power_mw,248.346
-icache_top,setup_slack_ns,-0.00187
+icache_top,power_mw,248.353
+icache_top,setup_slack_ns,0.000979
 icache_top,synth_cells,23829
 icache_top,timed_endpoints,49670
-icache_top,wire_length_um,840823
+icache_top,wire_length_um,841119

@@ -8,7 +8,7 @@ cycle, misses go to the cluster's L2, and a slow register ring configures the ca
 The top level (`icache_top`) holds the fetch ports, the return stage, the miss path with its fill buffer and
 the ring's top node.
 
-<img src="runs/images/top_eco_routed.png" width="360" alt="routed top level with its four banks">
+<img src="runs/images/top_eco_2_routed.png" width="360" alt="routed top level with its four banks">
 
 The picture is the routed top with its four banks (blue), M5 in red and M6 in orange. The documents
 are in `doc/`: the specification (`doc/specification.rst`), the port and register contract
@@ -18,25 +18,25 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The bank partition is: rebuilt through make in a clean clone, its sign-off
-run says SIGNOFF PASS with setup +22.8 ps at SS and hold +2.2 ps at FF, the figures of run J
-(`runs/top_eco_closure.rst`, `runs/bank_closure.rst`). The top, rebuilt in the same clone on that bank's
-views, is routed and traced clean (0 router violations, 0 shorts, 0 opens) and passes 24 sign-off checks,
-drc, ir (1.89%), clocks and equiv among them. It misses setup at SS by 1.9 ps on three miss-path
-registers (TNS -3.3 ps) and has slews over the limit on 4 pins at SS, 15 at TT and 24 at FF. Flat timing
-across both levels misses setup at SS by the same 1.9 ps and passes everything else. Each miss stands in
-`signoff/pending` with its figure and cause, and under Open below. Release 1.0 (commit 6f8b5ea,
+The design is not signed off. The bank partition is: its sign-off run says SIGNOFF PASS with setup +22.8
+ps at SS and hold +2.2 ps at FF, the figures of run J (`runs/bank_closure.rst`). The top, built on that
+bank's views, is routed and traced clean (0 router violations, 0 shorts, 0 opens) and passes 27 of its
+sign-off checks, setup and hold among them (+0.98 ps at SS, +5.0 ps at FF). One check is open: a single
+return bit of bank 0 has 359.0 ps of slew at SS and 332.6 ps at TT, against 320 ps
+(`runs/top_eco_second_pass.rst`). Flat timing across both levels passes in both modes at SS and FF. The
+open slew stands in `signoff/pending` with its cause, and under Open below. Release 1.0 (commit 6f8b5ea,
 `runs/release_1_0.rst`) was not signed off either; this run replaces its top.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
 stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
-The table gives the figures of the run of record (`runs/top_eco_closure.rst`): `make bank-gds bank-views
-top-gds` in a clean clone of commit 1a32838 into an empty build folder, with the ECO fixes up to commit
-0824f26 pulled in before the stages that read them ran, then `signoff run --record` on each level and the
-project's own checks, all on that build. The bank's database is the same as in the release run, and commit
-0824f26 holds every script that made every stage.
+The table gives the figures of the run of record (`runs/top_eco_second_pass.rst`). Its build folder began
+as the clean-clone build of the earlier run of record (`runs/top_eco_closure.rst`: make into an empty
+folder at commit 1a32838, with the ECO fixes up to commit 0824f26). Make then continued it in a worktree
+of commit 9f308cf, whose flow scripts are those of commit e440a2c: it redid the bank's final stage (same
+database), the top's second ECO pass and every later top stage, then `make signoff SIGNOFF_FLAGS=--record`
+ran both sign-off runs and the project's own checks, and `make handoff` and `make handoff-check` followed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ project's own checks, all on that build. The bank's database is the same as in t
 | Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 | same run |
 | Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank, run of record (same figures as run J and the release run) |
 | Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, both modes | same run |
-| Flow's last report against sign-off, bank | within 10 ps at SS and FF | setup +22.8 against +22.8 ps; hold +0.7 against +2.2 ps | `make bank-final` report and the sign-off run above |
+| Flow's last report against sign-off, bank | within 10 ps at SS and FF | setup +22.8 against +22.8 ps; hold +2.2 against +2.2 ps | `make bank-final` report and the sign-off run above |
 | Bank clock-pin slew, TT | at most 60 ps | 17.7 ps | same run |
 | Bank port registers from the mean arrival | at most 47 ps | 24.3 ps at SS | same run |
 | Bank hold cells | a few hundred | 612 in the tree stage, 15 at the global route, 4 in the ECO | `runs/bank_closure.rst` |
@@ -52,19 +52,19 @@ project's own checks, all on that build. The bank's database is the same as in t
 | Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | run of record |
 | Bank power on the workload | (recorded) | 38.4 mW | run of record |
 | Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | run of record |
-| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of commit 0824f26, run of record |
+| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of the run of record (scripts of commit e440a2c) |
 | Top global route | no overflow | 0 after the tree, and after the repair | `make top-global-route`, run of record |
-| Top setup and hold, routed, sign-off | not negative | setup -1.9 ps at SS (3 endpoints, TNS -3.3 ps), +106.7 ps TT, +169.2 ps FF; hold +4.5 ps at FF, +8.3 ps at TT, +17.9 ps at SS (release run -55.3 ps and +6.1 ps) | top sign-off, run of record |
-| Flow's last report against sign-off, top | within 10 ps at SS and FF | setup -1.9 against -1.9 ps; hold +3.2 against +4.5 ps, where the flow counts 12 ps more hold uncertainty at the return registers | `make top-final` report and the sign-off run above |
-| Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk 42.1 ps, ring_clk 58.9 ps, clock-pin slew 22.5 ps | same run |
-| Top routed, DRC and LVS | no violation | router 0 (release run 15), 0 shorts and 0 opens in the trace (release run 2 shorts), drc passes | same run |
-| Top slews | at most 320 ps | 4 pins over at SS (worst 373.7 ps), 15 at TT, 24 at FF (worst 349.4 ps); release run 12 at SS | same run |
+| Top setup and hold, routed, sign-off | not negative | setup +0.98 ps at SS (`l2_req_ready` to `stage_valid`), +103.7 ps TT, +165.4 ps FF; hold +5.0 ps at FF, +11.6 ps at TT, +19.1 ps at SS (commit 0824f26 -1.9 ps and +4.5 ps) | top sign-off, run of record |
+| Flow's last report against sign-off, top | within 10 ps at SS and FF | setup +2.5 against +0.98 ps; hold +5.4 against +5.0 ps | `make top-final` report and the sign-off run above |
+| Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk 42.6 ps and ring_clk 59.0 ps at SS, clock-pin slew 22.6 ps | same run |
+| Top routed, DRC and LVS | no violation | router 0, 0 shorts and 0 opens in the trace, drc passes | same run |
+| Top slews | at most 320 ps | 1 pin over at SS (359.0 ps) and at TT (332.6 ps), none at FF; commit 0824f26 4, 15 and 24 | same run |
 | Top static IR drop | at most 2% | 1.89% (VSS), 1.16% (VDD) | same run |
 | Top power on the workload | (recorded) | 248.35 mW with each bank at 38.41 mW | same run |
-| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup -1.9 ps (the top's miss-path registers), hold +17.9 ps; func FF +167.7 ps, hold +2.5 ps; scan_shift +664.2 / +20.2 ps at SS and +808.9 / +2.4 ps at FF | `make flat-timing` on the run of record's sign-off runs |
-| Hand-off views | built and read back | `make handoff` built every view of both levels with its manifest; `make handoff-check` passed (setup -1.9 ps and hold +17.9 ps at SS on the top's own views, as in sign-off; LEF outlines, supply pins and 3,468 and 1,657 pins match) | run of record |
-| Top cells | about 18,000 | 31,405 at placement, 37,020 routed | run of record |
-| Total cells | about 122,000 | 147,312 routed (4 x 27,573 + 37,020); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
+| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup +9.7 ps, hold +19.1 ps; func FF +164.7 ps, hold +4.1 ps; scan_shift +664.2 / +19.1 ps at SS and +808.9 / +2.5 ps at FF | `make flat-timing` on the run of record's sign-off runs |
+| Hand-off views | built and read back | `make handoff` built every view of both levels with its manifest; `make handoff-check` passed (setup +1.0 ps and hold +19.1 ps at SS on the top's own views, as in sign-off; LEF outlines, supply pins and 3,468 and 1,657 pins match) | run of record |
+| Top cells | about 18,000 | 31,405 at placement, 37,107 routed | run of record |
+| Total cells | about 122,000 | 147,399 routed (4 x 27,573 + 37,107); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
 | Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, run of record |
 | Bank cells, routed | about 26,000 | 25,905 at placement, 27,573 routed | run of record |
 | SLVT share | at most 35% | bank 4.9%, top 1.5% | `make check-targets-bank`, `check-targets-top`, run of record |
@@ -107,6 +107,7 @@ Other targets:
 | `make bank-views` | the bank's abstract LEF and one Liberty view a corner, each written in a session of its own |
 | `make top-place`, `top-cts`, `top-route`, `top-gds` | the top stage by stage, on the bank's views |
 | `make bank-eco`, `top-eco` | repair on the routed database with extracted parasitics, then a detailed route again |
+| `make top-eco-2` | the top's second ECO pass: repair at SS, TT and FF on the first pass's routed database and its extracted parasitics, then a detailed route again |
 | `make bank-trial-route`, `top-trial-route` | a global route of the placed level before its clock tree, to judge a floorplan |
 | `make handoff`, `handoff-check` | the hand-off views of both levels with a manifest, and a fresh session that reads and times them |
 | `make scan-sim-bank`, `scan-sim-top` | shifts a pattern through every scan chain of the final (or, with `SCAN_STAGE=3_place`, placed) netlist |
@@ -120,21 +121,25 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- The design is not signed off: the top's setup at SS and its slews, and flat timing's setup at SS, as
-  listed in `signoff/pending` and `runs/top_eco_closure.rst`.
-- Top setup at SS: -1.9 ps on three `request_addr` bits behind `miss_ready`, which the ECO repaired to
-  +20 ps on placement estimates before the route of its 1,742 changed nets. A second ECO pass on the routed
-  result was not tried.
-- Top slews. Four return bits of bank 0, driven by a BUFx3 in the channel over bank 2, are over the limit at
-  SS, and the ECO's electrical repair left them; the flow never times TT, where 15 pins are over; 24 pins
-  are over at FF on wide fan-outs of the miss path.
-- The top's ECO route stops once on a scan pin without an access point (DRT-1231) in each of its first two
-  sessions and ends in the third, about 50 min in all; the cause in the router was not traced.
+- The design is not signed off: one slew at the top, as listed in `signoff/pending` and
+  `runs/top_eco_second_pass.rst`. `u_return0/g_slice[17].slice_word[2]/D`, a return bit of bank 0 driven
+  by a BUFx3 in the channel 143 um to the north strip, has 359.0 ps at SS and 332.6 ps at TT. The second
+  ECO pass's route doubled its wire without touching its cells. Running the pass again on its own result
+  cleared it but left setup at -3.1 ps, because each route moved the 114 um span from `l2_req_ready` to
+  `stage_valid` by up to 18 ps, so the iterations were taken out.
+- `l2_req_ready` to `stage_valid` keeps +0.98 ps at SS. The first ECO pass moves the request enable's cone
+  to the request registers at the west end of the north strip, and `stage_valid` in the spine is then
+  114 um away.
+- The first ECO pass still reads its SPEF into the slow corner alone (the second pass and the final stage
+  read it into each corner), so its hold repair at FF works on placement estimates.
+- The top's ECO routes stop with DRT-1231 on a scan pin without an access point: once in each of the
+  first pass's first two sessions and once in the second pass, about 16 min a session; the cause in the
+  router was not traced.
 - The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
   stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
   registers are clocked together, which the current search trades against the fill inputs' hold.
 - Port budgets: on the run of record's databases three groups leave a negative margin in the worst of the
-  four placements (`rsp_*` outputs -80.5 ps, scan outputs -62.3 ps, `miss_*` inputs -10.5 ps;
+  four placements (`rsp_*` outputs -51.8 ps, scan outputs -79.0 ps, `miss_*` inputs -11.3 ps;
   `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
 - `doc/integration.rst` gives the run of record's timing, but its outline, power, clock-latency and scan
   tables still carry the top run of commit 4e042ee, whose floorplan, grid and tree are the same.
