@@ -234,17 +234,17 @@ The last column says whether the covering test or run has been made. Bench runs 
      - The scan flops' hold check on SI is unconditional, so the flow's func-mode repair already covers
        every scan link; a shift-mode check with ``scan_en`` free was clean on the bank (+4.2 ps).
      - Sign-off's hold in scan_shift at SS and FF on both levels.
-     - passed: bank +2.2 ps at FF in both modes (run J and the run of record); top +4.5 ps at FF in both
-       modes (run of record, commit 0824f26)
+     - passed: bank +2.2 ps at FF in both modes (run J and the run of record); top +5.0 ps at FF in both
+       modes (run of record, ``runs/top_eco_second_pass.rst``)
    * - C4
      - The flow's last report disagreed with sign-off by over 1 ns in the first pass.
      - serious
      - The final and ECO reports read the extracted parasitics, then the constraints, so the budgets'
-       mean clock arrival is measured on the wires.
+       mean clock arrival is measured on the wires. The final report and the top's second ECO pass read
+       the SPEF into each corner, since without ``-corner`` it annotated the slow corner alone.
      - Both figures within 10 ps in the closure record.
-     - bank: setup +22.8 ps against +22.8, hold +0.7 against +2.2 (run J and the release run); top: setup
-       -1.9 against -1.9, hold +3.2 against +4.5 with the flow's 12 ps more at the return registers
-       (run of record, commit 0824f26)
+     - bank: setup +22.8 ps against +22.8, hold +2.2 against +2.2; top: setup +2.5 against +0.98, hold
+       +5.4 against +5.0 (run of record, ``runs/top_eco_second_pass.rst``)
    * - C5
      - The bank's merge logic is crowded beneath the data SRAMs.
      - minor
@@ -258,15 +258,16 @@ The last column says whether the covering test or run has been made. Bench runs 
      - serious
      - Bank: a fanout limit of 8 while the tree is built adds a level. Top: open.
      - Sign-off's clocks check and the own clock-slew check on the final layouts.
-     - passed: bank 17.7 ps (run J); top clock-pin slew 22.5 ps, own clock-path check 159.9 ps on clk and
-       78.6 ps on ring_clk at SS (run of record, commit 0824f26)
+     - passed: bank 17.7 ps (run J); top clock-pin slew 22.6 ps, own clock-path check 160.2 ps on clk and
+       78.6 ps on ring_clk at SS (run of record, ``runs/top_eco_second_pass.rst``)
    * - C7
      - Port registers up to 269 ps (bank) and 169 ps (top) from the mean arrival.
      - serious
      - As C2 and C6.
      - Sign-off's clocks check.
-     - passed: bank 24.3 ps (run J); top clk 42.1 ps, ring_clk 58.9 ps against 250 once each ring leaf
-       gets a delay line to the ring's mean (run of record, commit 0824f26; 304 ps at commit 4e042ee)
+     - passed: bank 24.3 ps (run J); top clk 42.6 ps, ring_clk 59.0 ps against 250 once each ring leaf
+       gets a delay line to the ring's mean (run of record, ``runs/top_eco_second_pass.rst``; 304 ps at
+       commit 4e042ee)
    * - C8
      - The top's IR drop is 6.85% at the fill-buffer register files.
      - serious
@@ -278,16 +279,17 @@ The last column says whether the covering test or run has been made. Bench runs 
      - serious
      - The bank's LEF, Liberty and GDS all come from its one final database.
      - Sign-off's lvs on the top.
-     - passed: 0 shorts and 0 opens (run of record, commit 0824f26); the release run's 2 shorts came from
-       its ECO's route (``runs/top_eco_closure.rst``)
+     - passed: 0 shorts and 0 opens (commit 0824f26 and the run of record); the release run's 2 shorts
+       came from its ECO's route (``runs/top_eco_closure.rst``)
    * - C10
      - All stages after placement were run by hand, with stamps set back by hand.
      - serious
      - Every stage runs through make from an empty build folder.
      - One ``make signoff`` from a clean checkout.
-     - partly done: the run of record was make from an empty build folder in a clean clone of commit
-       1a32838, with the ECO fixes up to commit 0824f26 pulled in before the stages that read them; the
-       sign-off runs and own checks were started by hand on that build (``runs/top_eco_closure.rst``)
+     - partly done: the build of commit 0824f26 was make from an empty build folder in a clean clone of
+       commit 1a32838, with the ECO fixes pulled in before the stages that read them, and the run of record
+       continued it by make at commit 9f308cf, sign-off and own checks included (``make signoff``,
+       ``runs/top_eco_second_pass.rst``)
    * - C11
      - After global route the bank's setup path from ``in_line`` through the line compare and the
        arbitration to ``tracked_slot`` needs 1,178 ps where 861 ps are available at the slow corner. The eight
@@ -300,4 +302,4 @@ The last column says whether the covering test or run has been made. Bench runs 
      - Bench hit latency 9/9/9/9 (``+test=workload``), and the bank's sign-off, run J in
        ``runs/bank_closure.rst``: setup +22.8 ps at SS.
      - closed for the bank (SIGNOFF PASS, run J, the release run and the run of record); flat timing with
-       the top in ``runs/top_eco_closure.rst``
+       the top passes in ``runs/top_eco_second_pass.rst``

@@ -7,9 +7,9 @@ the bank partition ``icache_bank`` (``u_bank0`` and ``u_bank1`` in the south row
 strip along the north edge, and the miss path, fill buffer, ring node and reset logic in a spine between the
 bank columns.
 
-The top is not signed off. The bank partition is, and the top built on it is routed and traced clean,
-but it misses setup at the slow corner by 1.9 ps and has slews over the limit, and flat timing across both
-levels misses setup at the slow corner by the same 1.9 ps (see `Open items`_).
+The top is not signed off. The bank partition is, and the top built on it is routed and traced clean and
+meets setup and hold, but one return bit has a slew over the limit. Flat timing across both levels passes
+(see `Open items`_).
 
 Runs
 ----
@@ -34,9 +34,10 @@ the places to change.
    * - hand-off 4e042ee
      - ``make handoff`` and ``make handoff-check`` on the same two databases
    * - top of record
-     - ``signoff run signoff/icache_top.toml --record`` on the top's GDS of commit 0824f26, the run of
-       record of ``runs/top_eco_closure.rst``, built through make on a bank identical to bank run J. Not
-       signed off.
+     - ``signoff run signoff/icache_top.toml --record`` in ``make signoff``, on the top's GDS after its
+       second ECO pass (flow scripts of commit e440a2c), the run of record of
+       ``runs/top_eco_second_pass.rst``, built through make on a bank identical to bank run J. Not signed
+       off.
    * - flat of record
      - ``make flat-timing`` on the netlists and extracted parasitics of bank run J's database and the top
        of record
@@ -237,16 +238,16 @@ and hold at SS and FF with 8 ps. Flat timing runs at SS and FF only.
 ======================================  ============  ===========================  ==============
 Check                                   bank run J    top of record                flat of record
 ======================================  ============  ===========================  ==============
-setup, SS                               +22.8         -1.9 (3 endpoints)           -1.9
-setup, TT                               +135.0        +106.7                       not run
-setup, FF                               +174.6        +169.2                       +167.7
-hold, SS                                +18.7         +17.9                        +17.9
-hold, TT                                +11.7         +8.3                         not run
-hold, FF                                +2.2          +4.5                         +2.5
+setup, SS                               +22.8         +0.98                        +9.7
+setup, TT                               +135.0        +103.7                       not run
+setup, FF                               +174.6        +165.4                       +164.7
+hold, SS                                +18.7         +19.1                        +19.1
+hold, TT                                +11.7         +11.6                        not run
+hold, FF                                +2.2          +5.0                         +4.1
 output setup at the top's ports, SS                   +36.6 (``scan_out[4]``)
-output hold at the top's ports, FF                    +21.3 (``ring_out_data``)
+output hold at the top's ports, FF                    +21.2 (``ring_out_data``)
 ``scan_shift``, setup at SS             +664.2        +694.9                       +664.2
-``scan_shift``, hold at FF              +2.2          +4.5                         +2.4
+``scan_shift``, hold at FF              +2.2          +5.0                         +2.5
 ======================================  ============  ===========================  ==============
 
 The bench of both sign-off runs measures a hit latency of 9 cycles in each of the four banks and 4.000
@@ -320,9 +321,9 @@ derate instead of 5%. These figures therefore rest on them and are estimates:
 Open items
 ----------
 
-The top of record misses setup at SS by 1.9 ps on three bits of the miss path's request addresses, and has
-slews over 320 ps on 4 pins at SS (return bits of bank 0 over bank 2), 15 at TT and 24 at FF; each stands
-in ``signoff/pending``. The outline, pins, power, IR drop, clock latencies and scan figures above are those
+The top of record has one slew over 320 ps, 359.0 ps at SS and 332.6 ps at TT on
+``u_return0/g_slice[17].slice_word[2]/D``, a return bit of bank 0 driven from the channel; it stands in
+``signoff/pending``. Its setup at SS from ``l2_req_ready`` to ``stage_valid`` is +0.98 ps. The outline, pins, power, IR drop, clock latencies and scan figures above are those
 of top 4e042ee, whose floorplan, pins, grid and tree the top of record keeps; its power on the workload is
 248.35 mW and its IR drop 1.89% (VSS) and 1.16% (VDD), against 248.2 mW and 1.89% there. The clock
 latencies and the port budgets were not measured again on the top of record.
