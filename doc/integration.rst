@@ -41,13 +41,15 @@ the places to change.
    * - flat of record
      - ``make flat-timing`` on the netlists and extracted parasitics of bank run J's database and the top
        of record
+   * - hand-off of record
+     - ``make handoff`` and ``make handoff-check`` on the same two databases
 
 Outline and pins
 ----------------
 
-The macro is 373.464 x 287.280 µm (top 4e042ee), with its origin at the south-west corner. Each interface
+The macro is 373.464 x 287.280 µm (top of record), with its origin at the south-west corner. Each interface
 has its pins on one edge. The offsets below are measured along the edge from the south-west corner and
-come from ``doc/generated/top_pin_order.csv`` (hand-off 4e042ee), which lists each pin.
+come from ``doc/generated/top_pin_order.csv`` (hand-off of record), which lists each pin.
 
 =================  ===============  =======  ================  ============================================
 Edge               Layers           Pins     Offset (µm)       Ports
@@ -89,7 +91,7 @@ analysis loads each bank instance with the power of bank run J, drawn at the ban
 Level                     Power                      Share       ``VDD`` drop     ``VSS`` drop     Run
 ========================  =========================  ==========  ===============  ===============  ============
 ``icache_bank``           38.41 mW                   1% (7 mV)   0.65% (4.5 mV)   0.54% (3.8 mV)   bank run J
-``icache_top``            248.2 mW, banks included   2% (14 mV)  1.16% (8.1 mV)   1.89% (13.3 mV)  top 4e042ee
+``icache_top``            248.4 mW, banks included   2% (14 mV)  1.16% (8.2 mV)   1.89% (13.3 mV)  top of record
 sum of the worst drops                               3%          1.81%            2.44%
 ========================  =========================  ==========  ===============  ===============  ============
 
@@ -119,15 +121,15 @@ each clock port as the cluster's driver.
 ============  ======  ============  ===================  ================================================
 Clock         Corner  Mean arrival  Distance (limit)     Port register farthest from the mean, arrival
 ============  ======  ============  ===================  ================================================
-``clk``       SS      483.4         40.3 (47)            ``g_port[7].u_port/send_bank[0]``, 443.2
-``clk``       TT      371.1         28.6 (47)            ``g_port[7].u_port/send_bank[0]``, 342.6
-``clk``       FF      307.6         26.5 (47)            ``g_port[2].u_port/send_line[4]``, 334.0
-``ring_clk``  SS      349.7         304.0 (250), fails   ``ring_out_data[5]``, 45.7
-``ring_clk``  TT      274.1         241.0 (250)          ``ring_out_data[5]``, 33.1
-``ring_clk``  FF      231.4         205.0 (250)          ``ring_out_data[5]``, 26.4
+``clk``       SS      485.2         42.6 (47)            ``u_return3/g_slice[21].slice_word[5]``, 442.6
+``clk``       TT      373.1         29.9 (47)            ``u_fill_bus/g_bank[0].g_slice[6].slice_word[20]``, 343.3
+``clk``       FF      309.9         30.3 (47)            ``u_fill_bus/g_bank[0].g_slice[6].slice_word[20]``, 279.6
+``ring_clk``  SS      376.1         59.0 (250)           ``ring_out_data[5]``, 317.1
+``ring_clk``  TT      291.7         58.4 (250)           ``ring_out_data[5]``, 233.3
+``ring_clk``  FF      243.9         60.1 (250)           ``ring_out_data[5]``, 183.8
 ============  ======  ============  ===================  ================================================
 
-All figures are from top 4e042ee. The Liberty views are written without the clock driver and give each
+All figures are from the top of record. The Liberty views are written without the clock driver and give each
 clock pin's earliest and latest register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 The port budgets count from neither of these, only from the mean.
 
@@ -174,13 +176,13 @@ only ``clk`` flops, so no chain changes clock. Only the flops of the two reset s
 ==========  ============  ==================================  ==============================
 Chain       Clock         Length (top segment + four banks)   Ports
 ==========  ============  ==================================  ==============================
-0           ``ring_clk``  559 (91 + 4 x 117)                  ``scan_in[0]``, ``scan_out[0]``
-1           ``clk``       3,381 (1,209 + 4 x 543)             ``scan_in[1]``, ``scan_out[1]``
-3, 5        ``clk``       3,382 (1,210 + 4 x 543)             ``scan_in[k]``, ``scan_out[k]``
-2, 4, 6, 7  ``clk``       3,386 (1,210 + 4 x 544)             ``scan_in[k]``, ``scan_out[k]``
+0           ``ring_clk``  563 (95 + 4 x 117)                  ``scan_in[0]``, ``scan_out[0]``
+1           ``clk``       3,385 (1,213 + 4 x 543)             ``scan_in[1]``, ``scan_out[1]``
+3, 5        ``clk``       3,386 (1,214 + 4 x 543)             ``scan_in[k]``, ``scan_out[k]``
+2, 4, 6, 7  ``clk``       3,390 (1,214 + 4 x 544)             ``scan_in[k]``, ``scan_out[k]``
 ==========  ============  ==================================  ==============================
 
-The lengths are those of the flow's chain stitching for bank run J and top 4e042ee. ``scan_en`` high
+The lengths are those of the flow's chain stitching for bank run J and the top of record. ``scan_en`` high
 selects the scan input of each flop and opens the clock gates. The tester drives both clocks at the shift
 rate of `Clocks`_, with the scan data budget of `Port budgets`_. In the ``func`` mode ``scan_en`` is held
 low, the scan pins of chains 1 to 7 take the budget of the L2 port and those of chain 0 the budget of the
@@ -226,8 +228,8 @@ drives the inputs with ``BUFx4_ASAP7_75t_R``, loads the outputs with 4 fF and li
      - The tester, in ``scan_shift``. The other ports also take 2.0 ns in that mode.
 
 Inside the macro the bank ports have budgets too (``doc/budgets.rst``). On the databases of bank run
-J and top 4e042ee four groups leave a negative margin in the worst placement, so bank run J does not cover
-every placement. The top's sign-off and flat timing time those paths directly, and their results are below.
+J and the top of record three groups leave a negative margin in the worst placement, so bank run J does not
+cover every placement. The top's sign-off and flat timing time those paths directly, and their results are below.
 
 Timing results
 --------------
@@ -289,9 +291,10 @@ bank's views differ from those that the top's sign-off run lists. The corners ar
      - Pins with edge, layer and offset, and the bank's budgets against the routed top, from the script
        that also writes the files under ``doc/generated``
 
-``make handoff-check`` reads the views in a fresh session. In hand-off 4e042ee it timed the top on its
-views at SS with the worst setup and hold slack of top 4e042ee, and found both abstracts to match the
-sign-off outlines and the pins of the netlists and Liberty views (3,468 pins at the top). It did not
+``make handoff-check`` reads the views in a fresh session. In the hand-off of record it timed the top on
+its views at SS with the worst setup and hold slack of the top of record (+1.0 and +19.1 ps), and found
+both abstracts to match the sign-off outlines and the pins of the netlists and Liberty views (3,468 pins at
+the top). It did not
 compare timing at TT and FF or in ``scan_shift``, the top's Liberty arcs against its netlist, or the GDS
 against the LEF. The ASAP7 kit has no LVS deck, so sign-off's LVS traced metal and vias to the cells' pins
 without extracting devices.
@@ -323,9 +326,7 @@ Open items
 
 The top of record has one slew over 320 ps, 359.0 ps at SS and 332.6 ps at TT on
 ``u_return0/g_slice[17].slice_word[2]/D``, a return bit of bank 0 driven from the channel; it stands in
-``signoff/pending``. Its setup at SS from ``l2_req_ready`` to ``stage_valid`` is +0.98 ps. The outline, pins, power, IR drop, clock latencies and scan figures above are those
-of top 4e042ee, whose floorplan, pins, grid and tree the top of record keeps; its power on the workload is
-248.35 mW and its IR drop 1.89% (VSS) and 1.16% (VDD), against 248.2 mW and 1.89% there. The clock
-latencies and the port budgets were not measured again on the top of record.
+``signoff/pending``. Its setup at SS from ``l2_req_ready`` to ``stage_valid`` is +0.98 ps.
 
-The bank port budgets leave a negative margin in the worst placement for four groups (``doc/budgets.rst``).
+The bank port budgets leave a negative margin in the worst placement for three groups
+(``doc/budgets.rst``).
