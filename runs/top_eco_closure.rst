@@ -4,7 +4,8 @@ Top ECO rework
 The release run left the top with four sign-off failures that came out of one stage, the ECO on the routed
 top: 15 router violations and 2 LVS shorts from its route, 12 slews over the limit, and setup -55.3 ps at
 SS that it no longer repaired (``runs/release_1_0.rst``). This record covers the changes to that stage, a
-floorplan trial that was given up, and the run that followed.
+floorplan trial that was given up, and the run that followed. The top's second ECO pass
+(``runs/top_eco_second_pass.rst``) has since replaced that run's top as the run of record.
 
 Causes
 ------
