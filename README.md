@@ -132,6 +132,9 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   114 um away.
 - The first ECO pass still reads its SPEF into the slow corner alone (the second pass and the final stage
   read it into each corner), so its hold repair at FF works on placement estimates.
+- `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl` keep their own copies of the net bookkeeping and the
+  route sessions that the second pass takes from `flow/lib/eco_procs.tcl` and `flow/lib/eco_2_route.tcl`.
+  Moving the first pass onto them, with the SPEF fix above, reruns that stage on both levels.
 - The top's ECO routes stop with DRT-1231 on a scan pin without an access point: once in each of the
   first pass's first two sessions and once in the second pass, about 16 min a session; the cause in the
   router was not traced.
