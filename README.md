@@ -88,14 +88,14 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 (unconstrained endpoints, SDC patterns that match nothing, macro legality, supply pins, floorplan and scan
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
-10 min 55 s at commit 7c41bf5, with the hand-off of the run of record running beside it for part of that time.
+8 min 32 s at commit 4a157f5.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
 share, clock slew where an SDC limits it), `flat-timing` (both levels flat in OpenSTA with each level's
 extracted parasitics, setup and hold at the slow and fast corners in both modes), `scan-sim-bank`,
 `scan-sim-top` and `xprop`. It takes hours and fails where a step fails; the misses stand in
-`signoff/pending`.
+`signoff/pending`. With `SIGNOFF_FLAGS=--record` both sign-off runs write their figures to `runs/signoff.csv`.
 
 Other targets:
 
