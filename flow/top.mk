@@ -1,6 +1,6 @@
 # Top level and the bank's views for it, included by the top Makefile after flow/flow.mk
 
-.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-eco top-eco-2 \
+.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-eco top-eco-2 top-eco-3 \
 	top-final top-gds top-trial-route top-image \
 	top-checks top-check-floorplan clean-top
 
@@ -113,11 +113,19 @@ $(TOP)/.inputs/eco_2: FORCE $(TOP)/5_3_eco.odb $(TOP_LATE) $(FLOW_LIB)/eco_2.tcl
 $(TOP)/5_4_eco_2.odb: $(TOP)/.inputs/eco_2
 	$(call openroad_stage,icache_top,eco_2,5_4_eco_2,$(TOP_SDC))
 
-$(TOP)/.inputs/final: FORCE $(TOP)/5_4_eco_2.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
+# Third ECO pass, slew alone, on the second pass's routed database (flow/lib/eco_3.tcl)
+$(TOP)/.inputs/eco_3: FORCE $(TOP)/5_4_eco_2.odb $(TOP_LATE) $(FLOW_LIB)/eco_3.tcl $(FLOW_LIB)/eco_2_route.tcl \
+		$(FLOW_LIB)/eco_procs.tcl flow/icache_top/eco_2.tcl $(FLOW_LIB)/report.tcl
+	$(input_stamp)
+
+$(TOP)/5_5_eco_3.odb: $(TOP)/.inputs/eco_3
+	$(call openroad_stage,icache_top,eco_3,5_5_eco_3,$(TOP_SDC))
+
+$(TOP)/.inputs/final: FORCE $(TOP)/5_5_eco_3.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/6_final.odb: $(TOP)/.inputs/final
-	$(call openroad_stage,icache_top,final,6_final,$(TOP_SDC),ECO_STAGE=eco_2 ECO_DATABASE=5_4_eco_2)
+	$(call openroad_stage,icache_top,final,6_final,$(TOP_SDC),ECO_STAGE=eco_3 ECO_DATABASE=5_5_eco_3)
 
 # The banks' layout comes from their own GDS.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds
@@ -138,6 +146,7 @@ top-global-route: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-eco-2: $(TOP)/5_4_eco_2.odb
+top-eco-3: $(TOP)/5_5_eco_3.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
