@@ -115,7 +115,7 @@ $(TOP)/5_4_eco_2.odb: $(TOP)/.inputs/eco_2
 
 # Third ECO pass, slew alone, on the second pass's routed database (flow/lib/eco_3.tcl)
 $(TOP)/.inputs/eco_3: FORCE $(TOP)/5_4_eco_2.odb $(TOP_LATE) $(FLOW_LIB)/eco_3.tcl $(FLOW_LIB)/eco_2_route.tcl \
-		$(FLOW_LIB)/eco_procs.tcl flow/icache_top/eco_2.tcl $(FLOW_LIB)/report.tcl
+		$(FLOW_LIB)/eco_procs.tcl flow/icache_top/eco_2.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_5_eco_3.odb: $(TOP)/.inputs/eco_3

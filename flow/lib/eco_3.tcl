@@ -6,6 +6,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
+source $flow_lib/hold.tcl
 source $flow_lib/eco_procs.tcl
 set_thread_count $threads
 
