@@ -288,8 +288,9 @@ The last column says whether the covering test or run has been made. Bench runs 
      - One ``make signoff`` from a clean checkout.
      - partly done: the build of commit 0824f26 was make from an empty build folder in a clean clone of
        commit 1a32838, with the ECO fixes pulled in before the stages that read them, and the run of record
-       continued it by make at commit 9f308cf, sign-off and own checks included (``make signoff``,
-       ``runs/top_eco_second_pass.rst``)
+       continued it by make at commit ab5a67f, sign-off and own checks included (``make signoff``,
+       ``runs/top_eco_second_pass.rst``); one ``make signoff`` from an empty folder at that commit was not
+       run
    * - C11
      - After global route the bank's setup path from ``in_line`` through the line compare and the
        arbitration to ``tracked_slot`` needs 1,178 ps where 861 ps are available at the slow corner. The eight

@@ -7,9 +7,8 @@ the bank partition ``icache_bank`` (``u_bank0`` and ``u_bank1`` in the south row
 strip along the north edge, and the miss path, fill buffer, ring node and reset logic in a spine between the
 bank columns.
 
-The top is not signed off. The bank partition is, and the top built on it is routed and traced clean and
-meets setup and hold, but one return bit has a slew over the limit. Flat timing across both levels passes
-(see `Open items`_).
+Both levels pass sign-off on the run of record, which continued an earlier clean build by make; one
+rebuild from an empty folder is still to be run (see `Open items`_).
 
 Runs
 ----
@@ -34,15 +33,15 @@ the places to change.
    * - hand-off 4e042ee
      - ``make handoff`` and ``make handoff-check`` on the same two databases
    * - top of record
-     - ``signoff run signoff/icache_top.toml --record`` in ``make signoff``, on the top's GDS after its
-       second ECO pass (flow scripts of commit e440a2c), the run of record of
-       ``runs/top_eco_second_pass.rst``, built through make on a bank identical to bank run J. Not signed
-       off.
+     - ``signoff run signoff/icache_top.toml --record`` in ``make signoff`` at commit ab5a67f, on the top's
+       GDS after its third ECO pass, the run of record of ``runs/top_eco_second_pass.rst``, built through
+       make on a bank identical to bank run J
    * - flat of record
      - ``make flat-timing`` on the netlists and extracted parasitics of bank run J's database and the top
        of record
    * - hand-off of record
-     - ``make handoff`` and ``make handoff-check`` on the same two databases
+     - ``make handoff`` and ``make handoff-check`` on the bank of record and the top after its second ECO
+       pass, which the third pass changed by one buffer on a return bit
 
 Outline and pins
 ----------------
@@ -247,7 +246,7 @@ hold, SS                                +18.7         +19.1                     
 hold, TT                                +11.7         +11.6                        not run
 hold, FF                                +2.2          +5.0                         +4.1
 output setup at the top's ports, SS                   +36.6 (``scan_out[4]``)
-output hold at the top's ports, FF                    +21.2 (``ring_out_data``)
+output hold at the top's ports, FF                    +21.1 (``ring_out_data``)
 ``scan_shift``, setup at SS             +664.2        +694.9                       +664.2
 ``scan_shift``, hold at FF              +2.2          +5.0                         +2.5
 ======================================  ============  ===========================  ==============
@@ -324,9 +323,10 @@ derate instead of 5%. These figures therefore rest on them and are estimates:
 Open items
 ----------
 
-The top of record has one slew over 320 ps, 359.0 ps at SS and 332.6 ps at TT on
-``u_return0/g_slice[17].slice_word[2]/D``, a return bit of bank 0 driven from the channel; it stands in
-``signoff/pending``. Its setup at SS from ``l2_req_ready`` to ``stage_valid`` is +0.98 ps.
+The run of record continued an earlier clean build by make, and one ``make signoff`` from an empty folder
+has not been run. Its margins are thin in two places: setup at SS from ``l2_req_ready`` to ``stage_valid``
+is +0.98 ps, and the worst slew is 319.0 ps at SS against 320 ps on
+``u_return1/g_slice[16].slice_word[20]/D``, a return bit driven from the channel.
 
 The bank port budgets leave a negative margin in the worst placement for three groups
 (``doc/budgets.rst``).

@@ -379,6 +379,26 @@ in the first column.
      - 0
      - 107,289 die
      - not counted
+   * - top_eco_second_pass (bank, trial 2)
+     - bank
+     - GDS and sign-off: SIGNOFF PASS, 28 checks
+     - +22.8 (sign-off, SS)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 27,573
+   * - top_eco_second_pass (top, trial 2, scripts of commit e440a2c)
+     - top
+     - GDS and sign-off: 27 checks pass, slack passes (failing only on a stale pending row), electrical open on one slew
+     - +0.98 (sign-off, SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,107
    * - top_eco_second_pass (bank, run of record)
      - bank
      - GDS and sign-off: SIGNOFF PASS, 28 checks
@@ -389,13 +409,13 @@ in the first column.
      - 0
      - 20,594 die
      - 27,573
-   * - top_eco_second_pass (top, run of record, scripts of commit e440a2c)
+   * - top_eco_second_pass (top, run of record, third ECO pass, scripts of commit 1867d85)
      - top
-     - GDS and sign-off: 27 checks pass, slack passes (failing only on a stale pending row), electrical open on one slew
+     - GDS and sign-off: SIGNOFF PASS, 29 checks
      - +0.98 (sign-off, SS)
      - 0
      - +5.0 (FF)
      - 0
      - 0
      - 107,289 die
-     - 37,107
+     - 37,108

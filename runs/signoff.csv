@@ -38,7 +38,7 @@ icache_top,bench_resend_rounds_slot_starvation,2
 icache_top,bench_resend_rounds_uncounted,9
 icache_top,bench_steady_from_ns,824.6
 icache_top,bench_steady_to_ns,2234.9
-icache_top,cell_area_um2,5771.39
+icache_top,cell_area_um2,5771.71
 icache_top,core_area_um2,105866
 icache_top,die_area_um2,107289
 icache_top,die_aspect,1.3
@@ -54,4 +54,4 @@ icache_top,power_mw,248.353
 icache_top,setup_slack_ns,0.000979
 icache_top,synth_cells,23829
 icache_top,timed_endpoints,49670
-icache_top,wire_length_um,841119
+icache_top,wire_length_um,841120

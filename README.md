@@ -8,7 +8,7 @@ cycle, misses go to the cluster's L2, and a slow register ring configures the ca
 The top level (`icache_top`) holds the fetch ports, the return stage, the miss path with its fill buffer and
 the ring's top node.
 
-<img src="runs/images/top_eco_2_routed.png" width="360" alt="routed top level with its four banks">
+<img src="runs/images/top_eco_3_routed.png" width="360" alt="routed top level with its four banks">
 
 The picture is the routed top with its four banks (blue), M5 in red and M6 in orange. The documents
 are in `doc/`: the specification (`doc/specification.rst`), the port and register contract
@@ -18,25 +18,27 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. The bank partition is: its sign-off run says SIGNOFF PASS with setup +22.8
-ps at SS and hold +2.2 ps at FF, the figures of run J (`runs/bank_closure.rst`). The top, built on that
-bank's views, is routed and traced clean (0 router violations, 0 shorts, 0 opens) and passes 27 of its
-sign-off checks, setup and hold among them (+0.98 ps at SS, +5.0 ps at FF). One check is open: a single
-return bit of bank 0 has 359.0 ps of slew at SS and 332.6 ps at TT, against 320 ps
-(`runs/top_eco_second_pass.rst`). Flat timing across both levels passes in both modes at SS and FF. The
-open slew stands in `signoff/pending` with its cause, and under Open below. Release 1.0 (commit 6f8b5ea,
-`runs/release_1_0.rst`) was not signed off either; this run replaces its top.
+Both levels pass sign-off. The bank partition's run says SIGNOFF PASS with setup +22.8 ps at SS and hold
++2.2 ps at FF, the figures of run J (`runs/bank_closure.rst`). The top, built on that bank's views and
+finished by three ECO passes on its routed database, says SIGNOFF PASS with setup +0.98 ps at SS, hold +5.0
+ps at FF, 0 router violations, shorts and opens, and no slew over the limit
+(`runs/top_eco_second_pass.rst`). Flat timing across both levels, the scan shift simulations of both levels,
+the four-state simulation and the target checks pass. The run continued an earlier clean build by make
+(below), and one `make signoff` from an empty build folder at this commit, which the specification asks for,
+has not been run. Release 1.0 (commit 6f8b5ea, `runs/release_1_0.rst`) was not signed off, and no release
+run has been made since.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
 stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
 The table gives the figures of the run of record (`runs/top_eco_second_pass.rst`). Its build folder began
-as the clean-clone build of the earlier run of record (`runs/top_eco_closure.rst`: make into an empty
-folder at commit 1a32838, with the ECO fixes up to commit 0824f26). Make then continued it in a worktree
-of commit 9f308cf, whose flow scripts are those of commit e440a2c: it redid the bank's final stage (same
-database), the top's second ECO pass and every later top stage, then `make signoff SIGNOFF_FLAGS=--record`
-ran both sign-off runs and the project's own checks, and `make handoff` and `make handoff-check` followed.
+as the build of the earlier run of record (`runs/top_eco_closure.rst`: make into an empty folder in a clean
+clone of commit 1a32838, with the ECO fixes up to commit 0824f26). Make then continued it in worktrees of
+later commits: the bank's final stage again (same database), the top's second and third ECO passes and
+every later top stage, with the flow scripts of commit 1867d85. `make signoff SIGNOFF_FLAGS=--record` at
+commit ab5a67f then ran both sign-off runs and the project's own checks. One `make signoff` from an empty
+folder at this commit has not been run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,19 +54,19 @@ ran both sign-off runs and the project's own checks, and `make handoff` and `mak
 | Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | run of record |
 | Bank power on the workload | (recorded) | 38.4 mW | run of record |
 | Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | run of record |
-| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of the run of record (scripts of commit e440a2c) |
+| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of the run of record |
 | Top global route | no overflow | 0 after the tree, and after the repair | `make top-global-route`, run of record |
 | Top setup and hold, routed, sign-off | not negative | setup +0.98 ps at SS (`l2_req_ready` to `stage_valid`), +103.7 ps TT, +165.4 ps FF; hold +5.0 ps at FF, +11.6 ps at TT, +19.1 ps at SS (commit 0824f26 -1.9 ps and +4.5 ps) | top sign-off, run of record |
 | Flow's last report against sign-off, top | within 10 ps at SS and FF | setup +2.5 against +0.98 ps; hold +5.4 against +5.0 ps | `make top-final` report and the sign-off run above |
 | Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk 42.6 ps and ring_clk 59.0 ps at SS, clock-pin slew 22.6 ps | same run |
 | Top routed, DRC and LVS | no violation | router 0, 0 shorts and 0 opens in the trace, drc passes | same run |
-| Top slews | at most 320 ps | 1 pin over at SS (359.0 ps) and at TT (332.6 ps), none at FF; commit 0824f26 4, 15 and 24 | same run |
+| Top slews | at most 320 ps | none over; worst 319.0 ps at SS (commit 0824f26: 4, 15 and 24 pins over at SS, TT and FF) | same run |
 | Top static IR drop | at most 2% | 1.89% (VSS), 1.16% (VDD) | same run |
 | Top power on the workload | (recorded) | 248.35 mW with each bank at 38.41 mW | same run |
 | Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup +9.7 ps, hold +19.1 ps; func FF +164.7 ps, hold +4.1 ps; scan_shift +664.2 / +19.1 ps at SS and +808.9 / +2.5 ps at FF | `make flat-timing` on the run of record's sign-off runs |
 | Hand-off views | built and read back | `make handoff` built every view of both levels with its manifest; `make handoff-check` passed (setup +1.0 ps and hold +19.1 ps at SS on the top's own views, as in sign-off; LEF outlines, supply pins and 3,468 and 1,657 pins match) | run of record |
-| Top cells | about 18,000 | 31,405 at placement, 37,107 routed | run of record |
-| Total cells | about 122,000 | 147,399 routed (4 x 27,573 + 37,107); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
+| Top cells | about 18,000 | 31,405 at placement, 37,108 routed | run of record |
+| Total cells | about 122,000 | 147,400 routed (4 x 27,573 + 37,108); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
 | Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, run of record |
 | Bank cells, routed | about 26,000 | 25,905 at placement, 27,573 routed | run of record |
 | SLVT share | at most 35% | bank 4.9%, top 1.5% | `make check-targets-bank`, `check-targets-top`, run of record |
@@ -108,6 +110,7 @@ Other targets:
 | `make top-place`, `top-cts`, `top-route`, `top-gds` | the top stage by stage, on the bank's views |
 | `make bank-eco`, `top-eco` | repair on the routed database with extracted parasitics, then a detailed route again |
 | `make top-eco-2` | the top's second ECO pass: repair at SS, TT and FF on the first pass's routed database and its extracted parasitics, then a detailed route again |
+| `make top-eco-3` | the top's third ECO pass: slew alone, where it is over the limit on the second pass's routed database, then a detailed route of the changed nets |
 | `make bank-trial-route`, `top-trial-route` | a global route of the placed level before its clock tree, to judge a floorplan |
 | `make handoff`, `handoff-check` | the hand-off views of both levels with a manifest, and a fresh session that reads and times them |
 | `make scan-sim-bank`, `scan-sim-top` | shifts a pattern through every scan chain of the final (or, with `SCAN_STAGE=3_place`, placed) netlist |
@@ -121,31 +124,27 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- The design is not signed off: one slew at the top, as listed in `signoff/pending` and
-  `runs/top_eco_second_pass.rst`. `u_return0/g_slice[17].slice_word[2]/D`, a return bit of bank 0 driven
-  by a BUFx3 in the channel 143 um to the north strip, has 359.0 ps at SS and 332.6 ps at TT. The second
-  ECO pass's route doubled its wire without touching its cells. Running the pass again on its own result
-  cleared it but left setup at -3.1 ps, because each route moved the 114 um span from `l2_req_ready` to
-  `stage_valid` by up to 18 ps, so the iterations were taken out.
-- `l2_req_ready` to `stage_valid` keeps +0.98 ps at SS. The first ECO pass moves the request enable's cone
-  to the request registers at the west end of the north strip, and `stage_valid` in the spine is then
-  114 um away.
+- One `make signoff` from an empty build folder at the current commit, and a release run (`signoff run
+  --release` on both levels), were not run. The run of record continued an earlier clean build by make.
+- Thin margins: `l2_req_ready` to `stage_valid` keeps +0.98 ps at SS, and the worst slew is 319.0 ps at
+  SS against 320 ps (`u_return1/g_slice[16].slice_word[20]/D`). The first ECO pass moves the request
+  enable's cone to the request registers at the west end of the north strip, and `stage_valid` in the
+  spine is then 114 um away. The south banks' return bits cross from the channel to the north strip
+  without a repeater.
 - The first ECO pass still reads its SPEF into the slow corner alone (the second pass and the final stage
   read it into each corner), so its hold repair at FF works on placement estimates.
 - `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl` keep their own copies of the net bookkeeping and the
   route sessions that the second pass takes from `flow/lib/eco_procs.tcl` and `flow/lib/eco_2_route.tcl`.
   Moving the first pass onto them, with the SPEF fix above, reruns that stage on both levels.
 - The top's ECO routes stop with DRT-1231 on a scan pin without an access point: once in each of the
-  first pass's first two sessions and once in the second pass, about 16 min a session; the cause in the
-  router was not traced.
+  first pass's first two sessions and once in the second pass, about 16 min a session (the third pass's
+  route had none); the cause in the router was not traced.
 - The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
   stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
   registers are clocked together, which the current search trades against the fill inputs' hold.
 - Port budgets: on the run of record's databases three groups leave a negative margin in the worst of the
   four placements (`rsp_*` outputs -51.8 ps, scan outputs -79.0 ps, `miss_*` inputs -11.3 ps;
   `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
-- `doc/integration.rst` gives the run of record's timing, but its outline, power, clock-latency and scan
-  tables still carry the top run of commit 4e042ee, whose floorplan, grid and tree are the same.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
   merge-stage register that lasts one cycle inside a reset of at least 32.
