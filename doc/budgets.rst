@@ -64,8 +64,8 @@ Results of the run of record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the bank and top of the run of record (``runs/top_eco_second_pass.rst``, the bank the
-same as run J's, the top after its second ECO pass, scripts of commit e440a2c) wrote the files under
-``doc/generated`` anew. Three groups have a negative least margin, so the bank's sign-off still does not
+same as run J's, the top after its third ECO pass, commit ab5a67f) wrote the files under ``doc/generated``
+anew. Three groups have a negative least margin, so the bank's sign-off still does not
 cover every placement there:
 
 .. list-table::

@@ -40,8 +40,7 @@ the places to change.
      - ``make flat-timing`` on the netlists and extracted parasitics of bank run J's database and the top
        of record
    * - hand-off of record
-     - ``make handoff`` and ``make handoff-check`` on the bank of record and the top after its second ECO
-       pass, which the third pass changed by one buffer on a return bit
+     - ``make handoff`` and ``make handoff-check`` on the same two databases
 
 Outline and pins
 ----------------

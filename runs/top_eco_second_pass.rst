@@ -195,6 +195,7 @@ removed for the second.
     PASS starting_utilization, slvt_share (both levels), channels, clock_slew
     PASS flat timing: func SS 9.7 / 19.1, func FF 164.7 / 4.1, scan_shift SS 664.2 / 19.1, scan_shift FF 808.9 / 2.5 (setup / hold, ps)
     SCAN SHIFT PASS (bank and top), XPROP PASS
+    PASS handoff check (top setup at SS 1.0 ps on its own views, 1.0 ps in sign-off)
 
 .. list-table::
    :header-rows: 1
