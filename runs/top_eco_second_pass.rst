@@ -11,7 +11,7 @@ the third pass both levels reach SIGNOFF PASS.
 Causes
 ------
 
-We timed the run of record's final database again, first in a session with the slow and fast corners
+We timed the final database of commit 0824f26 again, first in a session with the slow and fast corners
 as the flow loads them, then in a session of the fast corner alone as sign-off runs it.
 
 * The flow never saw the FF slews. ``read_spef`` without ``-corner`` annotates the first corner of a
@@ -182,8 +182,8 @@ Run of record
 The worktree of commit ab5a67f, whose flow scripts are those of commit 1867d85, on a copy of trial 2's
 build folder: ``make top-final`` ran the third pass and the final stage, then ``make signoff
 SIGNOFF_FLAGS="--record -j 12"``, ``make handoff`` and ``make handoff-check``. A first ``make signoff``
-failed the top only on the pending row of the slew, under which nothing failed any more, and the row was
-removed for the second.
+failed the top only on the pending row of the slew, under which nothing failed any more. It was stopped
+during its own checks, the row was removed, and the second ``make signoff`` ran every step.
 
 ::
 
