@@ -419,3 +419,23 @@ in the first column.
      - 0
      - 107,289 die
      - 37,108
+   * - top_eco_second_pass (third pass, first start, commit 60b8e3b)
+     - top
+     - failed in the third ECO pass before its route (invalid command incremental_route_args); fixed in commit 1867d85
+     - +2.5 (flow, SS, before the pass)
+     - 0
+     - +5.4
+     - 0
+     - not run
+     - 107,289 die
+     - 37,107
+   * - top_eco_second_pass (third pass, first make signoff, commit 1867d85)
+     - top
+     - GDS and sign-off: SIGNOFF FAIL only on the stale pending row of the slew; own checks stopped
+     - +0.98 (sign-off, SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,108
