@@ -439,3 +439,23 @@ in the first column.
      - 0
      - 107,289 die
      - 37,108
+   * - top_eco_drt_1231 (detailed route alone on a copy of the run of record's ``5_2_route.odb``)
+     - top
+     - stopped with DRT-1231 on ``u_return0/g_slice[9].slice_word[0]/SE`` in the first iteration, as in the ECO
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not reached
+     - 107,289 die
+     - 36,237
+   * - top_eco_drt_1231 (the same, with 36 nets unrouted first)
+     - top
+     - detailed route of two iterations, no DRT-1231
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 7 (after two iterations)
+     - 107,289 die
+     - 36,237

@@ -136,9 +136,11 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 - `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl` keep their own copies of the net bookkeeping and the
   route sessions that the second pass takes from `flow/lib/eco_procs.tcl` and `flow/lib/eco_2_route.tcl`.
   Moving the first pass onto them, with the SPEF fix above, reruns that stage on both levels.
-- The top's ECO routes stop with DRT-1231 on a scan pin without an access point: once in each of the
-  first pass's first two sessions and once in the second pass, about 16 min a session (the third pass's
-  route had none); the cause in the router was not traced.
+- The top's ECO routes stopped with DRT-1231 three times in the run of record, about 16 min a session.
+  The cause is traced (`runs/top_eco_drt_1231.rst`): the first detailed route cuts a few wires on a worker
+  box's edge right on a flop's M2 pin, and a later route whose box edge falls there finds the pin without
+  an access point. `scripts/route_hazards.py` lists such pins (7 in the final top). Unrouting the listed
+  nets before each ECO route was not yet put into the ECO scripts.
 - The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
   stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
   registers are clocked together, which the current search trades against the fill inputs' hold.
@@ -146,5 +148,11 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   four placements (`rsp_*` outputs -51.8 ps, scan outputs -79.0 ps, `miss_*` inputs -11.3 ps;
   `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
-- Two mutants survive at the top: a spare bit of the tag word, which nothing reads, and a lost reset of a
-  merge-stage register that lasts one cycle inside a reset of at least 32.
+- Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
+  SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
+  reset, which lasts one cycle inside a reset of at least 32 cycles, while everything it drives is still in
+  reset). We built the bench against sign-off's mutated netlist with a digest of every top output at every
+  `clk` and `ring_clk` edge: in all 12 of sign-off's runs the digest with either mutant equals the design's,
+  while mutants 0, 100 and 102 change it. A check inside the design would see both, but sign-off's design
+  check bars a bench that reaches inside the design, and its mutant netlist is flattened. Both mutant bars
+  pass with them (29 of 30 and 19 of 20).
