@@ -60,12 +60,13 @@ the bank's own side is short: 339.3 ps from its clock pin to ``rsp_valid``, or 9
 arrival, where the budget leaves it 553.4 ps. A negative margin therefore means that the bank's sign-off no
 longer covers that placement, not that the path fails.
 
-Results of the run of record
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the bank and top of the run of record (``runs/top_eco_second_pass.rst``, the bank the
 same as run J's, the top after its third ECO pass, commit ab5a67f) wrote the files under ``doc/generated``
-anew. Three groups have a negative least margin, so the bank's sign-off still does not
+anew, and ``make handoff`` after release 1.0's ``make signoff`` (commit 441c176, ``runs/release_1_0.rst``)
+wrote the same files again. Three groups have a negative least margin, so the bank's sign-off still does not
 cover every placement there:
 
 .. list-table::

@@ -224,8 +224,8 @@ The last column says whether the covering test or run has been made. Bench runs 
        the port buffers of registered inputs. Top: open.
      - Clock-tree record with the arrivals at the worst hold endpoints before and after, and the
        hold-cell count (``runs/bank_closure.rst``).
-     - bank: 612 hold cells in the tree stage, 19 after it (run J and the release run); top: 1,044 in the
-       tree stage and 314 in the ECO at commit 4e042ee, 2,757 in the tree stage of the release run and of
+     - bank: 612 hold cells in the tree stage, 19 after it (run J and the 6f8b5ea release run); top: 1,044 in the
+       tree stage and 314 in the ECO at commit 4e042ee, 2,757 in the tree stage of the 6f8b5ea release run and of
        the run of record with 12 ps more hold uncertainty at the return registers, 12 in the latter's ECO
        (``runs/top_eco_closure.rst``)
    * - C3
@@ -273,24 +273,21 @@ The last column says whether the covering test or run has been made. Bench runs 
      - serious
      - Denser M8, five M9 straps under each bump column, a grid of its own for each register file.
      - Sign-off's IR check with the banks loaded.
-     - passed: sign-off 1.89% (commit 4e042ee, the release run and the run of record)
+     - passed: sign-off 1.89% (commit 4e042ee, the 6f8b5ea release run, the run of record and release 1.0)
    * - C9
      - The top's LVS traced nothing, because the bank's GDS and abstract differ.
      - serious
      - The bank's LEF, Liberty and GDS all come from its one final database.
      - Sign-off's lvs on the top.
-     - passed: 0 shorts and 0 opens (commit 0824f26 and the run of record); the release run's 2 shorts
+     - passed: 0 shorts and 0 opens (commit 0824f26 and the run of record); the 6f8b5ea release run's 2 shorts
        came from its ECO's route (``runs/top_eco_closure.rst``)
    * - C10
      - All stages after placement were run by hand, with stamps set back by hand.
      - serious
      - Every stage runs through make from an empty build folder.
      - One ``make signoff`` from a clean checkout.
-     - partly done: the build of commit 0824f26 was make from an empty build folder in a clean clone of
-       commit 1a32838, with the ECO fixes pulled in before the stages that read them, and the run of record
-       continued it by make at commit ab5a67f, sign-off and own checks included (``make signoff``,
-       ``runs/top_eco_second_pass.rst``); one ``make signoff`` from an empty folder at that commit was not
-       run
+     - done: ``make signoff`` from an empty build folder in a clean clone of commit 441c176 built both
+       levels, passed sign-off on each and ran every own check (release 1.0, ``runs/release_1_0.rst``)
    * - C11
      - After global route the bank's setup path from ``in_line`` through the line compare and the
        arbitration to ``tracked_slot`` needs 1,178 ps where 861 ps are available at the slow corner. The eight
@@ -302,5 +299,5 @@ The last column says whether the covering test or run has been made. Bench runs 
        answers three cycles after the send.
      - Bench hit latency 9/9/9/9 (``+test=workload``), and the bank's sign-off, run J in
        ``runs/bank_closure.rst``: setup +22.8 ps at SS.
-     - closed for the bank (SIGNOFF PASS, run J, the release run and the run of record); flat timing with
+     - closed for the bank (SIGNOFF PASS, run J, the 6f8b5ea release run, the run of record and release 1.0); flat timing with
        the top passes in ``runs/top_eco_second_pass.rst``

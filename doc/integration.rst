@@ -7,8 +7,8 @@ the bank partition ``icache_bank`` (``u_bank0`` and ``u_bank1`` in the south row
 strip along the north edge, and the miss path, fill buffer, ring node and reset logic in a spine between the
 bank columns.
 
-Both levels pass sign-off on the run of record, which continued an earlier clean build by make; one
-rebuild from an empty folder is still to be run (see `Open items`_).
+Both levels pass sign-off in release 1.0, which rebuilt both from an empty folder at commit 441c176 and passed
+the release bars of the sign-off command on each.
 
 Runs
 ----
@@ -32,22 +32,25 @@ the places to change.
      - ``make flat-timing`` on the netlists and extracted parasitics of the two sign-off runs above
    * - hand-off 4e042ee
      - ``make handoff`` and ``make handoff-check`` on the same two databases
-   * - top of record
-     - ``signoff run signoff/icache_top.toml --record`` in ``make signoff`` at commit ab5a67f, on the top's
-       GDS after its third ECO pass, the run of record of ``runs/top_eco_second_pass.rst``, built through
-       make on a bank identical to bank run J
-   * - flat of record
-     - ``make flat-timing`` on the netlists and extracted parasitics of bank run J's database and the top
-       of record
-   * - hand-off of record
-     - ``make handoff`` and ``make handoff-check`` on the same two databases
+   * - release bank
+     - ``signoff run signoff/icache_bank.toml --record`` in ``make signoff`` at commit 441c176, from an empty
+       build folder in a clean clone (release 1.0, ``runs/release_1_0.rst``). Its database gives the same
+       figures as bank run J.
+   * - release top
+     - ``signoff run signoff/icache_top.toml --record`` in the same ``make signoff``, on the top's GDS after its
+       third ECO pass, built on the release bank's views
+   * - release flat
+     - ``make flat-timing`` in the same ``make signoff``, on the netlists and extracted parasitics of the
+       release bank and top
+   * - release hand-off
+     - ``make handoff`` and ``make handoff-check`` after that ``make signoff``, on the same two databases
 
 Outline and pins
 ----------------
 
-The macro is 373.464 x 287.280 µm (top of record), with its origin at the south-west corner. Each interface
+The macro is 373.464 x 287.280 µm (release top), with its origin at the south-west corner. Each interface
 has its pins on one edge. The offsets below are measured along the edge from the south-west corner and
-come from ``doc/generated/top_pin_order.csv`` (hand-off of record), which lists each pin.
+come from ``doc/generated/top_pin_order.csv`` (release hand-off), which lists each pin.
 
 =================  ===============  =======  ================  ============================================
 Edge               Layers           Pins     Offset (µm)       Ports
@@ -83,13 +86,13 @@ M6.
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The bank
 gets 1% and the top 2% of the typical 0.70 V supply. Both analyses are static, take the power of the bench's
 sustained workload at the typical corner, and feed each supply over the whole length of its pins. The top's
-analysis loads each bank instance with the power of bank run J, drawn at the bank's M6 pins.
+analysis loads each bank instance with the power of the release bank, drawn at the bank's M6 pins.
 
 ========================  =========================  ==========  ===============  ===============  ============
 Level                     Power                      Share       ``VDD`` drop     ``VSS`` drop     Run
 ========================  =========================  ==========  ===============  ===============  ============
-``icache_bank``           38.41 mW                   1% (7 mV)   0.65% (4.5 mV)   0.54% (3.8 mV)   bank run J
-``icache_top``            248.4 mW, banks included   2% (14 mV)  1.16% (8.2 mV)   1.89% (13.3 mV)  top of record
+``icache_bank``           38.41 mW                   1% (7 mV)   0.65% (4.5 mV)   0.54% (3.8 mV)   release bank
+``icache_top``            248.4 mW, banks included   2% (14 mV)  1.16% (8.2 mV)   1.89% (13.3 mV)  release top
 sum of the worst drops                               3%          1.81%            2.44%
 ========================  =========================  ==========  ===============  ===============  ============
 
@@ -127,7 +130,7 @@ Clock         Corner  Mean arrival  Distance (limit)     Port register farthest 
 ``ring_clk``  FF      243.9         60.1 (250)           ``ring_out_data[5]``, 183.8
 ============  ======  ============  ===================  ================================================
 
-All figures are from the top of record. The Liberty views are written without the clock driver and give each
+All figures are from the release top. The Liberty views are written without the clock driver and give each
 clock pin's earliest and latest register arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 The port budgets count from neither of these, only from the mean.
 
@@ -180,7 +183,7 @@ Chain       Clock         Length (top segment + four banks)   Ports
 2, 4, 6, 7  ``clk``       3,390 (1,214 + 4 x 544)             ``scan_in[k]``, ``scan_out[k]``
 ==========  ============  ==================================  ==============================
 
-The lengths are those of the flow's chain stitching for bank run J and the top of record. ``scan_en`` high
+The lengths are those of the flow's chain stitching for the release bank and top. ``scan_en`` high
 selects the scan input of each flop and opens the clock gates. The tester drives both clocks at the shift
 rate of `Clocks`_, with the scan data budget of `Port budgets`_. In the ``func`` mode ``scan_en`` is held
 low, the scan pins of chains 1 to 7 take the budget of the L2 port and those of chain 0 the budget of the
@@ -225,9 +228,9 @@ drives the inputs with ``BUFx4_ASAP7_75t_R``, loads the outputs with 4 fF and li
      - 2.0 ns
      - The tester, in ``scan_shift``. The other ports also take 2.0 ns in that mode.
 
-Inside the macro the bank ports have budgets too (``doc/budgets.rst``). On the databases of bank run
-J and the top of record three groups leave a negative margin in the worst placement, so bank run J does not
-cover every placement. The top's sign-off and flat timing time those paths directly, and their results are below.
+Inside the macro the bank ports have budgets too (``doc/budgets.rst``). On the release databases three
+groups leave a negative margin in the worst placement, so the bank's own sign-off does not cover every
+placement. The top's sign-off and flat timing time those paths directly, and their results are below.
 
 Timing results
 --------------
@@ -236,7 +239,7 @@ Slack in ps, ``func`` mode unless named. Setup is signed off at SS with 5% OCV a
 and hold at SS and FF with 8 ps. Flat timing runs at SS and FF only.
 
 ======================================  ============  ===========================  ==============
-Check                                   bank run J    top of record                flat of record
+Check                                   release bank    release top                release flat
 ======================================  ============  ===========================  ==============
 setup, SS                               +22.8         +0.98                        +9.7
 setup, TT                               +135.0        +103.7                       not run
@@ -252,7 +255,7 @@ output hold at the top's ports, FF                    +21.1 (``ring_out_data``)
 
 The bench of both sign-off runs measures a hit latency of 9 cycles in each of the four banks and 4.000
 line reads per cycle on its sustained workload, as *Getafe-IC interface*, section Hit latency, fixes, and
-the gate-level simulation of the top of record passes every bench run.
+the gate-level simulation of the release top passes every bench run.
 
 Views and corners
 -----------------
@@ -289,8 +292,8 @@ bank's views differ from those that the top's sign-off run lists. The corners ar
      - Pins with edge, layer and offset, and the bank's budgets against the routed top, from the script
        that also writes the files under ``doc/generated``
 
-``make handoff-check`` reads the views in a fresh session. In the hand-off of record it timed the top on
-its views at SS with the worst setup and hold slack of the top of record (+1.0 and +19.1 ps), and found
+``make handoff-check`` reads the views in a fresh session. In the release hand-off it timed the top on
+its views at SS with the worst setup and hold slack of the release top (+1.0 and +19.1 ps), and found
 both abstracts to match the sign-off outlines and the pins of the netlists and Liberty views (3,468 pins at
 the top). It did not
 compare timing at TT and FF or in ``scan_shift``, the top's Liberty arcs against its netlist, or the GDS
@@ -322,8 +325,7 @@ derate instead of 5%. These figures therefore rest on them and are estimates:
 Open items
 ----------
 
-The run of record continued an earlier clean build by make, and one ``make signoff`` from an empty folder
-has not been run. Its margins are thin in two places: setup at SS from ``l2_req_ready`` to ``stage_valid``
+The release's margins are thin in two places: setup at SS from ``l2_req_ready`` to ``stage_valid``
 is +0.98 ps, and the worst slew is 319.0 ps at SS against 320 ps on
 ``u_return1/g_slice[16].slice_word[20]/D``, a return bit driven from the channel.
 

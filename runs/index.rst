@@ -459,3 +459,23 @@ in the first column.
      - 7 (after two iterations)
      - 107,289 die
      - 36,237
+   * - release_1_0 (bank, release 1.0, ``make signoff`` from an empty build folder at commit 441c176)
+     - bank
+     - GDS, sign-off and the release run: SIGNOFF PASS, 28 and 29 checks
+     - +22.8 (sign-off, SS)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 27,573
+   * - release_1_0 (top, release 1.0, the same ``make signoff``)
+     - top
+     - GDS, sign-off and the release run: SIGNOFF PASS, 29 and 30 checks; flat timing and every own check pass
+     - +0.98 (sign-off, SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,108

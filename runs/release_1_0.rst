@@ -1,12 +1,241 @@
-Release 1.0 run
-===============
+Release 1.0
+===========
 
-This is the run of the release commit: ``make signoff`` from a clean clone into an empty build folder,
+Release 1.0 is commit 441c176 built from nothing: ``make signoff SIGNOFF_FLAGS="--record -j 12"`` in a
+clean clone of that commit with an empty build folder and an empty HOME, then ``signoff run --release``
+on both levels, ``make handoff`` and ``make handoff-check``. Both levels say SIGNOFF PASS in the record
+runs and in the release runs, and every one of the project's own checks passes. The release commit differs
+from commit 441c176 only in records and documents, and in ``scripts/route_hazards.py``, which no make
+target runs (``runs/top_eco_drt_1231.rst``).
+
+How the run was made
+--------------------
+
+The clone stood in a folder of its own with ``build/`` inside it, empty at the start. Every stage ran
+once, through make, with the committed scripts and no stamp set by hand. Sign-off's lock check passed in all four sign-off runs. Both DRT-1231 retries of the
+top's first ECO pass and the one of its second pass happened as in the run of record
+(``runs/top_eco_drt_1231.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Wall time
+     - Notes
+   * - bank, synthesis to GDS and views
+     - 39 min
+     - 4 threads
+   * - top, synthesis to the detailed route
+     - 1 h 13 min
+     - 8 threads; the clock tree took 19 min
+   * - top, ECO passes 1, 2 and 3
+     - 2 h 15 min
+     - 71, 44 and 20 min, with three DRT-1231 sessions
+   * - top, final stage and GDS
+     - 3 min
+     -
+   * - sign-off runs and own checks
+     - 47 min
+     - ``-j 12``; the top's drc took 23 min of it
+   * - total
+     - 4 h 57 min
+     - 
+
+The bank's release run started as soon as the bank's GDS and views were written, while the top was being
+built, and the top's release run as soon as the top's GDS was written, beside ``make signoff``'s own
+sign-off runs. Both read the same final databases as the record runs; nothing in the flow touches a level
+after its GDS.
+
+Same as the run of record
+-------------------------
+
+The run of record (``runs/top_eco_second_pass.rst``) was a build continued by make over several
+commits. The release build gives the same layout: the stage summaries of both levels (placement, clock
+tree, global route, each ECO pass and the final stage) are equal line for line, the detailed routes have
+the same wire length and via count (bank 285,912 um and 308,376 vias), and the top's picture drawn from
+the release's final DEF is byte for byte the run of record's.
+
+.. image:: images/top_eco_3_routed.png
+   :width: 480
+
+Sign-off
+--------
+
+Both record runs, from ``make signoff``::
+
+    SIGNOFF PASS icache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS icache_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup/func/SS | 0.000979 ns (at least 0), l2_req_ready to u_miss_unit/stage_valid$_SDFFE_PP0P_/D
+    port_skew/func/SS/clk | 0.042592 ns (at most 0.04717), u_return3/g_slice[21].slice_word[5]$_DFF_P_/CLK
+    slew/func/SS | 0 pins over; worst u_return1/g_slice[16].slice_word[20]$_DFF_P_/D 0.319 ns (at most 0.32)
+    drop/VSS | 1.8946 % (at most 2), 13.3 mV at u_fill_buffer/u_fill_ram11.u_mem (193.12, 118.224)
+
+Every figure that the two runs wrote to ``runs/signoff.csv`` (26 for the bank, 30 for the top) equals the
+run of record's, so the file did not change. Of the 127 and 131 figures in their reports only the bench's
+simulation time differs.
+
+The release runs, ``signoff run --release`` on each level::
+
+    SIGNOFF PASS icache_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icache_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A release run adds the record check, which compares the figures with ``runs/signoff.csv`` (28 and 32 of
+them, all equal), and fails any item that is still open; none is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - icache_bank
+     - icache_top
+   * - setup, SS / TT / FF (ps)
+     - +22.8 / +135.0 / +174.6
+     - +0.98 / +103.7 / +165.4
+   * - hold, SS / TT / FF (ps)
+     - +18.7 / +11.7 / +2.2
+     - +19.1 / +11.6 / +5.0
+   * - port registers from the mean, SS (ps)
+     - clk 24.3, ring_clk 2.5
+     - clk 42.6, ring_clk 59.0
+   * - clock-pin slew, TT (ps)
+     - 17.7
+     - 22.6
+   * - worst slew, SS (ps)
+     - 291.4
+     - 319.0
+   * - static IR drop, VDD / VSS
+     - 0.65% / 0.54%
+     - 1.16% / 1.89%
+   * - power on the workload, TT
+     - 38.41 mW
+     - 248.4 mW
+   * - routing, drc, lvs
+     - 0 violations, pass, pass
+     - 0 violations, pass, pass
+   * - die
+     - 20,594 um2
+     - 107,289 um2, width over height 1.300
+   * - cells, routed
+     - 27,573
+     - 37,108
+   * - hit latency, banks 0 to 3 (cycles)
+     - 9, 9, 9, 9
+     - 9, 9, 9, 9
+   * - mutants caught
+     - 30 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+
+Flat timing
+-----------
+
+``make flat-timing`` inside ``make signoff`` read both levels flat in OpenSTA, each with its extracted
+parasitics, under the sign-off SDC of each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 33 9 36
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func, SS
+     - +9.7
+     - ``u_miss_unit/miss_ready[3]`` to ``u_miss_unit/request_addr[639]``
+     - +19.1
+     - ``u_miss_unit/fill_write_data[195]`` to ``u_miss_unit/request_addr[530]``
+   * - func, FF
+     - +164.7
+     - ``l2_req_ready`` to ``u_miss_unit/stage_valid``
+     - +4.1
+     - ``u_bank0/u_return/g_slice[7].slice_word[9]`` to ``u_bank0/u_return/g_slice[6].slice_word[4]``
+   * - scan_shift, SS
+     - +664.2
+     - ``u_bank0/core_rst`` to ``u_bank0/u_node.u_crossing.u_core_rst_sync.stage[0]``
+     - +19.1
+     - as in func at SS
+   * - scan_shift, FF
+     - +808.9
+     - as at SS
+     - +2.5
+     - ``fetch_valid[6]`` to ``g_port[6].u_port/send_line[38]``
+
+The flat hold at FF inside bank 0's return stage, +4.1 ps, is 1.9 ps over the bank's own +2.2 ps at FF,
+and the top's sign-off on the bank's views reads +5.0 ps.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Check
+     - Result
+     - Figures
+   * - ``check-targets-bank``
+     - pass
+     - starting utilization 0.5198 (target 0.52), SLVT 4.9% (1,351 of 27,573)
+   * - ``check-targets-top``
+     - pass
+     - 14 channels, widest 11.892 um; SLVT 1.5% (565 of 37,108); clock-path slew at most 160.2 ps on clk
+       (``clkbuf_u_bank0/A``) and 78.6 ps on ring_clk at SS, against the SDC's 320 ps
+   * - ``flat-timing``
+     - pass
+     - above
+   * - ``scan-sim-bank``
+     - pass
+     - 8 chains, 644 cycles, every flop in place
+   * - ``scan-sim-top``
+     - pass
+     - 8 chains through the top and all four banks, 3,486 cycles, every flop in place
+   * - ``xprop``
+     - pass
+     - no control output unknown after any reset, 12 s
+
+Hand-off
+--------
+
+``make handoff`` then built every view of both levels into ``build/handoff/`` with its manifest, and wrote
+the bank budgets and both pin orders. They equal the committed files in ``doc/generated/``, so none
+changed. ``make handoff-check`` read the views in a fresh session::
+
+    PASS top setup, slow corner: worst slack 1.0 ps here, 1.0 ps in the sign-off run (setup_slack_func_SS_ns), tolerance 2.0 ps
+    PASS top hold, slow corner: worst slack 19.1 ps here, 19.1 ps in the sign-off run (hold_slack_func_SS_ns), tolerance 2.0 ps
+    PASS icache_top LEF outline: 373.464 x 287.280 um, die 373.46 x 287.28 um in the sign-off run
+    PASS icache_top LEF pins: 3468 pins against 3468
+    PASS icache_bank LEF pins: 1657 pins against 1657
+    PASS icache_top Liberty slow pins: 3468 pins against 3468
+    PASS handoff check
+
+It times the handed-over top netlist on the bank's handed-over views at SS and compares the worst setup
+and hold with sign-off's, and it compares the LEF outlines, supply pins and pin counts and the pins of
+each of the top's Liberty views. By its own note it leaves out timing at TT and FF and in the
+``scan_shift`` mode, the arcs of the top's Liberty views against its netlist, and the GDS against the LEF.
+
+What failed or was not checked
+------------------------------
+
+* Nothing failed. The thin margins stand as in the run of record: setup +0.98 ps at SS from
+  ``l2_req_ready`` to ``u_miss_unit/stage_valid``, and the worst slew 319.0 ps at SS against 320 ps.
+* Three of the bank's port groups leave a negative margin in the worst placement (``doc/budgets.rst``), so
+  the bank's own sign-off does not cover every placement there, though the top's sign-off and flat timing
+  pass on the real paths.
+* Two mutants survive at the top that no check at the ports can see (README, Open).
+* The landing checks are not part of this run.
+
+First release run, commit 6f8b5ea (not signed off)
+--------------------------------------------------
+
+This was the first release run: ``make signoff`` from a clean clone into an empty build folder,
 then ``signoff run --record`` and ``signoff run --release`` on both levels. The bank is signed off again
 with run J's figures. The top is not, and neither is the flat design, so release 1.0 is not signed off.
 
 How the run was made
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 We cloned commit b7225b8 into a new folder with an empty build folder and ran ``make signoff``. The bank
 and the top's stages up to the detailed route ran from that clone. The top's ECO stage then failed three
@@ -18,7 +247,7 @@ stood. The last two changes (commits 6e6f665 and a28ac74) ran in a copy of that 
 clone. The release commit holds the scripts that made every stage.
 
 Changes since the previous top run
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The previous top run (GDS of commit 4e042ee, ``runs/top_closure.rst``) left slack, routing, clocks and
 electrical open, and flat timing missed hold at FF by 9.7 ps. The flow changed in four places:
@@ -48,7 +277,7 @@ electrical open, and flat timing missed hold at FF by 9.7 ps. The flow changed i
   without a warning.
 
 Bank
-----
+~~~~
 
 The bank's stages are those of run J and give the same figures. ``signoff run signoff/icache_bank.toml
 --record`` on this build reports SIGNOFF PASS with 28 checks passed: setup +22.8 ps at SS, hold +2.2 ps at
@@ -58,7 +287,7 @@ FF, 27,573 cells, die 20,594 um2, 38.409 mW, hit latency 9 in each bank.
    :width: 480
 
 Top
----
+~~~
 
 The top's stages through the detailed route ran once, from the clean clone. Slack is the stage report's,
 at SS for setup and FF for hold, with the flow's 12 ps of extra hold uncertainty at the return registers.
@@ -165,7 +394,7 @@ further.
    :width: 480
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/icache_top.toml --record`` on the top's GDS of commit a28ac74 (with the bank of the
 same run) passes 24 checks: drc, ir (1.89%), equiv, rtl, structure, levels, power (248.3 mW), goals,
@@ -221,7 +450,7 @@ ECO's route reported 3,253; the ECO's count came from its second route after the
 trace the difference.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make flat-timing`` on the two sign-off runs' netlists and parasitics (both levels flat in OpenSTA, the
 sign-off SDC of each mode) misses setup at SS with the top's own misses and passes everything else. The
@@ -262,7 +491,7 @@ at worst, so the 12 ps of flow-only uncertainty covered the views' optimism with
 session logged a warning.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +525,7 @@ The bank's checks ran on the same bank databases as its sign-off. The landing ch
 clean clone of commit a28ac74 with an empty HOME) passed in 10 min 30 s.
 
 Release
--------
+~~~~~~~
 
 ``signoff run --release`` on each level, after the ``--record`` runs, from the same build:
 
@@ -309,7 +538,7 @@ Release 1.0 is therefore not signed off: the top and flat timing miss as listed 
 ``signoff/pending``.
 
 What failed or was not checked
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The top fails sign-off: setup -55.3 ps at SS, 15 router violations and 2 LVS shorts from the ECO's
   route, 12 slews. Flat timing fails setup at SS by 46.4 ps.

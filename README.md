@@ -18,60 +18,55 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-Both levels pass sign-off. The bank partition's run says SIGNOFF PASS with setup +22.8 ps at SS and hold
-+2.2 ps at FF, the figures of run J (`runs/bank_closure.rst`). The top, built on that bank's views and
-finished by three ECO passes on its routed database, says SIGNOFF PASS with setup +0.98 ps at SS, hold +5.0
-ps at FF, 0 router violations, shorts and opens, and no slew over the limit
-(`runs/top_eco_second_pass.rst`). Flat timing across both levels, the scan shift simulations of both levels,
-the four-state simulation and the target checks pass. The run continued an earlier clean build by make
-(below), and one `make signoff` from an empty build folder at this commit, which the specification asks for,
-has not been run. Release 1.0 (commit 6f8b5ea, `runs/release_1_0.rst`) was not signed off, and no release
-run has been made since.
+Release 1.0 is signed off. One `make signoff` from an empty build folder in a clean clone of commit 441c176
+rebuilt both levels from the RTL to GDS, and `signoff run --release` then passed on both levels
+(`runs/release_1_0.rst`). The bank partition says SIGNOFF PASS with setup +22.8 ps at SS and hold +2.2 ps
+at FF. The top, built on that bank's views and finished by three ECO passes on its routed database, says
+SIGNOFF PASS with setup +0.98 ps at SS, hold +5.0 ps at FF, 0 router violations, shorts and opens, and no
+slew over the limit. Flat timing across both levels, the scan shift simulations of both levels, the
+four-state simulation and the target checks pass, and `make handoff` built every view.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
 stage (commit d59c372, `runs/bank_merge_stage.rst`).
 
-The table gives the figures of the run of record (`runs/top_eco_second_pass.rst`). Its build folder began
-as the build of the earlier run of record (`runs/top_eco_closure.rst`: make into an empty folder in a clean
-clone of commit 1a32838, with the ECO fixes up to commit 0824f26). Make then continued it in worktrees of
-later commits: the bank's final stage again (same database), the top's second and third ECO passes and
-every later top stage, with the flow scripts of commit 1867d85. `make signoff SIGNOFF_FLAGS=--record` at
-commit ab5a67f then ran both sign-off runs and the project's own checks. One `make signoff` from an empty
-folder at this commit has not been run.
+The table gives the figures of the release run, commit 441c176 (`runs/release_1_0.rst`). Its layouts are
+the same as those of the earlier run of record (`runs/top_eco_second_pass.rst`), which make had continued
+over several commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run, run of record |
+| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run, release run |
 | Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 | same run |
-| Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank, run of record (same figures as run J and the release run) |
+| Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank in `make signoff`, release run (same figures as run J) |
 | Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, both modes | same run |
 | Flow's last report against sign-off, bank | within 10 ps at SS and FF | setup +22.8 against +22.8 ps; hold +2.2 against +2.2 ps | `make bank-final` report and the sign-off run above |
 | Bank clock-pin slew, TT | at most 60 ps | 17.7 ps | same run |
 | Bank port registers from the mean arrival | at most 47 ps | 24.3 ps at SS | same run |
-| Bank hold cells | a few hundred | 612 in the tree stage, 15 at the global route, 4 in the ECO | `runs/bank_closure.rst` |
-| Bank routed, DRC and LVS | no violation | router 0, ECO route 0; sign-off's routing, drc and lvs pass | run of record |
-| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | run of record |
-| Bank power on the workload | (recorded) | 38.4 mW | run of record |
-| Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | run of record |
-| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS of the run of record |
-| Top global route | no overflow | 0 after the tree, and after the repair | `make top-global-route`, run of record |
-| Top setup and hold, routed, sign-off | not negative | setup +0.98 ps at SS (`l2_req_ready` to `stage_valid`), +103.7 ps TT, +165.4 ps FF; hold +5.0 ps at FF, +11.6 ps at TT, +19.1 ps at SS (commit 0824f26 -1.9 ps and +4.5 ps) | top sign-off, run of record |
+| Bank hold cells | a few hundred | 612 in the tree stage, 15 at the global route, 4 in the ECO | bank stages of the release run, as in run J (`runs/bank_closure.rst`) |
+| Bank routed, DRC and LVS | no violation | router 0, ECO route 0; sign-off's routing, drc and lvs pass | release run |
+| Bank static IR drop | at most 1% (the bank's share of 3%) | 0.65% | release run |
+| Bank power on the workload | (recorded) | 38.4 mW | release run |
+| Bank outline | die at most 20,700 um2 | 20,594 um2 (166.536 x 123.660 um) | release run |
+| Top outline | die at most 108,000 um2, width over height 1.29 to 1.31 | 107,289 um2, 1.300 (373.464 x 287.280 um) | `signoff run --record` on the top GDS, release run |
+| Top global route | no overflow | 0 after the tree, and after the repair | `make top-global-route` in the release build |
+| Top setup and hold, routed, sign-off | not negative | setup +0.98 ps at SS (`l2_req_ready` to `stage_valid`), +103.7 ps TT, +165.4 ps FF; hold +5.0 ps at FF, +11.6 ps at TT, +19.1 ps at SS (commit 0824f26 -1.9 ps and +4.5 ps) | top sign-off, release run |
 | Flow's last report against sign-off, top | within 10 ps at SS and FF | setup +2.5 against +0.98 ps; hold +5.4 against +5.0 ps | `make top-final` report and the sign-off run above |
 | Top port registers from the mean, clock-pin slew | clk 47 ps, ring_clk 250 ps, slew at most 60 ps | clk 42.6 ps and ring_clk 59.0 ps at SS, clock-pin slew 22.6 ps | same run |
 | Top routed, DRC and LVS | no violation | router 0, 0 shorts and 0 opens in the trace, drc passes | same run |
 | Top slews | at most 320 ps | none over; worst 319.0 ps at SS (commit 0824f26: 4, 15 and 24 pins over at SS, TT and FF) | same run |
 | Top static IR drop | at most 2% | 1.89% (VSS), 1.16% (VDD) | same run |
 | Top power on the workload | (recorded) | 248.35 mW with each bank at 38.41 mW | same run |
-| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup +9.7 ps, hold +19.1 ps; func FF +164.7 ps, hold +4.1 ps; scan_shift +664.2 / +19.1 ps at SS and +808.9 / +2.5 ps at FF | `make flat-timing` on the run of record's sign-off runs |
-| Hand-off views | built and read back | `make handoff` built every view of both levels with its manifest; `make handoff-check` passed (setup +1.0 ps and hold +19.1 ps at SS on the top's own views, as in sign-off; LEF outlines, supply pins and 3,468 and 1,657 pins match) | run of record |
-| Top cells | about 18,000 | 31,405 at placement, 37,108 routed | run of record |
+| Flat timing, both levels with extracted parasitics | not negative, both modes, SS and FF | func SS setup +9.7 ps, hold +19.1 ps; func FF +164.7 ps, hold +4.1 ps; scan_shift +664.2 / +19.1 ps at SS and +808.9 / +2.5 ps at FF | `make flat-timing` in `make signoff`, release run |
+| Hand-off views | built and read back | `make handoff` built every view of both levels with its manifest; `make handoff-check` passed (setup +1.0 ps and hold +19.1 ps at SS on the top's own views, as in sign-off; LEF outlines, supply pins and 3,468 and 1,657 pins match) | release run |
+| Top cells | about 18,000 | 31,405 at placement, 37,108 routed | release run |
 | Total cells | about 122,000 | 147,400 routed (4 x 27,573 + 37,108); 109,557 logic cells by sign-off's count | the rows above and the top sign-off |
-| Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, run of record |
-| Bank cells, routed | about 26,000 | 25,905 at placement, 27,573 routed | run of record |
-| SLVT share | at most 35% | bank 4.9%, top 1.5% | `make check-targets-bank`, `check-targets-top`, run of record |
-| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of the run of record |
+| Channels between banks | at most 12 um | 11.892 um | `make check-targets-top`, release run |
+| Bank cells, routed | about 26,000 | 25,905 at placement, 27,573 routed | release run |
+| SLVT share | at most 35% | bank 4.9%, top 1.5% | `make check-targets-bank`, `check-targets-top`, release run |
+| Mutants | 85% of 30, 70% of 20 more | bank 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | sign-off runs of the release run |
 | Coverage | 90% of lines and branches | 100% and 100% | same runs |
+| Release bars | `signoff run --release` on each level, nothing open | SIGNOFF PASS: bank 29 checks, top 30 checks | release run |
 
 The cell counts are over the plan's estimates and are reported as they are. WINDOW_DEPTH is at the low end
 of its allowed range; most of the excess at the bank is buffering of the fetch lines to the window
@@ -124,8 +119,6 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- One `make signoff` from an empty build folder at the current commit, and a release run (`signoff run
-  --release` on both levels), were not run. The run of record continued an earlier clean build by make.
 - Thin margins: `l2_req_ready` to `stage_valid` keeps +0.98 ps at SS, and the worst slew is 319.0 ps at
   SS against 320 ps (`u_return1/g_slice[16].slice_word[20]/D`). The first ECO pass moves the request
   enable's cone to the request registers at the west end of the north strip, and `stage_valid` in the
@@ -136,7 +129,7 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 - `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl` keep their own copies of the net bookkeeping and the
   route sessions that the second pass takes from `flow/lib/eco_procs.tcl` and `flow/lib/eco_2_route.tcl`.
   Moving the first pass onto them, with the SPEF fix above, reruns that stage on both levels.
-- The top's ECO routes stopped with DRT-1231 three times in the run of record, about 16 min a session.
+- The top's ECO routes stopped with DRT-1231 three times in the release run (and in the run of record before it), about 16 min a session.
   The cause is traced (`runs/top_eco_drt_1231.rst`): the first detailed route cuts a few wires on a worker
   box's edge right on a flop's M2 pin, and a later route whose box edge falls there finds the pin without
   an access point. `scripts/route_hazards.py` lists such pins (7 in the final top). Unrouting the listed
@@ -144,9 +137,10 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 - The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
   stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
   registers are clocked together, which the current search trades against the fill inputs' hold.
-- Port budgets: on the run of record's databases three groups leave a negative margin in the worst of the
-  four placements (`rsp_*` outputs -51.8 ps, scan outputs -79.0 ps, `miss_*` inputs -11.3 ps;
-  `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement.
+- Port budgets: on the release databases three groups leave a negative margin in the worst of the four
+  placements (`rsp_*` outputs -51.8 ps, scan outputs -79.0 ps, `miss_*` inputs -11.3 ps;
+  `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement. Raising them changes
+  the bank's SDC and so rebuilds both levels.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
   SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
