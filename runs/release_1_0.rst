@@ -225,7 +225,8 @@ What failed or was not checked
   the bank's own sign-off does not cover every placement there, though the top's sign-off and flat timing
   pass on the real paths.
 * Two mutants survive at the top that no check at the ports can see (README, Open).
-* The landing checks are not part of this run.
+* The landing checks are not part of this run. ``.ci/run`` in a clean clone of the release commit
+  (d6e59d2) with an empty HOME passed in 12 min 48 s.
 
 First release run, commit 6f8b5ea (not signed off)
 --------------------------------------------------
