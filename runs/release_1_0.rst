@@ -59,6 +59,12 @@ the release's final DEF is byte for byte the run of record's.
 .. image:: images/top_eco_3_routed.png
    :width: 480
 
+The bank's picture drawn from the release's final DEF is byte for byte the one of run J and of the first
+release run.
+
+.. image:: images/bank_release_routed.png
+   :width: 480
+
 Sign-off
 --------
 
