@@ -11,7 +11,7 @@ How the budgets were set
 ------------------------
 
 The first split gave every core port 600 ps outside and 313 ps inside the bank, which with the 30 ps setup
-uncertainty fills the 943.4 ps cycle. We then measured the top on its placement at the slow corner with ideal
+uncertainty fills the 943.4 ps cycle. The top was then measured on its placement at the slow corner with ideal
 clocks and placement parasitics (``scripts/bank_budgets.tcl``). For each group the budget is the worst delay
 outside the bank over the four placements, plus 50 ps for the clock tree and 15% of that delay for routing,
 rounded up to 10 ps. The 50 ps covers a port register that sits up to 5% of the period from the mean clock

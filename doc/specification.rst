@@ -845,7 +845,7 @@ fetch buses (384 wires) with margin only because M2 counts: on M4 and M6 alone i
 
 The second cut is M7 over the north banks, and the table's tracks overstate it. On a bank the global
 router keeps for signals only about 2.2 of the 8.9 M7 tracks of a 0.57 um gcell, against 6.0 in the
-strips. We measured this in global routes of the placed top with every signal net removed. With the
+strips. This was measured in global routes of the placed top with every signal net removed. With the
 power grid removed as well, a bank still held back 3.9 tracks a gcell more than a strip, and the figure
 does not change without the M8 obstruction of ``flow/icache_top/global_route_setup.tcl``. The cause
 inside the router was not traced. That gives about 720 wires across a bank, while a south bank sends 681

@@ -11,7 +11,7 @@ Floorplan of the merge logic
 ----------------------------
 
 The first bank's global route overflowed over the merge logic, which lies in the 27 um strip under the
-data SRAMs, while the area east of the data SRAMs was sparse. We tried giving the merge logic the whole
+data SRAMs, while the area east of the data SRAMs was sparse. The first trial gave the merge logic the whole
 south strip: the tag SRAM moves from the strip's east end up to the data SRAMs' south edge (x 131.8 um,
 y 28.2 to 75.0 um, pins still facing west) and the eight fetch-pin slices spread over the whole south
 edge. Both placements were routed globally before the tree (``make bank-trial-route``, five rip-up rounds,
@@ -414,7 +414,7 @@ parasitics, and the reroute of the 198 nets took 5.3 ps of it. Flat timing decid
 Why run H's port registers spread after routing
 -----------------------------------------------
 
-We measured the port registers' arrivals (the 1,617 registers on paths to or from ports, against the mean of
+The port registers' arrivals were measured (the 1,617 registers on paths to or from ports, against the mean of
 all 3,613 clock sinks, SS) on each of run H's databases. The tree's cells were the same 847 in every one of
 them, and the ECO's full reroute added only 0.4 ps; the growth came with the wires:
 

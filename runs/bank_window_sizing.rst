@@ -2,7 +2,7 @@ Bank window sizing
 ==================
 
 The requirement counts cells as placed, and ``WINDOW_DEPTH`` (8 to 24) is set from the first placement so
-that a placed bank comes nearest 26,000 cells. We ran the bank through synthesis and placement at depths 16,
+that a placed bank comes nearest 26,000 cells. The bank went through synthesis and placement at depths 16,
 12 and 8 from commit 08a9ca1 (``make bank-place``, 4 threads, one worktree a depth), without scan flops.
 
 .. list-table::

@@ -7,8 +7,8 @@ The first ``signoff run signoff/icache_top.toml --only mutants`` failed before a
     it: BENCH FAIL (8575 errors), after: ERROR test workload cycle 4123: cache did not drain within 4000
     cycles (96 fetches outstanding)
 
-The bench passed on the RTL itself, also from random initial state. We wrote each module as Yosys reads it
-and simulated it in place of its RTL, one module at a time. Only the miss unit failed, and a side-by-side
+The bench passed on the RTL itself, also from random initial state. Each module was written as Yosys reads it
+and simulated in place of its RTL, one module at a time. Only the miss unit failed, and a side-by-side
 simulation of its two versions showed completed rows with the wrong bank. The RTL wrote the row fields
 through a part-select with a variable base (``row_bank[4*alloc_row +: 4] <= ...``). Yosys turns that into a
 shift by a negative amount, which Verilator does not simulate as Yosys means it, so no completed fill was

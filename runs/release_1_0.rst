@@ -244,10 +244,10 @@ with run J's figures. The top is not, and neither is the flat design, so release
 How the run was made
 ~~~~~~~~~~~~~~~~~~~~
 
-We cloned commit b7225b8 into a new folder with an empty build folder and ran ``make signoff``. The bank
+Commit b7225b8 was cloned into a new folder with an empty build folder, and ``make signoff`` ran there. The bank
 and the top's stages up to the detailed route ran from that clone. The top's ECO stage then failed three
-times (below), and each time we changed ``flow/lib/eco.tcl``, took the change into the build and ran
-``make`` again. Since every stage is redone when the content of its inputs changes, only the ECO stages of
+times (below), and each time ``flow/lib/eco.tcl`` was changed, the change taken into the build and
+``make`` run again. Since every stage is redone when the content of its inputs changes, only the ECO stages of
 both levels and what follows them ran again. The bank's ECO gave the same database each time (198 nets
 routed again, +22.8 ps and +0.7 ps), so its final database, its views and the top's stages before the ECO
 stood. The last two changes (commits 6e6f665 and a28ac74) ran in a copy of that build folder, from a second
@@ -269,7 +269,7 @@ electrical open, and flat timing missed hold at FF by 9.7 ps. The flow changed i
 * Hold at the banks' returns. The banks' Liberty views give each arc one table from the latest
   clock-to-output. For ``rsp_data[68]`` of bank 3 the fast view's arc is 227.5 ps at the smallest input
   slew, while the bank timed alone reaches the output 221.5 ps after its clock pin at the earliest
-  (derates off) and flat timing 216.3 ps before derating. We checked that ``write_timing_model`` writes
+  (derates off) and flat timing 216.3 ps before derating. A check showed that ``write_timing_model`` writes
   the same view whether the session's derates are set or not. The top's flow SDC section therefore adds
   12 ps of hold uncertainty at the 2,812 clock pins of ``u_return*``, where every bank-launched hold path
   within 15 ps of failing ends. Sign-off and flat timing keep the specification's 8 ps.
@@ -377,7 +377,7 @@ The ECO took four tries. Each started from the same routed database, extracted a
    * - 251a503
      - as above, with that pin's net routed again after a DRT-1231
      - the second route ran its twenty rounds and ended at 3,368 violations (1,643 shorts), on the nets that
-       the repair had made. We stopped this build before sign-off.
+       the repair had made. This build was stopped before sign-off.
    * - 6e6f665
      - the setup repair bounded at 30 passes, its error no longer caught
      - GRT-0703 at the same 63rd iteration: the iteration count is not bounded by ``-max_passes``. The
@@ -392,9 +392,9 @@ The ECO took four tries. Each started from the same routed database, extracted a
 
 Both routes that followed a DRT-1231 in the same session reported over 3,000 violations, with GRT-0703
 before them (251a503) and without it (a28ac74), while sign-off's router check finds 15 in the second's
-GDS. We did not find out which count is right for the router's own rules, so the retry in the same session
-stays suspect. We read the GRT-0703 as a fault of the incremental global route under the repair
-on this database, since the previous ECO, without placement estimates, ran clean; we did not trace it
+GDS. Which count is right was not found out for the router's own rules, so the retry in the same session
+stays suspect. The GRT-0703 is read as a fault of the incremental global route under the repair
+on this database, since the previous ECO, without placement estimates, ran clean; it was not traced
 further.
 
 .. image:: images/top_release_routed.png
@@ -453,8 +453,8 @@ The routing and lvs misses are the ECO's own doing. The detailed route had left 
 between ``net11938`` and ``ring_data[16]`` and bank 1's obstruction beside its M6 pins. The ECO took up
 those nets' wires and routed them again, and they now run over the bank pins ``fill_data[582]``,
 ``fill_data[638]`` and ``bank_scan_out[29]``. Sign-off's router check counts 15 violations where the
-ECO's route reported 3,253; the ECO's count came from its second route after the DRT-1231, and we did not
-trace the difference.
+ECO's route reported 3,253; the ECO's count came from its second route after the DRT-1231, and the difference
+was not traced.
 
 Flat timing
 ~~~~~~~~~~~

@@ -10,7 +10,7 @@ floorplan trial that was given up, and the run that followed. The top's second E
 Causes
 ------
 
-We timed the release run's sign-off layout again with sign-off's own inputs and read the failing paths.
+The release run's sign-off layout was timed again with sign-off's own inputs, and its failing paths were read.
 
 * ``l2_req_ready`` (38 endpoints, -55.3 ps). The request registers stand at the west end of the north strip
   by their pins, as the floorplan's request region puts them, but the gate that forms their enable from
@@ -85,8 +85,8 @@ them into placement regions of their own in the floorplan. Placement then missed
 -14.6 ns, 33,515 cells) where the release run's placement had +16.5 ps: the timing-driven placement still
 buffered ``l2_req_ready`` through the spine before it reached the moved gate, and the high fill registers of
 the north strip drifted east, one of them at the end of a chain of seven wire buffers that ran by the
-south-east corner. We stopped that run in its tree stage, took the floorplan back to the release's and moved
-the request enable in the ECO instead.
+south-east corner. That run was stopped in its tree stage, the floorplan taken back to the release's and
+the request enable moved in the ECO instead.
 
 The second ran the ECO of commit d8671a5 (the route in a session of its own, sizing-only setup repair without
 a margin, hold cells turned into buffers) on the release run's routed top. The route stopped with DRT-1231
@@ -123,7 +123,7 @@ That led to commit 5889eb6.
 Run of record
 -------------
 
-``make signoff`` started in a clean clone of commit 1a32838 with an empty build folder. We stopped it in
+``make signoff`` started in a clean clone of commit 1a32838 with an empty build folder. It was stopped in
 the top's global placement, so that the sign-off runs could start by hand as each level was done, and
 ``make bank-gds bank-views top-gds`` went on from the stages already built. The ECO fixes of commits
 02fdd11 to 0824f26 were pulled into the clone before the stages that read them ran, and none was changed
@@ -293,7 +293,7 @@ What is left
   to +20 ps on placement estimates, and the route of the 1,742 changed nets took the rest. A second ECO pass
   on the routed result, or more than 20 ps of margin, was not tried.
 * Slews. The four at SS are return bits of bank 0 that a BUFx3 in the channel drives over bank 2, which the
-  ECO's electrical repair left as they were, and we did not find out why. The flow times TT nowhere, so the
+  ECO's electrical repair left as they were, for a reason not found. The flow times TT nowhere, so the
   15 pins at TT were never repaired, and the 24 at FF sit on wide fan-outs in the miss path.
 * Each ECO route session stopped once on a scan pin without an access point, so the route took three
   sessions, about 50 min. Why the router finds no access point on those pins was not traced.

@@ -11,7 +11,7 @@ the third pass both levels reach SIGNOFF PASS.
 Causes
 ------
 
-We timed the final database of commit 0824f26 again, first in a session with the slow and fast corners
+The final database of commit 0824f26 was timed again, first in a session with the slow and fast corners
 as the flow loads them, then in a session of the fast corner alone as sign-off runs it.
 
 * The flow never saw the FF slews. ``read_spef`` without ``-corner`` annotates the first corner of a

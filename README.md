@@ -145,7 +145,7 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 - Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
   SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
   reset, which lasts one cycle inside a reset of at least 32 cycles, while everything it drives is still in
-  reset). We built the bench against sign-off's mutated netlist with a digest of every top output at every
+  reset). A bench was built against sign-off's mutated netlist with a digest of every top output at every
   `clk` and `ring_clk` edge: in all 12 of sign-off's runs the digest with either mutant equals the design's,
   while mutants 0, 100 and 102 change it. A check inside the design would see both, but sign-off's design
   check bars a bench that reaches inside the design, and its mutant netlist is flattened. Both mutant bars
