@@ -93,6 +93,18 @@ cover every placement there:
 0824f26, before the second ECO pass, gave -80.5, -62.3 and -10.5 ps for these three groups. The budgets in
 the bank's SDC were not changed.
 
+A trial with raised budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A build from nothing tried budgets that cover release 1.0's routed top: each of the three groups above and
+the fill inputs took the worst outside delay in the table (fill inputs 325.8 ps), rounded up to 10 ps,
+plus 20 ps for this check's precision and a later ECO at the top: ``rsp_*`` 440 ps, ``scan_*[1:7]``
+outputs 700 ps, ``miss_ready`` 460 ps and the fill inputs 350 ps (``runs/bank_budgets_raised.rst``).
+On that build's routed top every group kept a positive least margin, the thinnest being the ``miss_*``
+outputs (+1.4 ps, whose budget was not raised) and the fill inputs (+1.9 ps). The bank signed off, but the
+top did not (two slews over the limit, and flat hold at FF 1.3 ps short at the ring outputs), so the
+change was not taken and the budgets above stand.
+
 Results of run J
 ~~~~~~~~~~~~~~~~
 

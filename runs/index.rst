@@ -479,3 +479,23 @@ in the first column.
      - 0
      - 107,289 die
      - 37,108
+   * - bank_budgets_raised (bank, four budgets raised, ``make signoff`` from an empty build folder; not taken)
+     - bank
+     - GDS and sign-off: SIGNOFF PASS, 28 checks; every budget group's margin positive in the routed top
+     - +20.9 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 27,516
+   * - bank_budgets_raised (top on that bank, the same ``make signoff``; not taken)
+     - top
+     - GDS and sign-off: SIGNOFF FAIL on two slews (392.3 and 329.0 ps at SS); flat timing hold -1.3 ps at FF
+     - +13.3 (sign-off, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,401

@@ -139,8 +139,12 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   registers are clocked together, which the current search trades against the fill inputs' hold.
 - Port budgets: on the release databases three groups leave a negative margin in the worst of the four
   placements (`rsp_*` outputs -51.8 ps, scan outputs -79.0 ps, `miss_*` inputs -11.3 ps;
-  `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement. Raising them changes
-  the bank's SDC and so rebuilds both levels.
+  `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement. A build from nothing with
+  those budgets and the fill inputs' raised to cover release 1.0's routed top (440, 700, 460 and 350 ps) gave
+  every group a positive margin and a bank that signs off, but its top failed sign-off on two slews that the
+  third ECO pass judged on placement estimates and left as they were (392.3 and 329.0 ps at SS), and flat
+  timing missed hold at FF by 1.3 ps at the ring outputs (`runs/bank_budgets_raised.rst`). The change was
+  not taken; it needs those two fixes and another build.
 - `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
 - Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
   SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
