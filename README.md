@@ -85,7 +85,7 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 (unconstrained endpoints, SDC patterns that match nothing, macro legality, supply pins, floorplan and scan
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
-12 min 48 s at commit d6e59d2 (release 1.0).
+12 min 48 s at commit d6e59d2 (release 1.0), and 9 min 54 s at commit a83d02a on a newer build machine.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
