@@ -168,8 +168,26 @@ Every group's margin is positive, the thinnest being the miss outputs (+1.4 ps, 
 and the fill inputs (+1.9 ps, ``u_bank0/fill_data[215]``); the miss outputs' budget was not raised and
 their outside delay grew by 52.6 ps in this top.
 
+The routed top of this build (banks blue, M5 red, M6 orange), drawn from its final database by
+``flow/lib/layout_image.py``:
+
 .. image:: images/top_budgets_raised_routed.png
    :width: 480
+
+The routed bank of this build, drawn the same way:
+
+.. image:: images/bank_budgets_raised_routed.png
+   :width: 480
+
+The flow's final stage reports of both levels (``reports/final_summary.txt``), SS setup and FF hold::
+
+    icache_bank  wns_ps 20.9  hold_wns_ps 5.1  cells 27516  utilization 0.558  route_violations 0
+    icache_top   wns_ps 17.0  hold_wns_ps 5.6  cells 37401
+
+Against sign-off the bank's flow report agrees exactly (+20.9 and +5.1 ps); the top's reads setup 3.7 ps
+better than sign-off's +13.3 ps and hold 0.3 ps better than +5.3 ps. The top's final report also lists two
+V6 cut shorts against the bank's obstruction at the west edge of bank 0 and bank 2 (x 167.64 um) from the
+third pass's route; sign-off's routing check finds 0 violations and its drc passes on the GDS.
 
 Diagnosis
 ---------
