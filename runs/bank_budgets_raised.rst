@@ -186,7 +186,7 @@ The flow's final stage reports of both levels (``reports/final_summary.txt``), S
 
 Against sign-off the bank's flow report agrees exactly (+20.9 and +5.1 ps); the top's reads setup 3.7 ps
 better than sign-off's +13.3 ps and hold 0.3 ps better than +5.3 ps. The top's final report also lists two
-V6 cut shorts against the bank's obstruction at the west edge of bank 0 and bank 2 (x 167.64 um) from the
+V6 cut shorts against the bank's obstruction at the spine-side edge of banks 0 and 2 (x 167.64 um) from the
 third pass's route; sign-off's routing check finds 0 violations and its drc passes on the GDS.
 
 Diagnosis
