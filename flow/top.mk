@@ -98,7 +98,7 @@ $(TOP)/.inputs/detail_route: FORCE $(TOP)/5_1_global_route.odb $(TOP_LATE) $(FLO
 $(TOP)/5_2_route.odb: $(TOP)/.inputs/detail_route
 	$(call openroad_stage,icache_top,detail_route,5_2_route,$(TOP_SDC))
 
-$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl flow/icache_top/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_2_route.tcl $(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py flow/icache_top/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/.inputs/eco
@@ -107,7 +107,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/.inputs/eco
 
 # Second ECO pass, on the first pass's routed database and its extracted parasitics (flow/lib/eco_2.tcl)
 $(TOP)/.inputs/eco_2: FORCE $(TOP)/5_3_eco.odb $(TOP_LATE) $(FLOW_LIB)/eco_2.tcl $(FLOW_LIB)/eco_2_route.tcl \
-		$(FLOW_LIB)/eco_procs.tcl flow/icache_top/eco_2.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+		$(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py flow/icache_top/eco_2.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_4_eco_2.odb: $(TOP)/.inputs/eco_2
@@ -115,7 +115,7 @@ $(TOP)/5_4_eco_2.odb: $(TOP)/.inputs/eco_2
 
 # Third ECO pass, slew alone, on the second pass's routed database (flow/lib/eco_3.tcl)
 $(TOP)/.inputs/eco_3: FORCE $(TOP)/5_4_eco_2.odb $(TOP_LATE) $(FLOW_LIB)/eco_3.tcl $(FLOW_LIB)/eco_2_route.tcl \
-		$(FLOW_LIB)/eco_procs.tcl flow/icache_top/eco_2.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+		$(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py flow/icache_top/eco_2.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_5_eco_3.odb: $(TOP)/.inputs/eco_3

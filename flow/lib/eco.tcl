@@ -5,9 +5,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
 source $flow_lib/hold.tcl
+source $flow_lib/eco_procs.tcl
 set_thread_count $threads
 
-read_views_corners
+read_eco_corners
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -17,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires, extracted in a session of its own (eco_extract.tcl): extraction
 # drops the detailed router's patches from the database in memory, and the ECO keeps the wires.
-read_spef $build/5_3_eco_routed.spef
+read_spef_corners $build/5_3_eco_routed.spef
 
 # Port budgets from the mean clock arrival on the extracted wires
 read_constraints
@@ -26,6 +27,7 @@ set_propagated_clock [all_clocks]
 source $flow_lib/report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # A block may skip the repair (eco_repair 0): the routed database then passes on unchanged.
 file delete $build/reports/eco_detail_route_drc.rpt
@@ -37,27 +39,8 @@ if {[info exists eco_repair] && !$eco_repair} {
     exit
 }
 
-# Each net's pins, with their places, so that the nets that the repair touched can be found afterwards
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $items]
-    }
-    return $pins
-}
 set pins_before [net_pins]
-set masters_before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
-}
+set places_before [instance_places]
 
 # The global routes in the database are taken up, so that only what changes is routed again.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
@@ -131,7 +114,7 @@ if {[llength $eco_estimated_nets]} {
     close $kept
     utl::info FLW 80 "[dict size $ids] of [llength $eco_estimated_nets] nets of moved cells are estimated from placement"
 }
-read_spef $spef
+read_spef_corners $spef
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -140,11 +123,17 @@ set_propagated_clock [all_clocks]
 # margin. Unchanged cells are held where they stand while the new and resized ones are legalized.
 # A block may ask for a slew margin (eco_slew_margin, percent of the limit), for nets whose route will be
 # longer than their placement estimate.
+# A block's longest unbuffered wire (max_wire_length, um) holds here as at placement.
+set design_args {}
 if {[info exists eco_slew_margin]} {
-    repair_design -slew_margin $eco_slew_margin
-} else {
-    repair_design
+    lappend design_args -slew_margin $eco_slew_margin
 }
+if {[info exists max_wire_length]} {
+    lappend design_args -max_wire_length $max_wire_length
+}
+repair_design {*}$design_args
+split_limit_violators eco_split 10
+
 # Setup is repaired by sizing and threshold swaps only. With buffering and cloning as well, the top's
 # repair stopped with GRT-0703 in its 63rd iteration, whatever max_passes said. The block's setup margin
 # covers the route that follows: the nets of resized cells are routed again, and on the top the repair's
@@ -157,117 +146,17 @@ if {[catch {repair_hold -verbose} message]} {
     utl::warn FLW 72 "hold repair stopped: $message"
 }
 
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-            && [dict get $masters_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-# The block's displacement limit of the placement stage holds here too: a repair buffer on a wire that
-# crosses a bank stands over the bank, and the nearest row can be half a bank away.
-if {[info exists max_displacement]} {
-    detailed_placement -max_displacement $max_displacement
-} else {
-    detailed_placement
-}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
+legalize_changed $places_before
 
 # Overflow that the incremental route leaves is left to the detailed router, with a report of it.
 global_route -end_incremental -allow_congestion {*}[incremental_route_args] \
     -congestion_report_file $build/reports/eco_global_route_congestion.rpt
 
-# Only the nets whose pins changed, moved or are new lose their wires. The wires go after the global
-# route, which otherwise takes every net without wires as new and stopped with GRT-0232.
-set pins_after [net_pins]
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_after $name]} {
-        continue
-    }
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
-        continue
-    }
-    incr changed
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-# The nets of the violations that the detailed route left are routed again too: in the first top run its
-# two M3 spacing violations beside a supply via stack were on nets that the repair did not touch, and one
-# of them stayed through the ECO's route.
-set drc_nets {}
-if {[file exists $build/reports/detail_route_drc.rpt]} {
-    set report [open $build/reports/detail_route_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-            # Bus names stand escaped in the report (ring_data\[16\]), and in the database either way.
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} {
-                set name [string map {\\ ""} $name]
-                set net [[ord::get_db_block] findNet $name]
-            }
-            if {$net eq "NULL"} {
-                utl::warn FLW 73 "net $name of the detailed route's violations is not in the database"
-            } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set drc_nets $name $net
-            }
-        }
-    }
-    close $report
-}
-dict for {name net} $drc_nets {
-    if {![dict exists $pins_before $name] || ![dict exists $pins_after $name]
-            || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-        continue
-    }
-    incr changed
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 70 "$changed nets changed by the repair or named in the detailed route's violations ([dict size $drc_nets]) are routed again"
-# The route runs in an OpenROAD session of its own, from the database written here. A pin that the new
-# cells leave without an access point stops the router (DRT-1231) on a net that the repair did not touch.
-# That net's wires are then taken up as well and the route starts again in a new session: run again in the
-# session that had failed, the top's route of the release run reported 3,253 violations where sign-off
-# counted 15 in its layout, and left shorts to bank pins. The router stops at the first such pin, and the
-# top's ECO met one on a scan pin in each of its first two sessions.
-set retry_file $build/reports/eco_route_retry.txt
-set db_block [ord::get_db_block]
-for {set attempt 1} {1} {incr attempt} {
-    write_db $build/5_3_eco_unrouted.odb
-    file delete $retry_file
-    if {![catch {exec openroad -no_init -no_splash -exit $flow_lib/eco_route.tcl >@ stdout 2>@ stderr}]} {
-        break
-    }
-    if {$attempt == 8 || ![file exists $retry_file]} {
-        utl::error FLW 76 "the ECO's detailed route failed (try $attempt)"
-    }
-    set file [open $retry_file]
-    set pins [split [string trim [read $file]] "\n"]
-    close $file
-    foreach pin $pins {
-        set inst [$db_block findInst [file dirname $pin]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            utl::error FLW 77 "pin $pin of DRT-1231 is not in the database"
-        }
-        set net [$iterm getNet]
-        utl::warn FLW 78 "pin $pin has no access point: net [$net getName] is routed again"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-file delete $build/5_3_eco_unrouted.odb
+# Only the nets whose pins changed, moved or are new lose their wires, and the nets of the violations that
+# the detailed route left: in the first top run its two M3 spacing violations beside a supply via stack
+# were on nets that the repair did not touch, and one of them stayed through the ECO's route. The wires go
+# after the global route, which otherwise takes every net without wires as new and stopped with GRT-0232.
+set changed [unroute_changed $pins_before $build/reports/detail_route_drc.rpt]
+utl::info FLW 70 "$changed nets changed by the repair or named in the detailed route's violations are routed again"
+
+route_in_sessions eco 5_3_eco

@@ -10,13 +10,8 @@ source $flow_lib/eco_procs.tcl
 set_thread_count $threads
 
 # Sign-off limits slew at TT as well, and at the first pass's end the top had 15 pins over at TT and 24
-# at FF against 4 at SS, so every corner is loaded.
-suppress_message STA 1212
-define_corners slow typical fast
-read_lefs
-read_libs SS slow
-read_libs TT typical
-read_libs FF fast
+# at FF against 4 at SS, so every corner is loaded (read_eco_corners).
+read_eco_corners
 
 read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
@@ -55,6 +50,7 @@ read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $eco_2_slew_margin
+split_limit_violators eco_2_split 10
 repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
     -max_passes $repair_passes -verbose
 if {[catch {repair_hold -verbose} message]} {

@@ -1,5 +1,5 @@
-# Detailed route of an ECO pass after the first, in a session of its own that eco_procs.tcl starts
-# (ECO_STAGE names the stage, ECO_DATABASE its database)
+# Detailed route of an ECO pass, in a session of its own that eco_procs.tcl starts (ECO_STAGE names the
+# stage, ECO_DATABASE its database)
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
@@ -8,12 +8,7 @@ set_thread_count $threads
 
 set stage $::env(ECO_STAGE)
 set name $::env(ECO_DATABASE)
-suppress_message STA 1212
-define_corners slow typical fast
-read_lefs
-read_libs SS slow
-read_libs TT typical
-read_libs FF fast
+read_eco_corners
 read_db $build/${name}_unrouted.odb
 set ::clock_tree_built 1
 read_constraints
@@ -51,14 +46,22 @@ if {![design_is_routed]} {
 }
 global_connect
 
-# The via keep-outs on cut layers (flow/BLOCK/eco_2.tcl) are no part of the layout.
+# Obstructions on cut layers only keep the router's vias away from a macro's edge (the top's
+# global_route_setup.tcl and eco_2.tcl). They are no part of the layout, and the router's checker in
+# sign-off would count every via beside them, so they go once the route is done.
+set keepouts 0
 foreach obstruction [[ord::get_db_block] getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getType] eq "CUT"} {
         odb::dbObstruction_destroy $obstruction
+        incr keepouts
     }
 }
+if {$keepouts} {
+    utl::info FLW 83 "$keepouts via keep-outs removed after the route"
+}
 
-# Written before the extraction, which drops the router's patches from the database in memory
+# The database is written before the extraction, which drops the router's patches: written after it, the
+# bank's final layout had 10,997 V1 enclosure and 2,400 corner-spacing errors that the router had mended.
 write_db $build/$name.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

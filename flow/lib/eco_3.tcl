@@ -10,12 +10,7 @@ source $flow_lib/hold.tcl
 source $flow_lib/eco_procs.tcl
 set_thread_count $threads
 
-suppress_message STA 1212
-define_corners slow typical fast
-read_lefs
-read_libs SS slow
-read_libs TT typical
-read_libs FF fast
+read_eco_corners
 
 read_db $build/5_4_eco_2.odb
 set ::clock_tree_built 1
@@ -43,6 +38,7 @@ read_spef_corners $build/5_4_eco_2.spef
 read_constraints
 set_propagated_clock [all_clocks]
 repair_design
+split_limit_violators eco_3_split 10
 legalize_changed $places_before
 
 global_route -end_incremental -allow_congestion {*}[incremental_route_args] \

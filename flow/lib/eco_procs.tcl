@@ -1,4 +1,14 @@
-# Procedures of the second ECO pass (eco_2.tcl)
+# Procedures of the ECO passes (eco.tcl, eco_2.tcl, eco_3.tcl) and their route sessions (eco_2_route.tcl)
+
+# Sign-off limits slew at TT as well as at SS and FF, so every ECO session loads all three corners.
+proc read_eco_corners {} {
+    suppress_message STA 1212
+    define_corners slow typical fast
+    read_lefs
+    read_libs SS slow
+    read_libs TT typical
+    read_libs FF fast
+}
 
 # Without -corner, read_spef annotates the first corner of the session alone, and the others keep what they
 # had: placement estimates, or no wires at all. On the top's first ECO database the fast corner then read
@@ -7,6 +17,97 @@ proc read_spef_corners {file} {
     foreach corner {slow typical fast} {
         read_spef -corner $corner $file
     }
+}
+
+# Cell pins over a fraction of the slew limit, or over their capacitance limit, at any corner, as pin and
+# net names. The slew limit is the kit's 320 ps on every pin (and the top's SDC), so for the check the design's
+# limit is lowered to the fraction and set back to 320 ps after it.
+proc limit_violators {fraction} {
+    set found [dict create]
+    set_max_transition [expr {$fraction * 320}] [current_design]
+    foreach check {max_slew max_capacitance} {
+        utl::redirectStringBegin
+        report_check_types -$check -violators -digits 4
+        set text [utl::redirectStringEnd]
+        foreach line [split $text "\n"] {
+            if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]
+                    || ![string is double -strict [lindex $line 2]]} {
+                continue
+            }
+            set name [lindex $line 0]
+            set inst [[ord::get_db_block] findInst [file dirname $name]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set found $name [[$iterm getNet] getName]
+            }
+        }
+    }
+    set_max_transition 320 [current_design]
+    return $found
+}
+
+# repair_design finds slew and capacitance misses on the parasitics that it is given, the extracted wires
+# included, but it places its repeaters by Steiner estimates. On the third pass of the release 1.0 budgets
+# trial it judged a 392 ps net repaired and inserted nothing there. Each net still over margin_fraction of
+# a limit after the repair is therefore split here: a repeater at the midpoint between the driver and the
+# loads that see the miss (all its loads, where the miss is at the driver) takes those loads.
+proc split_limit_violators {prefix margin_percent} {
+    global dont_use
+    set fraction [expr {1.0 - $margin_percent / 100.0}]
+    set violators [limit_violators $fraction]
+    set by_net [dict create]
+    dict for {name net_name} $violators {
+        dict lappend by_net $net_name $name
+    }
+    set block [ord::get_db_block]
+    set count 0
+    dict for {net_name names} $by_net {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+            utl::warn FLW 94 "net $net_name over its limit is not split"
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::warn FLW 95 "net $net_name over its limit has no driver in the block and is not split"
+            continue
+        }
+        set loads {}
+        foreach name $names {
+            set inst [$block findInst [file dirname $name]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+            if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads]} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set load_x 0
+        set load_y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            incr load_x $x
+            incr load_y $y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $dbu}]
+        if {![regexp {_ASAP7_75t_\w+$} [[[$driver getInst] getMaster] getName] suffix]} {
+            set suffix _ASAP7_75t_R
+        }
+        set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        incr count
+        insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f$suffix] 0] -net [get_nets $net_name] -load_pins $pins \
+            -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        utl::info FLW 96 [format "net %s: repeater %s at (%.1f, %.1f) for %d loads" $net_name ${prefix}_$count $x $y [llength $loads]]
+    }
+    utl::info FLW 97 "$count nets over [format %.0f [expr {100 * $fraction}]]% of a limit after the repair are split"
+    return $count
 }
 
 # Each net's pins, with their cells' masters and places, so that the nets that a repair touched can be
@@ -99,6 +200,32 @@ proc unroute_changed {pins_before drc_report} {
     return $changed
 }
 
+# Nets with a wire end cut on a pin's metal away from the pin's access points (scripts/route_hazards.py)
+# stop a later detailed route with DRT-1231. They lose their wires before each ECO route.
+proc unroute_hazards {stage database} {
+    global build root
+    set list_file $build/reports/${stage}_hazard_nets.txt
+    file delete $list_file
+    catch {exec openroad -python -no_init -no_splash -exit $root/scripts/route_hazards.py $database $list_file \
+        >@ stdout 2>@ stderr}
+    if {![file exists $list_file]} {
+        utl::error FLW 98 "the route hazard scan of $database wrote no net list"
+    }
+    set file [open $list_file]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 99 "net $name of the route hazards is not in the database"
+        }
+        unroute $net
+    }
+    utl::info FLW 100 "[llength $names] nets with a route hazard lose their wires"
+    return [llength $names]
+}
+
 # Detailed route of the unrouted nets in sessions of their own (eco_2_route.tcl), from the database
 # written here. A pin left without an access point (DRT-1231) stops the router on a net that the repair
 # did not touch, so that net's wires are taken up as well and the route starts again in a new session.
@@ -107,6 +234,8 @@ proc route_in_sessions {stage name} {
     global build flow_lib
     set retry_file $build/reports/${stage}_route_retry.txt
     set block [ord::get_db_block]
+    write_db $build/${name}_unrouted.odb
+    unroute_hazards $stage $build/${name}_unrouted.odb
     for {set attempt 1} {1} {incr attempt} {
         write_db $build/${name}_unrouted.odb
         file delete $retry_file
