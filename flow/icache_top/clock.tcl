@@ -711,13 +711,26 @@ estimate_parasitics -placement
 # Ring balance
 # A leaf on a trunk buffer near the pin runs far ahead of those at the trunk's end in the spine: the ring
 # outputs by the west edge were clocked 304 ps before the ring's port registers' mean at the slow corner
-# in the first top run, against a limit of 250 ps. Each leaf gets the delay line that brings its registers'
-# mean arrival nearest the mean of all the ring's registers, at the slow and the fast corner together.
+# in the first top run, against a limit of 250 ps. The banks' ring registers lie their own insertion delay
+# behind their pins, and flat timing takes the ring's budgets from the mean of all ring registers, the
+# banks' included. Balanced to the top's registers alone, the ring outputs were clocked 77.5 ps before
+# that mean in the raised-budget build and missed hold at FF by 1.3 ps in flat timing. Each leaf therefore
+# gets the delay line that brings its registers' mean arrival nearest the banks' ring registers, at the
+# slow and the fast corner together.
 lassign [mean_arrival $ring_net] ring_slow ring_fast ring_count
+set ring_insertion_slow [flow_bank_insertion SS ring_clk]
+set ring_insertion_fast [flow_bank_insertion FF ring_clk]
+set bank_ring_slow 0.0
+set bank_ring_fast 0.0
+foreach iterm $ring_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set bank_ring_slow [expr {$bank_ring_slow + ([get_property $pin arrival_max_rise] + $ring_insertion_slow) / [llength $ring_pins]}]
+    set bank_ring_fast [expr {$bank_ring_fast + ([get_property $pin arrival_min_rise] + $ring_insertion_fast) / [llength $ring_pins]}]
+}
 set ring_lines 0
 foreach leaf $ring_leaves {
     lassign [mean_arrival [output_net $leaf]] slow fast
-    set count [delay_count [expr {$ring_slow - $slow}] [expr {$ring_fast - $fast}] $step_slow $step_fast]
+    set count [delay_count [expr {$bank_ring_slow - $slow}] [expr {$bank_ring_fast - $fast}] $step_slow $step_fast]
     if {$count} {
         delay_line [$leaf findITerm A] $count [$leaf getName]_delay
         incr ring_lines $count
@@ -725,5 +738,5 @@ foreach leaf $ring_leaves {
 }
 estimate_parasitics -placement
 lassign [mean_arrival $ring_net] balanced_slow balanced_fast
-utl::info FLW 87 [format "ring registers at %.1f / %.1f ps (slow / fast): %d delay buffers before their leaves bring them to %.1f / %.1f ps" \
-    $ring_slow $ring_fast $ring_lines $balanced_slow $balanced_fast]
+utl::info FLW 87 [format "ring registers at %.1f / %.1f ps (slow / fast), the banks' at %.1f / %.1f ps: %d delay buffers before their leaves bring the top's to %.1f / %.1f ps" \
+    $ring_slow $ring_fast $bank_ring_slow $bank_ring_fast $ring_lines $balanced_slow $balanced_fast]

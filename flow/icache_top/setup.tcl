@@ -61,16 +61,17 @@ set max_displacement {90 70}
 set route_layer_adjustment 0.25
 
 # Mean insertion delay of the bank's own clock tree, from its timing view of one corner (the middle of the
-# view's min and max clock tree paths on clk, in ps; the slow view unless named). The top's SDC gives it
-# to the bank clock pins as negative latency before the top's tree is built (flow_bank_insertion).
-proc flow_bank_insertion {{corner SS}} {
+# view's min and max clock tree paths on the clock pin, in ps; clk at the slow view unless named). The
+# top's SDC gives clk's to the bank clock pins as negative latency before the top's tree is built.
+proc flow_bank_insertion {{corner SS} {clock clk}} {
     global root
     set view [open [block_lib $root icache_bank $corner] r]
     set text [read $view]
     close $view
-    set found [regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early late]
+    set pattern {pin\("CLOCK"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    set found [regexp [string map [list CLOCK $clock] $pattern] $text -> early late]
     if {!$found} {
-        error "no clock tree paths on clk in the bank's $corner view"
+        error "no clock tree paths on $clock in the bank's $corner view"
     }
     return [expr {($early + $late) / 2.0}]
 }
