@@ -4,6 +4,12 @@
 # (454.6 ps at u_miss_unit/place11315/A) on nets that the repair had judged on placement estimates.
 set eco_slew_margin 20
 
+# Return bits of the south banks run from a driver in the channel up to their registers in the north
+# strip. In release 1.0 a BUFx3 drove 143 um of such a wire with 319 ps of slew at SS against the 320 ps
+# limit. A wire's slew grows with the square of its length, so at 120 um that driver would give about 225
+# ps, and every longer wire gets a repeater.
+set max_wire_length 120
+
 # The request registers sit at the west end of the north strip by their pins, while the placement region
 # of the miss path kept the gate that computes their enable from l2_req_ready, its buffers and the
 # registers' input muxes in the spine. l2_req_ready thus ran 170 um east and its result 130 um back, and
@@ -76,11 +82,63 @@ set y [expr {$y_sum / [dict size $request_registers]}]
 
 set ready_cone [logic_cone [list [[$eco_block findBTerm l2_req_ready] getNet]] 1]
 set register_cone [logic_cone $register_inputs 0]
-set moved 0
+set moving [dict create]
 dict for {name inst} $ready_cone {
-    if {![dict exists $register_cone $name]} {
+    if {[dict exists $register_cone $name]} {
+        dict set moving $name $inst
+    }
+}
+
+# A moving cell that also drives logic outside the request registers' cone (the miss unit's stage_valid
+# in the spine) leaves a copy of itself in place for those loads. Moved alone, it put 114 um between the
+# enable and stage_valid, and release 1.0 signed off with +0.98 ps of setup on that path.
+set copies 0
+dict for {name inst} $moving {
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} {
         continue
     }
+    set others {}
+    foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ![dict exists $moving [$load getName]]
+                && ![dict exists $request_registers [$load getName]]} {
+            lappend others $iterm
+        }
+    }
+    if {![llength $others]} {
+        continue
+    }
+    incr copies
+    set copy [odb::dbInst_create $eco_block [$inst getMaster] ${name}_stay]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $eco_block ${name}_stay_net]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    foreach iterm [$copy getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend eco_estimated_nets [[$iterm getNet] getName]
+        }
+    }
+}
+
+set moved 0
+dict for {name inst} $moving {
     $inst setLocation $x $y
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -90,4 +148,4 @@ dict for {name inst} $ready_cone {
     incr moved
 }
 set eco_estimated_nets [lsort -unique $eco_estimated_nets]
-utl::info FLW 82 "$moved cells between l2_req_ready and [dict size $request_registers] request registers move beside them"
+utl::info FLW 82 "$moved cells between l2_req_ready and [dict size $request_registers] request registers move beside them, $copies copies stay for their other loads"
