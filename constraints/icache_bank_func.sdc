@@ -35,36 +35,38 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# Every bank port is registered inside. Each core budget is the worst delay outside the bank over the four
-# placements in the top, plus 50 ps for the clock tree and 15% of that delay for routing, rounded up to
-# 10 ps. The ring keeps 4000 ps outside and 970 ps inside, because a hop from one bank to the next must
-# also hold the sending bank's own 970 ps.
+# Every bank port is registered inside. Each core budget covers the worst delay outside the bank over the
+# four placements in the routed top, with the extracted wires of both levels, plus 40 ps for a later ECO at
+# the top, rounded up to 10 ps. A minimum delay is the earliest delay outside at the fast corner less 20 ps,
+# rounded down to 10 ps, where that falls below 0. A negative -min on an output holds the bank's output
+# back for a top register that is clocked after the bank's mean arrival. The ring keeps 4000 ps outside
+# and 970 ps inside, because a hop from one bank to the next must also hold the sending bank's own 970 ps.
 
 # Core ports
 # rst_n and ring_rst_n come from the top's reset pipelines, so each is an ordinary input of its clock.
 
 # Requests, south edge
 set request_inputs [get_ports {req_valid* req_line* req_slot*}]
-set_input_delay {*}$core_clock -max 590 $request_inputs
+set_input_delay {*}$core_clock -max 600 $request_inputs
 set_input_delay {*}$core_clock -min 0 $request_inputs
 set_output_delay {*}$core_clock -max 550 [get_ports req_taken*]
 set_output_delay {*}$core_clock -min 0 [get_ports req_taken*]
 
 # Returns, north edge
-set_output_delay {*}$core_clock -max 360 [get_ports rsp_*]
-set_output_delay {*}$core_clock -min 0 [get_ports rsp_*]
+set_output_delay {*}$core_clock -max 490 [get_ports rsp_*]
+set_output_delay {*}$core_clock -min -70 [get_ports rsp_*]
 
 # Misses, west edge
 set miss_outputs [get_ports {miss_valid miss_line* miss_entry*}]
-set_input_delay {*}$core_clock -max 420 [get_ports miss_ready]
+set_input_delay {*}$core_clock -max 480 [get_ports miss_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports miss_ready]
-set_output_delay {*}$core_clock -max 640 $miss_outputs
+set_output_delay {*}$core_clock -max 680 $miss_outputs
 set_output_delay {*}$core_clock -min 0 $miss_outputs
 
 # Fills, west edge
 set fill_inputs [get_ports {fill_valid fill_entry* fill_data*}]
-set_input_delay {*}$core_clock -max 330 $fill_inputs
-set_input_delay {*}$core_clock -min 0 $fill_inputs
+set_input_delay {*}$core_clock -max 400 $fill_inputs
+set_input_delay {*}$core_clock -min -30 $fill_inputs
 set_output_delay {*}$core_clock -max 170 [get_ports fill_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports fill_ready]
 
@@ -84,7 +86,6 @@ set_output_delay {*}$ring_clock -max $ring_outside $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # Scan ports, chain 0 on ring_clk and chains 1 to 7 on clk
-# The top does not stitch its chains yet, so chains 1 to 7 keep the first split of 600 ps outside.
 set ring_scan_inputs [get_ports {scan_in[0]}]
 set ring_scan_outputs [get_ports {scan_out[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
@@ -94,8 +95,8 @@ set_input_delay {*}$ring_clock -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_clock -max $ring_outside $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
 set_input_delay {*}$core_clock -max 600 $core_scan_inputs
-set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 600 $core_scan_outputs
+set_input_delay {*}$core_clock -min -30 $core_scan_inputs
+set_output_delay {*}$core_clock -max 720 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
 # Crossings between ring_clk and clk

@@ -18,30 +18,30 @@ sdc = ["constraints/icache_bank_scan_shift.sdc"]
 
 # Port budgets of the bank
 # Every port is registered inside the bank. A core budget is the worst delay outside the bank over the four
-# placements in the top, plus 50 ps for the clock tree and 15% of that delay for routing, rounded up to
-# 10 ps. A ring hop between nodes keeps 4.0 ns outside, which leaves 970 ps inside. The scan pins keep the
-# first split of 0.6 ns on clk until the top stitches its chains.
+# placements in the routed top, with the extracted wires of both levels, plus 40 ps for a later ECO at the
+# top, rounded up to 10 ps. A ring hop between nodes keeps 4.0 ns outside, which leaves 970 ps inside. The
+# SDC's minimum delays lie at or below 0 (-70 ps on rsp_*, -30 ps on the fill and scan inputs).
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.59]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.36]
+output_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = "miss_*"
 modes = ["func"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.64]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.33]
+input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.17]
 
 [[timing.port]]
@@ -79,7 +79,7 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.72]
 
 [[timing.port]]
 name = "scan_in*"
