@@ -170,20 +170,26 @@ handoff-top: handoff-bank
 	done
 	$(call write_manifest,icache_top)
 
-# Bank port budgets against the routed top, and the pin order of both levels, on the slow corner's parasitics
+# Bank port budgets against the routed top, and the pin order of both levels. Hold is measured at the fast
+# corner and setup at the slow one, each corner in sessions of its own on its own parasitics, and the bank's
+# run at the slow corner adds the hold columns to budgets.csv.
 handoff-budgets: handoff-top
-	ln -sf $(CURDIR)/$(HANDOFF)/icache_top/icache_top_slow.spef $(HANDOFF_TREE)/build/icache_top/6_final.spef
-	ln -sf $(CURDIR)/$(HANDOFF)/icache_bank/icache_bank_slow.spef $(HANDOFF_TREE)/build/icache_bank/6_final.spef
-	rm -f $(addprefix $(HANDOFF_TREE)/build/budgets/,top_final.txt budgets.csv pin_order.csv top_pin_order.csv)
-	for level in icache_top icache_bank; do \
-		BLOCK=$$level BUDGET_STAGE=final FLOW_SDC=constraints/$${level}_func.sdc \
-			openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
-			$(HANDOFF_TREE)/scripts/bank_budgets.tcl > $(HANDOFF_WORK)/logs/$${level}_budgets.log 2>&1 \
-			|| { tail -20 $(HANDOFF_WORK)/logs/$${level}_budgets.log; exit 1; }; \
+	rm -f $(addprefix $(HANDOFF_TREE)/build/budgets/,top_final.txt top_final_fast.txt hold_final.csv budgets.csv \
+		pin_order.csv top_pin_order.csv)
+	for corner in FF:fast SS:slow; do \
+		for level in icache_top icache_bank; do \
+			ln -sf $(CURDIR)/$(HANDOFF)/$$level/$${level}_$${corner#*:}.spef $(HANDOFF_TREE)/build/$$level/6_final.spef; \
+		done; \
+		for level in icache_top icache_bank; do \
+			log=$(HANDOFF_WORK)/logs/$${level}_budgets_$${corner#*:}.log; \
+			BLOCK=$$level BUDGET_STAGE=final BUDGET_CORNER=$${corner%:*} FLOW_SDC=constraints/$${level}_func.sdc \
+				openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+				$(HANDOFF_TREE)/scripts/bank_budgets.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
 	done
 	cp $(HANDOFF_TREE)/build/budgets/budgets.csv $(HANDOFF_TREE)/build/budgets/pin_order.csv $(HANDOFF)/icache_bank/
 	cp $(HANDOFF_TREE)/build/budgets/top_pin_order.csv $(HANDOFF)/icache_top/pin_order.csv
-	$(call record,icache_bank,budgets.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on both databases and icache_bank_slow.spef and icache_top_slow.spef)
+	$(call record,icache_bank,budgets.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on both databases (setup at SS from icache_bank_slow.spef and icache_top_slow.spef and hold at FF from icache_bank_fast.spef and icache_top_fast.spef))
 	$(call record,icache_bank,pin_order.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on the database)
 	$(call record,icache_top,pin_order.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on the database)
 	$(call write_manifest,icache_bank)

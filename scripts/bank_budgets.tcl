@@ -4,6 +4,9 @@
 # Run on the top first (BLOCK=icache_top, and again with BUDGET_STAGE=global_route for the trial route),
 # then on the bank (BLOCK=icache_bank), which adds the bank side and writes the report. With
 # BUDGET_STAGE=final both runs read the final databases instead, and the bank's writes budgets.csv.
+# Hold is measured at the fast corner by the same two runs with BUDGET_CORNER=FF, the bank's writing
+# hold_STAGE.csv. At the final stage they come before the bank's run at the slow corner, which adds the
+# hold columns to budgets.csv.
 source [file join [file dirname [file normalize [info script]]] .. flow lib common.tcl]
 set_thread_count 4
 
@@ -15,6 +18,17 @@ set database [dict get {place 3_place.odb global_route 5_1_global_route.odb fina
 if {$block eq "icache_bank" && $stage eq "global_route"} {
     utl::error FLW 51 "the bank side is measured on its placement or its final database only"
 }
+
+# Each corner is timed in a session of its own, so that every clock arrival and pin property belongs to
+# that corner alone.
+set corner SS
+if {[info exists ::env(BUDGET_CORNER)] && $::env(BUDGET_CORNER) ne ""} {
+    set corner $::env(BUDGET_CORNER)
+}
+if {$corner ni {SS FF}} {
+    utl::error FLW 55 "BUDGET_CORNER is $corner, expected SS or FF"
+}
+set suffix [dict get {SS "" FF _fast} $corner]
 
 # Databases and views are read from copies in build/budgets/db, because the flow may rebuild the
 # originals while this runs. The final stage reads build/BLOCK in place, and the hand-off runs it in a
@@ -34,8 +48,17 @@ proc block_lib {root name corner} {
     return $::copies/$name/views/${name}_[dict get {SS slow TT typical FF fast} $corner].lib
 }
 
-read_views SS
+if {$block eq "icache_top" && ![file readable [block_lib $root icache_bank $corner]]} {
+    utl::error FLW 56 "[block_lib $root icache_bank $corner] is missing"
+}
+read_views $corner
 read_db $copies/$block/$database
+
+# With the flow's procedures loaded, the top's SDC adds 12 ps of hold uncertainty at the return registers
+# for the flow's own repair. Hold at the bank pins is judged as sign-off reads the SDC, without it.
+if {$corner eq "FF" && [info procs ::flow_bank_insertion] ne ""} {
+    rename ::flow_bank_insertion ""
+}
 
 # The final databases are timed with their trees and extracted parasitics. The parasitics are read before
 # the SDC, because the SDC picks the register at the mean clock arrival as it is read, and again after it,
@@ -63,6 +86,9 @@ switch $stage {
 
 # Timing is updated before any pin property is read, since the tool crashes otherwise on the routed top.
 report_worst_slack -max
+if {$corner eq "FF"} {
+    report_worst_slack -min
+}
 
 # Port groups
 # Scan chain 0 runs on ring_clk and takes the ring's budget. The clocks and scan_en, which is held
@@ -92,6 +118,14 @@ proc group_clock {group} {
 }
 
 set groups {req_* rsp_* miss_* fill_* cfg_ready rst_n ring_* {scan_*[0]} {scan_*[1:7]}}
+
+# Whether one outside delay is worse than another, which is later for setup and earlier for hold
+proc worse {figure other} {
+    if {$::corner eq "SS"} {
+        return [expr {$figure > $other}]
+    }
+    return [expr {$figure < $other}]
+}
 
 set setup_uncertainty 30.0
 foreach clock {clk ring_clk} {
@@ -150,7 +184,9 @@ proc write_pin_order {path source} {
 # cycle less the earliest required time at the pin, back from the capturing register. The view's
 # clock-to-output arcs, which carry its clock insertion delay, do not enter the second figure. On the
 # final top both count from the clock's arrival at the bank's clock pin, midway between early and late,
-# and the bank side adds the arrival inside the bank.
+# and the bank side adds the arrival inside the bank. At the fast corner the figures are for hold: the
+# earliest arrival at an input, and for an output the reference less the hold required time at the pin,
+# to which the bank side also adds its hold uncertainty.
 if {$block eq "icache_top"} {
     set banks {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -170,6 +206,7 @@ if {$block eq "icache_top"} {
         }
     }
 
+    set side [dict get {SS max FF min} $corner]
     foreach bank [lsort $banks] {
         foreach pin [get_pins $bank/*] {
             set name [get_property $pin lib_pin_name]
@@ -181,8 +218,8 @@ if {$block eq "icache_top"} {
             set key [list $group $direction $bank]
             set outside ""
             foreach edge {rise fall} {
-                set arrival [get_property $pin arrival_max_$edge]
-                set slack [get_property $pin slack_max_$edge]
+                set arrival [get_property $pin arrival_${side}_$edge]
+                set slack [get_property $pin slack_${side}_$edge]
                 if {![string is double -strict $arrival] || ![string is double -strict $slack]
                     || abs($arrival) > 1e6 || abs($slack) > 1e6} {
                     continue
@@ -190,10 +227,12 @@ if {$block eq "icache_top"} {
                 set clock [group_clock $group]
                 if {$direction eq "input"} {
                     set delay [expr {$arrival - $reference($bank,$clock)}]
-                } else {
+                } elseif {$corner eq "SS"} {
                     set delay [expr {$cycle($clock) - ($arrival + $slack) + $reference($bank,$clock)}]
+                } else {
+                    set delay [expr {$reference($bank,$clock) - ($arrival - $slack)}]
                 }
-                if {$outside eq "" || $delay > $outside} {
+                if {$outside eq "" || [worse $delay $outside]} {
                     set outside $delay
                 }
             }
@@ -216,7 +255,7 @@ if {$block eq "icache_top"} {
                 set worst($key) [list - - 0.0]
             }
             lassign $worst($key) outside_so_far name_so_far condition_so_far
-            if {$outside ne "-" && ($outside_so_far eq "-" || $outside > $outside_so_far)} {
+            if {$outside ne "-" && ($outside_so_far eq "-" || [worse $outside $outside_so_far])} {
                 set outside_so_far $outside
                 set name_so_far $name
             }
@@ -224,7 +263,7 @@ if {$block eq "icache_top"} {
         }
     }
 
-    set outside_file [open $budgets/top_$stage.txt w]
+    set outside_file [open $budgets/top_$stage$suffix.txt w]
     foreach key [lsort [array names worst]] {
         lassign $worst($key) outside name condition
         puts $outside_file [list {*}$key $outside $name [format %.1f $condition]]
@@ -232,7 +271,7 @@ if {$block eq "icache_top"} {
     close $outside_file
 
     # Worst path of each group
-    set paths_file $budgets/top_paths_$stage.rpt
+    set paths_file $budgets/top_paths_$stage$suffix.rpt
     file delete $paths_file
     foreach key [lsort [array names worst]] {
         lassign $key group direction bank
@@ -242,7 +281,7 @@ if {$block eq "icache_top"} {
         }
         set group_worst 1
         foreach other [array names worst [list $group $direction *]] {
-            if {[lindex $worst($other) 0] ne "-" && [lindex $worst($other) 0] > $outside} {
+            if {[lindex $worst($other) 0] ne "-" && [worse [lindex $worst($other) 0] $outside]} {
                 set group_worst 0
             }
         }
@@ -250,15 +289,15 @@ if {$block eq "icache_top"} {
             continue
         }
         if {$direction eq "input"} {
-            report_checks -to [get_pins $bank/$name] -path_delay max -format full -fields {slew cap fanout} \
+            report_checks -to [get_pins $bank/$name] -path_delay $side -format full -fields {slew cap fanout} \
                 -digits 1 >> $paths_file
         } else {
-            report_checks -through [get_pins $bank/$name] -path_delay max -format full -fields {slew cap fanout} \
+            report_checks -through [get_pins $bank/$name] -path_delay $side -format full -fields {slew cap fanout} \
                 -digits 1 >> $paths_file
         }
     }
 
-    if {$stage eq "final"} {
+    if {$stage eq "final" && $corner eq "SS"} {
         write_pin_order $budgets/top_pin_order.csv build/icache_top/6_final.odb
     }
     exit
@@ -276,6 +315,143 @@ proc read_top {path} {
     return $figures
 }
 
+# Budgets of one side (max or min) of the bank's SDC as the tool holds it, one port a line, by group and
+# direction
+proc read_budgets {sdc_copy side} {
+    write_sdc -no_timestamp $sdc_copy
+    set other [dict get {max min min max} $side]
+    set values [dict create]
+    set sdc_channel [open $sdc_copy r]
+    while {[gets $sdc_channel line] >= 0} {
+        if {![regexp {^set_(input|output)_delay (\S+) (.*) \[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]$} $line -> kind value \
+                options braced plain]} {
+            continue
+        }
+        if {[regexp " -${other}( |\$)" " $options"]} {
+            continue
+        }
+        set group [port_group $braced$plain]
+        if {$group ne ""} {
+            dict lappend values [list $group $kind] $value
+        }
+    }
+    close $sdc_channel
+
+    set budgets [dict create]
+    dict for {key found} $values {
+        set found [lsort -real -unique $found]
+        if {[llength $found] > 1} {
+            utl::error FLW 54 "the SDC gives [join $key { }] ports several -$side budgets: [join $found {, }]"
+        }
+        dict set budgets $key [lindex $found 0]
+    }
+    return $budgets
+}
+
+# Parasitics of both levels, by the file that each final database's 6_final.spef links to in the hand-off
+proc parasitics_name {} {
+    if {$::stage ne "final"} {
+        return "placement parasitics"
+    }
+    set names {}
+    foreach name {icache_top icache_bank} {
+        set path $::copies/$name/6_final.spef
+        if {[file type $path] eq "link"} {
+            set path [file readlink $path]
+        }
+        lappend names [file join {*}[lrange [file split $path] end-1 end]]
+    }
+    return "the parasitics in [join $names { and }]"
+}
+
+# Hold budgets at the fast corner
+# The bank's own check holds an output until the mean register arrival plus the hold uncertainty less the
+# -min output delay, and assumes that an input changes no earlier than the mean arrival plus the -min input
+# delay. The top needs an output held until its hold required time at the pin, and may change an input at
+# its earliest arrival. A negative outside delay on an output therefore asks for a negative -min budget.
+if {$corner eq "FF"} {
+    file delete $budgets/hold_$stage.csv
+    set top_path $budgets/top_${stage}_fast.txt
+    if {![file readable $top_path]} {
+        utl::error FLW 57 "$top_path is missing, so run this script with BLOCK=icache_top BUDGET_CORNER=FF first"
+    }
+    set figures [read_top $top_path]
+
+    foreach clock {clk ring_clk} {
+        set inside_arrival($clock) [mean_clock_arrival $clock]
+    }
+
+    set sdc_copy $budgets/bank_${stage}_fast.sdc
+    set budget [read_budgets $sdc_copy min]
+    set sdc_channel [open $sdc_copy r]
+    while {[gets $sdc_channel line] >= 0} {
+        if {[regexp {^set_clock_uncertainty (?:-hold )?([-0-9.]+) (\S+)$} $line -> value clock]} {
+            set uncertainty($clock) $value
+        }
+    }
+    close $sdc_channel
+    foreach clock {clk ring_clk} {
+        if {![info exists uncertainty($clock)]} {
+            utl::error FLW 58 "the bank's SDC sets no hold uncertainty on $clock"
+        }
+    }
+
+    set instances [lsort [dict keys [lindex [dict values $figures] 0]]]
+    set header {group direction clock min_budget_ps}
+    foreach bank $instances {
+        lappend header outside_min_${bank}_ps
+    }
+    lappend header least_outside_min_ps least_outside_min_pin least_hold_margin_ps
+    set rows [list [join $header ,]]
+    foreach group $groups {
+        foreach direction {input output} {
+            set key [list $group $direction]
+            if {![dict exists $budget $key]} {
+                continue
+            }
+            set clock [group_clock $group]
+            set value [dict get $budget $key]
+            set row [list $group $direction $clock [format %.1f $value]]
+            set least -
+            set least_pin -
+            foreach bank $instances {
+                set figure -
+                if {[dict exists $figures $key $bank]} {
+                    lassign [dict get $figures $key $bank] figure name
+                }
+                if {$figure ne "-"} {
+                    if {$direction eq "input"} {
+                        set figure [expr {$figure - $inside_arrival($clock)}]
+                    } else {
+                        set figure [expr {$figure + $inside_arrival($clock) + $uncertainty($clock)}]
+                    }
+                    if {$least eq "-" || $figure < $least} {
+                        set least $figure
+                        set least_pin $bank/$name
+                    }
+                    set figure [format %.1f $figure]
+                }
+                lappend row $figure
+            }
+            if {$least eq "-"} {
+                utl::error FLW 59 "no $group $direction pin of any placement has hold timing at the fast corner in $top_path"
+            }
+            lappend row [format %.1f $least] $least_pin [format %.1f [expr {$least - $value}]]
+            lappend rows [join $row ,]
+        }
+    }
+
+    set sources [string range $copies [expr {[string length $root] + 1}] end]
+    set hold_channel [open $budgets/hold_$stage.csv w]
+    puts $hold_channel "# Generated by scripts/bank_budgets.tcl (BUDGET_STAGE=$stage BUDGET_CORNER=FF) from $sources/icache_top/$database and $sources/icache_bank/$database. Do not edit."
+    puts $hold_channel [format "# Hold columns at the fast corner (FF, 0.77 V, 25 C) with %s, mean clock arrival inside the bank clk %.1f ps and ring_clk %.1f ps, hold uncertainty clk %.1f ps and ring_clk %.1f ps" \
+        [parasitics_name] $inside_arrival(clk) $inside_arrival(ring_clk) $uncertainty(clk) $uncertainty(ring_clk)]
+    puts $hold_channel [join $rows \n]
+    close $hold_channel
+    puts [join $rows \n]
+    exit
+}
+
 # Budgets against the routed top
 # Each budget is the delay outside the bank that the bank's SDC sets, counted from the mean clock arrival
 # at the bank's registers. The top's figure for each placement counts from the same point: the arrival at
@@ -290,31 +466,40 @@ if {$stage eq "final"} {
         set inside_arrival($clock) [mean_clock_arrival $clock]
     }
 
-    # The SDC as the tool holds it, one port a line
-    set sdc_copy $budgets/bank_final.sdc
-    write_sdc -no_timestamp $sdc_copy
-    set sdc_channel [open $sdc_copy r]
-    while {[gets $sdc_channel line] >= 0} {
-        if {![regexp {^set_(input|output)_delay (\S+) (.*) \[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]$} $line -> kind value \
-                options braced plain]} {
-            continue
-        }
-        if {[regexp { -min( |$)} " $options"]} {
-            continue
-        }
-        set port $braced$plain
-        set group [port_group $port]
-        if {$group ne ""} {
-            lappend budget([list $group $kind]) $value
+    set budget [read_budgets $budgets/bank_final.sdc max]
+
+    # Hold columns from the bank's run at the fast corner
+    set hold_path $budgets/hold_final.csv
+    if {![file readable $hold_path]} {
+        utl::error FLW 60 "$hold_path is missing, so run this script with BUDGET_CORNER=FF on the top and then on the bank first"
+    }
+    set hold_rows [dict create]
+    set hold_channel [open $hold_path r]
+    while {[gets $hold_channel line] >= 0} {
+        set fields [split $line ,]
+        if {[string match "# Hold columns *" $line]} {
+            set hold_description $line
+        } elseif {[lindex $fields 0] eq "group"} {
+            set hold_header [lrange $fields 3 end]
+        } elseif {![string match "#*" $line]} {
+            dict set hold_rows [lrange $fields 0 2] [lrange $fields 3 end]
         }
     }
-    close $sdc_channel
+    close $hold_channel
+    if {![info exists hold_description] || ![info exists hold_header]} {
+        utl::error FLW 61 "$hold_path has no description or header line"
+    }
+    set setup_keys [lmap key [dict keys $budget] {list {*}$key [group_clock [lindex $key 0]]}]
+    if {[lsort $setup_keys] ne [lsort [dict keys $hold_rows]]} {
+        utl::error FLW 62 "the groups of $hold_path differ from those of the slow corner's budgets"
+    }
 
     set instances [lsort [dict keys [lindex [dict values $routed] 0]]]
     set csv [open $budgets/budgets.csv w]
-    puts $csv "# Generated by scripts/bank_budgets.tcl (BUDGET_STAGE=final) from build/icache_top/6_final.odb and build/icache_bank/6_final.odb at the slow corner with the parasitics in 6_final.spef beside each. Do not edit."
-    puts $csv [format "# Mean clock arrival inside the bank: clk %.1f ps and ring_clk %.1f ps" $inside_arrival(clk) \
-        $inside_arrival(ring_clk)]
+    puts $csv "# Generated by scripts/bank_budgets.tcl (BUDGET_STAGE=final) from build/icache_top/6_final.odb and build/icache_bank/6_final.odb. Do not edit."
+    puts $csv [format "# Setup columns at the slow corner (SS, 0.63 V, 100 C) with %s, mean clock arrival inside the bank clk %.1f ps and ring_clk %.1f ps" \
+        [parasitics_name] $inside_arrival(clk) $inside_arrival(ring_clk)]
+    puts $csv $hold_description
     set header {group direction clock budget_ps}
     foreach bank $instances {
         lappend header outside_${bank}_ps
@@ -323,18 +508,15 @@ if {$stage eq "final"} {
     foreach bank $instances {
         lappend header margin_${bank}_ps
     }
-    puts $csv [join [lappend header least_margin_ps] ,]
+    puts $csv [join [list {*}[lappend header least_margin_ps] {*}$hold_header] ,]
     foreach group $groups {
         foreach direction {input output} {
             set key [list $group $direction]
-            if {![info exists budget($key)]} {
+            if {![dict exists $budget $key]} {
                 continue
             }
             set clock [group_clock $group]
-            set values [lsort -real -unique $budget($key)]
-            if {[llength $values] > 1} {
-                utl::error FLW 54 "the SDC gives $group $direction ports several budgets: [join $values {, }]"
-            }
+            set values [dict get $budget $key]
             set row [list $group $direction $clock [format %.1f $values]]
             set outside {}
             set worst -
@@ -368,7 +550,8 @@ if {$stage eq "final"} {
                     set least $margin
                 }
             }
-            puts $csv [join [lappend row [expr {$least eq "-" ? "-" : [format %.1f $least]}]] ,]
+            lappend row [expr {$least eq "-" ? "-" : [format %.1f $least]}]
+            puts $csv [join [list {*}$row {*}[dict get $hold_rows [list $group $direction $clock]]] ,]
         }
     }
     close $csv
