@@ -171,25 +171,26 @@ handoff-top: handoff-bank
 	$(call write_manifest,icache_top)
 
 # Bank port budgets against the routed top, and the pin order of both levels. Hold is measured at the fast
-# corner and setup at the slow one, each corner in sessions of its own on its own parasitics, and the bank's
-# run at the slow corner adds the hold columns to budgets.csv.
+# and the slow corner and setup at the slow one, each in sessions of its own on its corner's parasitics,
+# and the bank's run for setup adds the hold columns to budgets.csv.
 handoff-budgets: handoff-top
-	rm -f $(addprefix $(HANDOFF_TREE)/build/budgets/,top_final.txt top_final_fast.txt hold_final.csv budgets.csv \
-		pin_order.csv top_pin_order.csv)
-	for corner in FF:fast SS:slow; do \
+	rm -f $(addprefix $(HANDOFF_TREE)/build/budgets/,top_final.txt top_final_fast.txt top_final_slow.txt \
+		hold_final_fast.csv hold_final_slow.csv budgets.csv pin_order.csv top_pin_order.csv)
+	for check in FF:fast:min SS:slow:min SS:slow:max; do \
+		corner=$${check%%:*}; rest=$${check#*:}; view=$${rest%:*}; side=$${rest#*:}; \
 		for level in icache_top icache_bank; do \
-			ln -sf $(CURDIR)/$(HANDOFF)/$$level/$${level}_$${corner#*:}.spef $(HANDOFF_TREE)/build/$$level/6_final.spef; \
+			ln -sf $(CURDIR)/$(HANDOFF)/$$level/$${level}_$$view.spef $(HANDOFF_TREE)/build/$$level/6_final.spef; \
 		done; \
 		for level in icache_top icache_bank; do \
-			log=$(HANDOFF_WORK)/logs/$${level}_budgets_$${corner#*:}.log; \
-			BLOCK=$$level BUDGET_STAGE=final BUDGET_CORNER=$${corner%:*} FLOW_SDC=constraints/$${level}_func.sdc \
-				openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+			log=$(HANDOFF_WORK)/logs/$${level}_budgets_$${view}_$$side.log; \
+			BLOCK=$$level BUDGET_STAGE=final BUDGET_CORNER=$$corner BUDGET_SIDE=$$side \
+				FLOW_SDC=constraints/$${level}_func.sdc openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
 				$(HANDOFF_TREE)/scripts/bank_budgets.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
 	cp $(HANDOFF_TREE)/build/budgets/budgets.csv $(HANDOFF_TREE)/build/budgets/pin_order.csv $(HANDOFF)/icache_bank/
 	cp $(HANDOFF_TREE)/build/budgets/top_pin_order.csv $(HANDOFF)/icache_top/pin_order.csv
-	$(call record,icache_bank,budgets.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on both databases (setup at SS from icache_bank_slow.spef and icache_top_slow.spef and hold at FF from icache_bank_fast.spef and icache_top_fast.spef))
+	$(call record,icache_bank,budgets.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on both databases (setup at SS and hold at SS from icache_bank_slow.spef and icache_top_slow.spef and hold at FF from icache_bank_fast.spef and icache_top_fast.spef))
 	$(call record,icache_bank,pin_order.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on the database)
 	$(call record,icache_top,pin_order.csv,scripts/bank_budgets.tcl with BUDGET_STAGE=final on the database)
 	$(call write_manifest,icache_bank)

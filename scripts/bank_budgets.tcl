@@ -4,9 +4,11 @@
 # Run on the top first (BLOCK=icache_top, and again with BUDGET_STAGE=global_route for the trial route),
 # then on the bank (BLOCK=icache_bank), which adds the bank side and writes the report. With
 # BUDGET_STAGE=final both runs read the final databases instead, and the bank's writes budgets.csv.
-# Hold is measured at the fast corner by the same two runs with BUDGET_CORNER=FF, the bank's writing
-# hold_STAGE.csv. At the final stage they come before the bank's run at the slow corner, which adds the
-# hold columns to budgets.csv.
+# Hold is measured by the same two runs with BUDGET_SIDE=min, at the fast corner (BUDGET_CORNER=FF) and at
+# the slow one, the bank's writing hold_STAGE_fast.csv and hold_STAGE_slow.csv. At the final and route
+# stages they come before the bank's run for setup, which adds the hold columns to budgets.csv. The route
+# stage reads the top's routed database (5_2_route.odb) with the parasitics that its first ECO pass
+# extracts (5_3_eco_routed.spef) and the bank's final database, and writes budgets_route.csv.
 source [file join [file dirname [file normalize [info script]]] .. flow lib common.tcl]
 set_thread_count 4
 
@@ -14,10 +16,19 @@ set stage place
 if {[info exists ::env(BUDGET_STAGE)] && $::env(BUDGET_STAGE) ne ""} {
     set stage $::env(BUDGET_STAGE)
 }
-set database [dict get {place 3_place.odb global_route 5_1_global_route.odb final 6_final.odb} $stage]
+set database [dict get {place 3_place.odb global_route 5_1_global_route.odb route 5_2_route.odb final 6_final.odb} $stage]
+set parasitics 6_final.spef
+if {$block eq "icache_top" && $stage eq "route"} {
+    set parasitics 5_3_eco_routed.spef
+}
 if {$block eq "icache_bank" && $stage eq "global_route"} {
     utl::error FLW 51 "the bank side is measured on its placement or its final database only"
 }
+if {$block eq "icache_bank" && $stage eq "route"} {
+    set database 6_final.odb
+}
+set timed [expr {$stage in {route final}}]
+set top_database [dict get {place 3_place.odb global_route 5_1_global_route.odb route 5_2_route.odb final 6_final.odb} $stage]
 
 # Each corner is timed in a session of its own, so that every clock arrival and pin property belongs to
 # that corner alone.
@@ -28,14 +39,22 @@ if {[info exists ::env(BUDGET_CORNER)] && $::env(BUDGET_CORNER) ne ""} {
 if {$corner ni {SS FF}} {
     utl::error FLW 55 "BUDGET_CORNER is $corner, expected SS or FF"
 }
-set suffix [dict get {SS "" FF _fast} $corner]
+set side [dict get {SS max FF min} $corner]
+if {[info exists ::env(BUDGET_SIDE)] && $::env(BUDGET_SIDE) ne ""} {
+    set side $::env(BUDGET_SIDE)
+}
+if {"$corner $side" ni {{SS max} {SS min} {FF min}}} {
+    utl::error FLW 63 "BUDGET_SIDE $side at BUDGET_CORNER $corner: setup is measured at SS, hold at SS and FF"
+}
+set suffix [dict get {{SS max} "" {SS min} _slow {FF min} _fast} "$corner $side"]
+set corner_name [dict get {SS "the slow corner (SS, 0.63 V, 100 C)" FF "the fast corner (FF, 0.77 V, 25 C)"} $corner]
 
 # Databases and views are read from copies in build/budgets/db, because the flow may rebuild the
 # originals while this runs. The final stage reads build/BLOCK in place, and the hand-off runs it in a
 # staging tree that holds copies (flow/handoff.mk).
 set budgets $root/build/budgets
 set copies $budgets/db
-if {$stage eq "final"} {
+if {$timed} {
     set copies $root/build
 }
 file mkdir $budgets
@@ -56,7 +75,7 @@ read_db $copies/$block/$database
 
 # With the flow's procedures loaded, the top's SDC adds 12 ps of hold uncertainty at the return registers
 # for the flow's own repair. Hold at the bank pins is judged as sign-off reads the SDC, without it.
-if {$corner eq "FF" && [info procs ::flow_bank_insertion] ne ""} {
+if {$side eq "min" && [info procs ::flow_bank_insertion] ne ""} {
     rename ::flow_bank_insertion ""
 }
 
@@ -65,8 +84,8 @@ if {$corner eq "FF" && [info procs ::flow_bank_insertion] ne ""} {
 # so that its loads are timed. The bank's SDC leaves its clock ports without a driving cell here, as for its
 # timing views, so that its clock arrivals are those that the views carry into the top.
 source $layer_rc_tcl
-if {$stage eq "final"} {
-    read_spef $copies/$block/6_final.spef
+if {$timed} {
+    read_spef $copies/$block/$parasitics
     set ::views_sdc 1
     set ::clock_tree_built 1
 }
@@ -78,15 +97,16 @@ switch $stage {
     global_route {
         estimate_parasitics -global_routing
     }
+    route -
     final {
         set_propagated_clock [all_clocks]
-        read_spef $copies/$block/6_final.spef
+        read_spef $copies/$block/$parasitics
     }
 }
 
 # Timing is updated before any pin property is read, since the tool crashes otherwise on the routed top.
 report_worst_slack -max
-if {$corner eq "FF"} {
+if {$side eq "min"} {
     report_worst_slack -min
 }
 
@@ -121,7 +141,7 @@ set groups {req_* rsp_* miss_* fill_* cfg_ready rst_n ring_* {scan_*[0]} {scan_*
 
 # Whether one outside delay is worse than another, which is later for setup and earlier for hold
 proc worse {figure other} {
-    if {$::corner eq "SS"} {
+    if {$::side eq "max"} {
         return [expr {$figure > $other}]
     }
     return [expr {$figure < $other}]
@@ -183,10 +203,13 @@ proc write_pin_order {path source} {
 # For a bank input, the latest arrival at the pin from the launching register. For a bank output, the
 # cycle less the earliest required time at the pin, back from the capturing register. The view's
 # clock-to-output arcs, which carry its clock insertion delay, do not enter the second figure. On the
-# final top both count from the clock's arrival at the bank's clock pin, midway between early and late,
-# and the bank side adds the arrival inside the bank. At the fast corner the figures are for hold: the
-# earliest arrival at an input, and for an output the reference less the hold required time at the pin,
-# to which the bank side also adds its hold uncertainty.
+# routed top both count from the clock's arrival at the bank's clock pin, and the bank side adds the
+# arrival inside the bank. The hold figures (BUDGET_SIDE=min) are the earliest arrival at an input, and
+# for an output the reference less the hold required time at the pin, to which the bank side also adds
+# its hold uncertainty. The arrival at the clock pin is taken at the edge that the check itself uses: late
+# where the bank launches for setup or captures for hold, early where it captures for setup or launches
+# for hold. The top's required times hold the common path's pessimism credit, which belongs to that
+# pairing; counted from the midpoint, the hold figure of a north bank's return read 6.8 ps too early.
 if {$block eq "icache_top"} {
     set banks {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -197,16 +220,19 @@ if {$block eq "icache_top"} {
 
     foreach bank $banks {
         foreach clock {clk ring_clk} {
-            set reference($bank,$clock) 0.0
-            if {$stage eq "final"} {
+            foreach direction {input output} {
+                set reference($bank,$clock,$direction) 0.0
+            }
+            if {$timed} {
                 set clock_pin [get_pins $bank/$clock]
-                set reference($bank,$clock) [expr {([get_property $clock_pin arrival_max_rise]
-                    + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+                set late [get_property $clock_pin arrival_max_rise]
+                set early [get_property $clock_pin arrival_min_rise]
+                set reference($bank,$clock,output) [expr {$side eq "max" ? $late : $early}]
+                set reference($bank,$clock,input) [expr {$side eq "max" ? $early : $late}]
             }
         }
     }
 
-    set side [dict get {SS max FF min} $corner]
     foreach bank [lsort $banks] {
         foreach pin [get_pins $bank/*] {
             set name [get_property $pin lib_pin_name]
@@ -225,12 +251,13 @@ if {$block eq "icache_top"} {
                     continue
                 }
                 set clock [group_clock $group]
+                set point $reference($bank,$clock,$direction)
                 if {$direction eq "input"} {
-                    set delay [expr {$arrival - $reference($bank,$clock)}]
-                } elseif {$corner eq "SS"} {
-                    set delay [expr {$cycle($clock) - ($arrival + $slack) + $reference($bank,$clock)}]
+                    set delay [expr {$arrival - $point}]
+                } elseif {$side eq "max"} {
+                    set delay [expr {$cycle($clock) - ($arrival + $slack) + $point}]
                 } else {
-                    set delay [expr {$reference($bank,$clock) - ($arrival - $slack)}]
+                    set delay [expr {$point - ($arrival - $slack)}]
                 }
                 if {$outside eq "" || [worse $delay $outside]} {
                     set outside $delay
@@ -297,7 +324,7 @@ if {$block eq "icache_top"} {
         }
     }
 
-    if {$stage eq "final" && $corner eq "SS"} {
+    if {$stage eq "final" && $side eq "max"} {
         write_pin_order $budgets/top_pin_order.csv build/icache_top/6_final.odb
     }
     exit
@@ -350,12 +377,12 @@ proc read_budgets {sdc_copy side} {
 
 # Parasitics of both levels, by the file that each final database's 6_final.spef links to in the hand-off
 proc parasitics_name {} {
-    if {$::stage ne "final"} {
+    if {!$::timed} {
         return "placement parasitics"
     }
     set names {}
     foreach name {icache_top icache_bank} {
-        set path $::copies/$name/6_final.spef
+        set path $::copies/$name/[expr {$name eq "icache_top" && $::stage eq "route" ? "5_3_eco_routed.spef" : "6_final.spef"}]
         if {[file type $path] eq "link"} {
             set path [file readlink $path]
         }
@@ -364,16 +391,17 @@ proc parasitics_name {} {
     return "the parasitics in [join $names { and }]"
 }
 
-# Hold budgets at the fast corner
+# Hold budgets, at the fast or the slow corner
 # The bank's own check holds an output until the mean register arrival plus the hold uncertainty less the
 # -min output delay, and assumes that an input changes no earlier than the mean arrival plus the -min input
 # delay. The top needs an output held until its hold required time at the pin, and may change an input at
 # its earliest arrival. A negative outside delay on an output therefore asks for a negative -min budget.
-if {$corner eq "FF"} {
-    file delete $budgets/hold_$stage.csv
-    set top_path $budgets/top_${stage}_fast.txt
+if {$side eq "min"} {
+    set tag [string tolower $corner]
+    file delete $budgets/hold_$stage$suffix.csv
+    set top_path $budgets/top_$stage$suffix.txt
     if {![file readable $top_path]} {
-        utl::error FLW 57 "$top_path is missing, so run this script with BLOCK=icache_top BUDGET_CORNER=FF first"
+        utl::error FLW 57 "$top_path is missing, so run this script with BLOCK=icache_top BUDGET_CORNER=$corner BUDGET_SIDE=min first"
     }
     set figures [read_top $top_path]
 
@@ -381,7 +409,7 @@ if {$corner eq "FF"} {
         set inside_arrival($clock) [mean_clock_arrival $clock]
     }
 
-    set sdc_copy $budgets/bank_${stage}_fast.sdc
+    set sdc_copy $budgets/bank_$stage$suffix.sdc
     set budget [read_budgets $sdc_copy min]
     set sdc_channel [open $sdc_copy r]
     while {[gets $sdc_channel line] >= 0} {
@@ -399,9 +427,9 @@ if {$corner eq "FF"} {
     set instances [lsort [dict keys [lindex [dict values $figures] 0]]]
     set header {group direction clock min_budget_ps}
     foreach bank $instances {
-        lappend header outside_min_${bank}_ps
+        lappend header outside_min_${tag}_${bank}_ps
     }
-    lappend header least_outside_min_ps least_outside_min_pin least_hold_margin_ps
+    lappend header least_outside_min_${tag}_ps least_outside_min_${tag}_pin least_hold_margin_${tag}_ps
     set rows [list [join $header ,]]
     foreach group $groups {
         foreach direction {input output} {
@@ -434,7 +462,7 @@ if {$corner eq "FF"} {
                 lappend row $figure
             }
             if {$least eq "-"} {
-                utl::error FLW 59 "no $group $direction pin of any placement has hold timing at the fast corner in $top_path"
+                utl::error FLW 59 "no $group $direction pin of any placement has hold timing at $corner_name in $top_path"
             }
             lappend row [format %.1f $least] $least_pin [format %.1f [expr {$least - $value}]]
             lappend rows [join $row ,]
@@ -442,10 +470,10 @@ if {$corner eq "FF"} {
     }
 
     set sources [string range $copies [expr {[string length $root] + 1}] end]
-    set hold_channel [open $budgets/hold_$stage.csv w]
-    puts $hold_channel "# Generated by scripts/bank_budgets.tcl (BUDGET_STAGE=$stage BUDGET_CORNER=FF) from $sources/icache_top/$database and $sources/icache_bank/$database. Do not edit."
-    puts $hold_channel [format "# Hold columns at the fast corner (FF, 0.77 V, 25 C) with %s, mean clock arrival inside the bank clk %.1f ps and ring_clk %.1f ps, hold uncertainty clk %.1f ps and ring_clk %.1f ps" \
-        [parasitics_name] $inside_arrival(clk) $inside_arrival(ring_clk) $uncertainty(clk) $uncertainty(ring_clk)]
+    set hold_channel [open $budgets/hold_$stage$suffix.csv w]
+    puts $hold_channel "# Generated by scripts/bank_budgets.tcl (BUDGET_STAGE=$stage BUDGET_CORNER=$corner BUDGET_SIDE=min) from $sources/icache_top/$top_database and $sources/icache_bank/$database. Do not edit."
+    puts $hold_channel [format "# Hold columns (%s) at %s with %s, mean clock arrival inside the bank clk %.1f ps and ring_clk %.1f ps, hold uncertainty clk %.1f ps and ring_clk %.1f ps" \
+        $tag $corner_name [parasitics_name] $inside_arrival(clk) $inside_arrival(ring_clk) $uncertainty(clk) $uncertainty(ring_clk)]
     puts $hold_channel [join $rows \n]
     close $hold_channel
     puts [join $rows \n]
@@ -456,11 +484,11 @@ if {$corner eq "FF"} {
 # Each budget is the delay outside the bank that the bank's SDC sets, counted from the mean clock arrival
 # at the bank's registers. The top's figure for each placement counts from the same point: the arrival at
 # that bank's clock pin, from the top, and the mean arrival inside the bank, from here.
-if {$stage eq "final"} {
-    if {![file readable $budgets/top_final.txt]} {
-        utl::error FLW 53 "$budgets/top_final.txt is missing, so run this script with BLOCK=icache_top first"
+if {$timed} {
+    if {![file readable $budgets/top_$stage.txt]} {
+        utl::error FLW 53 "$budgets/top_$stage.txt is missing, so run this script with BLOCK=icache_top first"
     }
-    set routed [read_top $budgets/top_final.txt]
+    set routed [read_top $budgets/top_$stage.txt]
 
     foreach clock {clk ring_clk} {
         set inside_arrival($clock) [mean_clock_arrival $clock]
@@ -468,38 +496,51 @@ if {$stage eq "final"} {
 
     set budget [read_budgets $budgets/bank_final.sdc max]
 
-    # Hold columns from the bank's run at the fast corner
-    set hold_path $budgets/hold_final.csv
-    if {![file readable $hold_path]} {
-        utl::error FLW 60 "$hold_path is missing, so run this script with BUDGET_CORNER=FF on the top and then on the bank first"
-    }
+    # Hold columns from the bank's runs at the fast and the slow corner. The -min budget is given once,
+    # ahead of the fast corner's columns.
     set hold_rows [dict create]
-    set hold_channel [open $hold_path r]
-    while {[gets $hold_channel line] >= 0} {
-        set fields [split $line ,]
-        if {[string match "# Hold columns *" $line]} {
-            set hold_description $line
-        } elseif {[lindex $fields 0] eq "group"} {
-            set hold_header [lrange $fields 3 end]
-        } elseif {![string match "#*" $line]} {
-            dict set hold_rows [lrange $fields 0 2] [lrange $fields 3 end]
+    set hold_header {}
+    set hold_descriptions {}
+    foreach hold_suffix {_fast _slow} first {3 4} {
+        set hold_path $budgets/hold_$stage$hold_suffix.csv
+        if {![file readable $hold_path]} {
+            utl::error FLW 60 "$hold_path is missing, so run this script with BUDGET_SIDE=min at that corner on the top and then on the bank first"
         }
-    }
-    close $hold_channel
-    if {![info exists hold_description] || ![info exists hold_header]} {
-        utl::error FLW 61 "$hold_path has no description or header line"
-    }
-    set setup_keys [lmap key [dict keys $budget] {list {*}$key [group_clock [lindex $key 0]]}]
-    if {[lsort $setup_keys] ne [lsort [dict keys $hold_rows]]} {
-        utl::error FLW 62 "the groups of $hold_path differ from those of the slow corner's budgets"
+        set description ""
+        set header ""
+        set rows_of_file [dict create]
+        set hold_channel [open $hold_path r]
+        while {[gets $hold_channel line] >= 0} {
+            set fields [split $line ,]
+            if {[string match "# Hold columns *" $line]} {
+                set description $line
+            } elseif {[lindex $fields 0] eq "group"} {
+                set header [lrange $fields $first end]
+            } elseif {![string match "#*" $line]} {
+                dict set rows_of_file [lrange $fields 0 2] [lrange $fields $first end]
+            }
+        }
+        close $hold_channel
+        if {$description eq "" || $header eq ""} {
+            utl::error FLW 61 "$hold_path has no description or header line"
+        }
+        set setup_keys [lmap key [dict keys $budget] {list {*}$key [group_clock [lindex $key 0]]}]
+        if {[lsort $setup_keys] ne [lsort [dict keys $rows_of_file]]} {
+            utl::error FLW 62 "the groups of $hold_path differ from those of the slow corner's budgets"
+        }
+        lappend hold_descriptions $description
+        lappend hold_header {*}$header
+        dict for {key values} $rows_of_file {
+            dict lappend hold_rows $key {*}$values
+        }
     }
 
     set instances [lsort [dict keys [lindex [dict values $routed] 0]]]
-    set csv [open $budgets/budgets.csv w]
-    puts $csv "# Generated by scripts/bank_budgets.tcl (BUDGET_STAGE=final) from build/icache_top/6_final.odb and build/icache_bank/6_final.odb. Do not edit."
+    set csv [open $budgets/[expr {$stage eq "final" ? "budgets.csv" : "budgets_$stage.csv"}] w]
+    puts $csv "# Generated by scripts/bank_budgets.tcl (BUDGET_STAGE=$stage) from build/icache_top/$top_database and build/icache_bank/$database. Do not edit."
     puts $csv [format "# Setup columns at the slow corner (SS, 0.63 V, 100 C) with %s, mean clock arrival inside the bank clk %.1f ps and ring_clk %.1f ps" \
         [parasitics_name] $inside_arrival(clk) $inside_arrival(ring_clk)]
-    puts $csv $hold_description
+    puts $csv [join $hold_descriptions \n]
     set header {group direction clock budget_ps}
     foreach bank $instances {
         lappend header outside_${bank}_ps
@@ -556,7 +597,9 @@ if {$stage eq "final"} {
     }
     close $csv
 
-    write_pin_order $budgets/pin_order.csv build/icache_bank/6_final.odb
+    if {$stage eq "final"} {
+        write_pin_order $budgets/pin_order.csv build/icache_bank/6_final.odb
+    }
     exit
 }
 
