@@ -1,14 +1,48 @@
-# icache_top ECO settings, and the cells that it moves: the request enable beside the L2 request registers
+# icache_top ECO settings, the return drivers that it sizes and the cells that it moves: the request enable
+# beside the L2 request registers
 
 # Slew is repaired to 80% of the limit. After the ECO of the first attempt 12 pins stood over 320 ps at SS
 # (454.6 ps at u_miss_unit/place11315/A) on nets that the repair had judged on placement estimates.
 set eco_slew_margin 20
 
-# Return bits of the south banks run from a driver in the channel up to their registers in the north
-# strip. In release 1.0 a BUFx3 drove 143 um of such a wire with 319 ps of slew at SS against the 320 ps
-# limit. A wire's slew grows with the square of its length, so at 120 um that driver would give about 225
-# ps, and every longer wire gets a repeater.
-set max_wire_length 120
+# Return drivers
+# The south banks' return bits run from a buffer in the channel across the north bank to their
+# registers in the north strip. A repeater cannot stand at mid-span, which lies over the north bank, so
+# the buffer at the channel end drives the whole span: in release 1.0 a BUFx3 drove 143 um with 319 ps of
+# slew at SS against the 320 ps limit, most of it from the driver's resistance. Each smaller buffer that
+# drives a return register's data input more than 100 um away becomes a BUFx6f of its threshold, which has
+# half a BUFx3's resistance and fits the crowded channel better than the larger sizes.
+set eco_block [ord::get_db_block]
+set dbu [$eco_block getDbUnitsPerMicron]
+set strong_drivers [dict create]
+foreach inst [$eco_block getInsts] {
+    if {![string match u_return* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $master -> size suffix] || $size >= 6} {
+        continue
+    }
+    lassign [$buffer getLocation] bx by
+    lassign [$inst getLocation] rx ry
+    if {(abs($bx - $rx) + abs($by - $ry)) / double($dbu) > 100.0} {
+        dict set strong_drivers [$buffer getName] [list $buffer BUFx6f$suffix]
+    }
+}
+dict for {name entry} $strong_drivers {
+    lassign $entry buffer master
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 101 "[dict size $strong_drivers] buffers that drive return registers over 100 um become BUFx6f"
 
 # The request registers sit at the west end of the north strip by their pins, while the placement region
 # of the miss path kept the gate that computes their enable from l2_req_ready, its buffers and the
@@ -40,7 +74,6 @@ proc logic_cone {nets forward} {
 }
 
 # The request registers are the ones that drive an l2_req_* pin through buffers and inverters alone.
-set eco_block [ord::get_db_block]
 set request_registers [dict create]
 foreach bterm [$eco_block getBTerms] {
     if {![string match l2_req_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
