@@ -20,17 +20,17 @@ sdc = ["constraints/icache_bank_scan_shift.sdc"]
 # Every port is registered inside the bank. A core budget is the worst delay outside the bank over the four
 # placements in the routed top, with the extracted wires of both levels, plus 40 ps for a later ECO at the
 # top, rounded up to 10 ps. A ring hop between nodes keeps 4.0 ns outside, which leaves 970 ps inside. The
-# SDC's minimum delays lie at or below 0 (-70 ps on rsp_*, -30 ps on the fill and scan inputs).
+# SDC's minimum delays lie at or below 0, down to -90 ps on rsp_*.
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.62]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.49]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "miss_*"
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.68]
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.41]
 output_ns = [0.0, 0.17]
 
 [[timing.port]]
