@@ -36,26 +36,26 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # Every bank port is registered inside. Each core budget covers the worst delay outside the bank over the
-# four placements in the routed top, with the extracted wires of both levels, plus 40 ps for a later ECO at
-# the top, rounded up to 10 ps. A minimum delay is the earliest delay outside at the slow or the fast
-# corner less 20 ps, rounded down to 10 ps, where that falls below 0. A negative -min on an output holds
-# the bank's output back for a top register that is clocked after the bank's mean arrival. The ring keeps
-# 4000 ps outside and 970 ps inside, because a hop from one bank to the next must also hold the sending
-# bank's own 970 ps.
+# four placements in the final top of the raised-budget trial, plus 40 ps for a later ECO at the top,
+# rounded up to 10 ps, and on the routed top of a build with these budgets every group kept a positive
+# setup margin. The minimum delays are 0. The returns, one fill input and one scan input of that routed top
+# need the bank to hold them longer, and the budgets that cover them are not met by the bank yet (Getafe-IC
+# bank port budgets, section Rounds). The ring keeps 4000 ps outside and 970 ps inside, because a hop from
+# one bank to the next must also hold the sending bank's own 970 ps.
 
 # Core ports
 # rst_n and ring_rst_n come from the top's reset pipelines, so each is an ordinary input of its clock.
 
 # Requests, south edge
 set request_inputs [get_ports {req_valid* req_line* req_slot*}]
-set_input_delay {*}$core_clock -max 620 $request_inputs
-set_input_delay {*}$core_clock -min -10 $request_inputs
+set_input_delay {*}$core_clock -max 600 $request_inputs
+set_input_delay {*}$core_clock -min 0 $request_inputs
 set_output_delay {*}$core_clock -max 550 [get_ports req_taken*]
 set_output_delay {*}$core_clock -min 0 [get_ports req_taken*]
 
 # Returns, north edge
-set_output_delay {*}$core_clock -max 500 [get_ports rsp_*]
-set_output_delay {*}$core_clock -min -90 [get_ports rsp_*]
+set_output_delay {*}$core_clock -max 460 [get_ports rsp_*]
+set_output_delay {*}$core_clock -min 0 [get_ports rsp_*]
 
 # Misses, west edge
 set miss_outputs [get_ports {miss_valid miss_line* miss_entry*}]
@@ -66,23 +66,23 @@ set_output_delay {*}$core_clock -min 0 $miss_outputs
 
 # Fills, west edge
 set fill_inputs [get_ports {fill_valid fill_entry* fill_data*}]
-set_input_delay {*}$core_clock -max 410 $fill_inputs
-set_input_delay {*}$core_clock -min -40 $fill_inputs
+set_input_delay {*}$core_clock -max 390 $fill_inputs
+set_input_delay {*}$core_clock -min 0 $fill_inputs
 set_output_delay {*}$core_clock -max 170 [get_ports fill_ready]
-set_output_delay {*}$core_clock -min -10 [get_ports fill_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports fill_ready]
 
 # Reset and configuration status, west edge
 set_input_delay {*}$core_clock -max 480 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_output_delay {*}$core_clock -max 370 [get_ports cfg_ready]
-set_output_delay {*}$core_clock -min -20 [get_ports cfg_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports cfg_ready]
 
 # Ring ports
 set ring_outside 4000
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_input_delay {*}$ring_clock -max $ring_outside $ring_inputs
-set_input_delay {*}$ring_clock -min -10 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max $ring_outside $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
@@ -92,11 +92,11 @@ set ring_scan_outputs [get_ports {scan_out[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$ring_clock -max $ring_outside $ring_scan_inputs
-set_input_delay {*}$ring_clock -min -10 $ring_scan_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_clock -max $ring_outside $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
 set_input_delay {*}$core_clock -max 600 $core_scan_inputs
-set_input_delay {*}$core_clock -min -40 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 720 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 

@@ -25,22 +25,275 @@ The ring ports keep 4.0 ns outside, because a hop from one ring node to the next
 node's own delay. The scan pins of chains 1 to 7 keep the first split of 600 ps, and chain 0 takes the
 ring's budget.
 
+Budgets of release 1.1
+----------------------
+
+For release 1.1 every core group's budget is set from the routed top rather than the placed one. For each
+group the budget must cover the worst delay outside the bank over the four placements plus 40 ps, rounded up
+to 10 ps. The delays are measured after the top's detailed route, before its ECO passes, with the extracted
+wires of both levels (``scripts/bank_budgets.tcl`` with ``BUDGET_STAGE=route``: the top's ``5_2_route.odb``
+with the parasitics that its first ECO pass extracts, against the bank's final database and views). The 40
+ps is for those ECO passes, which resize and buffer cells on both sides of the bank pins. A budget that
+already covers the worst delay plus 40 ps is kept. Lowering it would give the bank room that it does not
+need and start another round, because a new bank SDC rebuilds the bank and with it the top that the budgets
+are measured on.
+
+The minimum delays are budgets too. An output's ``-min`` is how early the bank may change it, and a top
+register that is clocked after the bank's mean arrival needs the output held back. An input's ``-min`` is
+how early the top may change it. Sign-off checks hold at SS and at FF, and a figure that is mostly clock
+skew grows with the clock's delay, so each group's earliest outside delay is measured at both corners.
+The ``-min`` is the earlier of the two less 20 ps, rounded down to 10 ps, where that falls below 0, and 0
+elsewhere. One value serves both corners, since sign-off reads one SDC for both.
+
+The point that both sides count from is the mean clock arrival at the bank's registers. In the top it is
+the clock's arrival at the bank's clock pin plus the mean arrival inside the bank, which the check measures
+on the bank's final database at the same corner (at SS 260.3 ps for ``clk`` on the first round's bank,
+where release 1.0's bank gave 255.5 ps). The arrival at the pin is taken at the edge that the top's own
+check uses: late where the bank launches for setup or captures for hold, early where it captures for setup
+or launches for hold. The top's required times include the credit for the clock path that both registers
+share, and that credit belongs to this pairing.
+
+Take the return ports. On the first round's routed top the worst setup figure was ``u_bank0/rsp_valid``
+at 457.2 ps, so the budget became 457.2 + 40 = 497.2, rounded up to 500 ps. The earliest hold figure was
+``u_bank2/rsp_data[426]``, captured by a return register in the north strip:
+
+.. code-block:: text
+
+                                    FF        SS
+   u_bank2/clk, early arrival     127.1     196.2
+   mean arrival inside the bank   167.0     260.3
+   hold uncertainty                 8.0       8.0
+   bank holds its output until    302.1     464.5   (before its -min)
+   return register's clock        355.4     532.7
+   + uncertainty - pessimism
+     credit + hold time           358.6     532.4   (hold required time at the pin)
+   outside delay                  -56.4     -67.9
+
+The bank's own check only holds an output until its mean arrival plus the uncertainty less its ``-min``,
+while the return register, clocked 61 ps (FF) and 76 ps (SS) after the bank's mean arrival, needs it
+longer. The ``-min`` of ``rsp_*`` became -67.9 - 20 = -87.9, rounded down to -90 ps: the bank must keep its
+returns stable until 98 ps after its mean clock arrival. The bank's own views give 229.8 ps at FF and
+383.8 ps at SS from its clock pin to that output, so the bank met this before the budget asked for it.
+
+Rounds
+~~~~~~
+
+A round ends with a top built on a bank of that round's SDC and measured as above. It is the last round
+when every figure is covered with its allowance by that same SDC, setup at SS and hold at SS and FF;
+otherwise the figures give the next round's SDC. The release run's hand-off check is the final
+measurement, and it needs every least margin to be positive, not the full allowance.
+
+The first round took the budgets that the raised-budget trial had measured on its final top (section `A
+trial with raised budgets`_), each plus 40 ps and rounded up to 10 ps where that exceeded release 1.0's
+budget, with every ``-min`` at 0. Both levels were built from nothing with it. A first measurement of its
+routed top counted from the midpoint of each clock pin's early and late arrival and took hold at FF only.
+It gave a second round (``rsp_*`` 490 / -70, fill inputs 400 / -30, ``scan_in[1:7]`` -30 ps), whose build
+was stopped when the design review found both faults (``doc/design_review.rst``, rows B1 and B2). The same
+routed top, measured again with the corrected check, gave the third round's SDC. Setup figures are at SS,
+hold figures are the earliest outside delays, all in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 9 11 10 11 11 9 10
+
+   * - Group
+     - Dir
+     - Round 1
+     - Worst outside, SS
+     - Setup margin
+     - Earliest outside, FF
+     - Earliest outside, SS
+     - Round 3
+     - ``-min``, round 3
+   * - ``req_*``
+     - in
+     - 600
+     - 570.6
+     - 29.4
+     - 19.0
+     - 66.1
+     - 620
+     - -10
+   * - ``req_taken``
+     - out
+     - 550
+     - 460.3
+     - 89.7
+     - 23.8
+     - 40.0
+     - 550
+     - 0
+   * - ``rsp_*``
+     - out
+     - 460
+     - 457.2
+     - 2.8
+     - -56.4
+     - -67.9
+     - 500
+     - -90
+   * - ``miss_ready``
+     - in
+     - 480
+     - 420.1
+     - 59.9
+     - 48.1
+     - 123.8
+     - 480
+     - 0
+   * - ``miss_*``
+     - out
+     - 680
+     - 636.2
+     - 43.8
+     - 68.9
+     - 127.4
+     - 680
+     - 0
+   * - ``fill_*``
+     - in
+     - 390
+     - 365.4
+     - 24.6
+     - -18.0
+     - 37.0
+     - 410
+     - -40
+   * - ``fill_ready``
+     - out
+     - 170
+     - 111.4
+     - 58.6
+     - 33.4
+     - 14.3
+     - 170
+     - -10
+   * - ``cfg_ready``
+     - out
+     - 370
+     - 173.5
+     - 196.5
+     - 15.0
+     - 4.8
+     - 370
+     - -20
+   * - ``rst_n``
+     - in
+     - 480
+     - 359.3
+     - 120.7
+     - 48.1
+     - 116.9
+     - 480
+     - 0
+   * - ``scan_in[1:7]``
+     - in
+     - 600
+     - 409.9
+     - 190.1
+     - -11.1
+     - 46.4
+     - 600
+     - -40
+   * - ``scan_out[1:7]``
+     - out
+     - 720
+     - 623.9
+     - 96.1
+     - 42.8
+     - 92.0
+     - 720
+     - 0
+   * - ring inputs
+     - in
+     - 4000
+     - 453.7
+     - 3546.3
+     - 16.0
+     - 50.5
+     - 4000
+     - -10
+   * - ring outputs
+     - out
+     - 4000
+     - 638.5
+     - 3361.5
+     - 25.6
+     - 55.4
+     - 4000
+     - 0
+   * - ``scan_in[0]``
+     - in
+     - 4000
+     - 249.5
+     - 3750.5
+     - 18.2
+     - 47.0
+     - 4000
+     - -10
+   * - ``scan_out[0]``
+     - out
+     - 4000
+     - 2827.8
+     - 1172.2
+     - 27.0
+     - 34.4
+     - 4000
+     - 0
+
+Every setup margin of the first round was positive, ``rsp_*`` the thinnest at 2.8 ps. Its hold figures were
+negative for the returns of three placements (the north banks' registers in the north strip are clocked
+61 to 76 ps after the banks' mean arrival, and ``u_bank0`` read -12.5 ps at FF), for a fill data bit and a
+scan input of ``u_bank0``. The third round raised three budgets (``req_*`` by 20 ps, ``rsp_*`` by 40 ps, the
+fill inputs by 20 ps) and gave eight groups a negative ``-min``.
+
+The third round's bank does not close. A ``make signoff`` from an empty build folder in a clean clone of
+commit a4cab49, which carries that SDC, built the bank and was stopped in the top's detailed route. The bank's
+clock tree stage inserted 2,443 hold buffers (644 with the first round's budgets), and its final stage
+reports:
+
+.. code-block:: text
+
+   icache_bank  wns_ps -23.0  hold_wns_ps -19.9  cells 29330
+   setup  u_fill.g_slice[6].slice_data[31]/D  -23.0 ps   (fill input, budget 410 / -40 ps)
+          rsp_data[52]                        -15.3 ps   (return, budget 500 / -90 ps)
+          in_line[162]/D                      -15.0 ps   (request input, budget 620 / -10 ps)
+   hold   scan_in[2] to in_line[28]/SI        -19.9 ps   (scan input, -min -40 ps)
+
+The raised maximum and the lowered minimum close in on the same paths from both sides: the hold buffers that
+the ``-min`` asks for at FF are about twice as slow at SS, where the larger maximum leaves less room. The
+hold repair of the ECO stage stopped with 19.6 ps left on the scan input (RSZ-0064). The window that the top
+asks of the returns is set by its clock, not by its wires: the return registers in the north strip are
+clocked 61 to 76 ps after the banks' mean arrival. The next step is therefore the top's clock tree, which
+should clock the return registers with the banks, so that the returns need no ``-min`` of their own; the
+budgets are measured again on that top. Until then the bank's SDC keeps the first round's budgets, with
+which the bank signs off (29 checks, setup +15.2 ps at SS, hold +4.9 ps at FF) and every setup margin of the
+routed top is positive, and the hold side of the three groups above is covered by the top's own timing only.
+
 Check against the routed top
 ----------------------------
 
 ``make handoff`` measures the same delays again on the final databases of both levels
-(``scripts/bank_budgets.tcl`` with ``BUDGET_STAGE=final``). The top is timed at the slow corner with its
-built clock tree and the sign-off run's extracted parasitics, and reads the bank through the views that it
-was signed off with. Each budget is read from the bank's SDC as the tool holds it, so the table always shows
-the budget that the bank was timed against.
+(``scripts/bank_budgets.tcl`` with ``BUDGET_STAGE=final``). The top is timed with its built clock tree and
+the sign-off run's extracted parasitics of each corner, and reads the bank through the views that it was
+signed off with. Setup is timed at SS and hold at SS and at FF, each corner in a session of its own. Each
+budget is read from the bank's SDC as the tool holds it, so the table always shows the budget that the bank
+was timed against, and ``budgets.csv`` gives the setup and hold figures of each placement with their least
+margins.
 
 Both sides must count from the same point, the mean clock arrival at the bank's registers. In the top that
-point is the clock's arrival at the bank's ``clk`` pin plus the mean arrival inside the bank. The arrival at
-the pin is taken midway between its early and late values. The inside arrival is measured on the bank with
-its own SDC and no driving cell on its clock ports, as its timing views are written: 242.7 ps for ``clk``
-and 67.8 ps for ``ring_clk`` at the slow corner. For an input the outside delay is then the latest arrival
-at the bank pin less that point. For an output it is the cycle less the setup uncertainty, less the earliest
-required time at the pin, plus that point. The margin of a placement is the budget less its outside delay.
+point is the clock's arrival at the bank's clock pin, at the edge that the check uses (section `Budgets of
+release 1.1`_), plus the mean arrival inside the bank. The inside arrival is measured at the same corner on
+the bank with its own SDC and no driving cell on its clock ports, as its timing views are written, and the
+CSV's header gives it. For an input the setup figure is the latest arrival at the bank pin less that
+point. For an output it is the cycle less the setup uncertainty, less the earliest required time at the
+pin, plus that point. For hold, an input's figure is its earliest arrival less the point, and an output's
+is the point plus the hold uncertainty less the hold required time at the pin. A placement's setup margin is
+the budget less its figure, and its hold margin is its figure less the ``-min``.
+
+The worked example and release 1.0's figures below come from the earlier form of the check, which took
+the clock pin's arrival midway between early and late and had no hold side. Its inside arrival of ``clk``
+at SS was 242.7 ps on the bank of the worked example and 255.5 ps on release 1.0's bank.
 
 Worked example
 ~~~~~~~~~~~~~~

@@ -8,7 +8,10 @@ step, recomputed its budgets and reported only faults that they could show with 
 was then fixed as shown below, and *Getafe-IC specification* and *Getafe-IC interface* state the result.
 Rows R16 to R19 came from a second reading of the fixed plan, and R20 from the protocol model. Rows C1 to
 C10 came from a review of the first pass's layouts at both levels, and C11 from the bank's timing after
-global route. Later work that changes the architecture gets the same review and adds its rows here.
+global route. Rows B1 to B5 came from a review of release 1.1's port budgets (*Getafe-IC bank port
+budgets*, section Budgets of release 1.1), given only the requirements and that section with its
+measurements, which worked cases through all four placements at both corners. Later work that changes the
+architecture gets the same review and adds its rows here.
 
 The last column says whether the covering test or run has been made. Bench runs are named by their
 ``+test=`` argument.
@@ -301,3 +304,49 @@ The last column says whether the covering test or run has been made. Bench runs 
        ``runs/bank_closure.rst``: setup +22.8 ps at SS.
      - closed for the bank (SIGNOFF PASS, run J, the 6f8b5ea release run, the run of record and release 1.0); flat timing with
        the top passes in ``runs/top_eco_second_pass.rst``
+   * - B1
+     - ``u_bank2/rsp_data[426]`` at FF: the check took the bank's clock pin midway between its early and late
+       arrival (135.7 ps) but the top's required time already held the 10.3 ps credit for the shared clock
+       path, which belongs to the early launch. Counted from the early arrival the figure is about -54.7 ps,
+       not -47.8 ps, so the ``-min`` of -70 ps kept 15 ps of its 20 ps allowance, and ``cfg_ready`` lost its
+       ``-min`` of -10 ps.
+     - serious
+     - The clock pin's arrival is taken at the edge that each check uses: late where the bank launches for
+       setup or captures for hold, early otherwise (``scripts/bank_budgets.tcl``). Measured again: -56.4 ps
+       at FF.
+     - ``BUDGET_STAGE=route`` on the first round's routed top, and ``make handoff`` in the release run.
+     - check fixed; the third round's budgets that it gave are not met by the bank yet, open
+   * - B2
+     - Hold at SS was never measured, though sign-off checks hold there. The north banks' return figure is
+       mostly clock skew, which grows at SS: scaled from FF it misses the ``-min`` of -70 ps by 1.6 to 12 ps.
+     - critical
+     - The check measures hold at SS and FF, and each ``-min`` comes from the earlier of the two. Measured:
+       -67.9 ps at SS, so ``rsp_*`` takes -90 ps.
+     - same runs
+     - check fixed; the ``-min`` of -90 ps on the returns is not met by the bank yet, open
+   * - B3
+     - The section gave the inside mean arrival as 242.7 ps while the measurement's CSV counted from
+       260.3 ps, and the figures were attributed to the final database though they came from the routed
+       one. Either reading moved two groups' setup figures by 17.6 ps.
+     - serious
+     - The inside arrival is measured at each corner on the bank in use and printed in the CSV's header,
+       the documents give it from there, and ``BUDGET_STAGE=route`` names the routed database and its
+       parasitics in the CSV.
+     - the documents and the CSV of each measurement
+     - done
+   * - B4
+     - The second round's budgets were never measured on a top built with them, and the rounds had no rule
+       for which one is the last.
+     - serious
+     - A round is the last when a top built on that round's bank is covered by the same SDC at SS setup and
+       SS and FF hold, with every least margin positive in the release's hand-off check; otherwise its
+       figures give the next round.
+     - ``make handoff`` after the release run
+     - open
+   * - B5
+     - The text blamed only the north banks for negative return hold figures, but ``u_bank0`` read
+       -2.7 ps; it gave 60 ps for a skew of 52.7 ps and -47.8 for a difference of -47.9 ps.
+     - minor
+     - Text corrected with the corrected check's figures.
+     - the document
+     - done

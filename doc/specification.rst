@@ -86,72 +86,95 @@ after the external delay and the setup uncertainty is the budget inside the cach
 
 Each bank port is registered inside the bank. The first split gave each bank port 313 ps inside the bank
 and 600 ps outside it (313 + 600 + 30 = 943 ps). One set of budgets must hold for all four banks, so each
-group's budget outside the bank is now the worst delay that the top spends outside the bank over the four
-placements, plus 50 ps for the clock tree and 15% of that delay for routing, rounded up to 10 ps. The 50 ps
-covers a port register that sits up to 5% of the period from the mean clock arrival that the budgets count
-from. The delays were measured on the placed top at the slow corner with ideal clocks
-(``scripts/bank_budgets.tcl``).
+group's budget outside the bank covers the worst delay that the routed top spends outside the bank over the
+four placements, with the extracted wires of both levels, plus an allowance for the top's ECO passes. The
+minimum delays are budgets too, since a top register clocked after the bank's mean arrival needs the bank's
+output held back. *Getafe-IC bank port budgets* derives the figures and gives the rounds that set them.
+The table gives the budgets in force with the worst delay outside (setup, SS) and the earliest (hold, the
+earlier of SS and FF) that the routed top of a build with these budgets spends. Every ``-min`` is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 18 18
+   :widths: 30 10 15 14 14 17
 
    * - Bank ports
      - Direction
      - Worst outside
      - Budget outside
-     - Worst inside
+     - Inside at SS
+     - Earliest outside
    * - ``req_valid``, ``req_line``, ``req_slot``
      - in
-     - 464 ps
-     - 590 ps
-     - 196 ps
+     - 570.6 ps
+     - 600 ps
+     - 313 ps
+     - 19.0 ps
    * - ``req_taken``
      - out
-     - 430 ps
+     - 460.3 ps
      - 550 ps
-     - 292 ps
+     - 363 ps
+     - 23.8 ps
    * - ``rsp_*``
      - out
-     - 265 ps
-     - 360 ps
-     - 287 ps
+     - 457.2 ps
+     - 460 ps
+     - 453 ps
+     - -67.9 ps
    * - ``miss_ready``
      - in
-     - 320 ps
-     - 420 ps
-     - 133 ps
+     - 420.1 ps
+     - 480 ps
+     - 433 ps
+     - 48.1 ps
    * - ``miss_valid``, ``miss_line``, ``miss_entry``
      - out
-     - 505 ps
-     - 640 ps
-     - 215 ps
+     - 636.2 ps
+     - 680 ps
+     - 233 ps
+     - 68.9 ps
    * - ``fill_valid``, ``fill_entry``, ``fill_data``
      - in
-     - 237 ps
-     - 330 ps
-     - 210 ps
+     - 365.4 ps
+     - 390 ps
+     - 523 ps
+     - -18.0 ps
    * - ``fill_ready``
      - out
-     - 97 ps
+     - 111.4 ps
      - 170 ps
-     - 240 ps
+     - 743 ps
+     - 14.3 ps
    * - ``cfg_ready``
      - out
-     - 273 ps
+     - 173.5 ps
      - 370 ps
-     - 216 ps
+     - 543 ps
+     - 4.8 ps
    * - ``rst_n``
      - in
-     - 366 ps
+     - 359.3 ps
      - 480 ps
-     - 74 ps
+     - 433 ps
+     - 48.1 ps
+   * - ``scan_in[1:7]``
+     - in
+     - 409.9 ps
+     - 600 ps
+     - 313 ps
+     - -11.1 ps
+   * - ``scan_out[1:7]``
+     - out
+     - 623.9 ps
+     - 720 ps
+     - 193 ps
+     - 42.8 ps
 
 The ring ports keep 4.0 ns outside and 970 ps inside, because a hop from one ring node to the next also
-holds the sending node's own delay. The scan pins of chains 1 to 7 keep the first split of 600 ps until the
-top's chains are stitched, and chain 0 takes the ring's budget. The budgets are measured again on the
-first routed top, since the global route of an overflowing top stretched some outside delays by up to a
-factor of two.
+holds the sending node's own delay, and chain 0 takes the ring's budget. Three groups have an earliest
+outside delay below their ``-min`` of 0, so the bank's own hold check does not cover them there: the
+returns, whose registers in the north strip are clocked 61 to 76 ps after the banks' mean arrival, one
+fill data bit and one scan input. The top's own timing covers these paths.
 
 The data paths of each ring-to-core crossing carry a maximum delay of one core period (0.9434 ns) instead
 of a false path. The send and holding registers only change while the other side is not sampling them, so

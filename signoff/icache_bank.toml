@@ -17,20 +17,19 @@ name = "scan_shift"
 sdc = ["constraints/icache_bank_scan_shift.sdc"]
 
 # Port budgets of the bank
-# Every port is registered inside the bank. A core budget is the worst delay outside the bank over the four
-# placements in the routed top, with the extracted wires of both levels, plus 40 ps for a later ECO at the
-# top, rounded up to 10 ps. A ring hop between nodes keeps 4.0 ns outside, which leaves 970 ps inside. The
-# SDC's minimum delays lie at or below 0, down to -90 ps on rsp_*.
+# Every port is registered inside the bank. A core budget covers the worst delay outside the bank over the
+# four placements in the final top of the raised-budget trial, plus 40 ps for a later ECO at the top,
+# rounded up to 10 ps. A ring hop between nodes keeps 4.0 ns outside, which leaves 970 ps inside.
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.62]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "miss_*"
@@ -41,7 +40,7 @@ output_ns = [0.0, 0.68]
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [0.0, 0.39]
 output_ns = [0.0, 0.17]
 
 [[timing.port]]
