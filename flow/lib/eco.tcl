@@ -28,6 +28,7 @@ source $flow_lib/report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
+set extracted_violators [limit_violators 0.9]
 
 # A block may skip the repair (eco_repair 0): the routed database then passes on unchanged.
 file delete $build/reports/eco_detail_route_drc.rpt
@@ -132,7 +133,7 @@ if {[info exists max_wire_length]} {
     lappend design_args -max_wire_length $max_wire_length
 }
 repair_design {*}$design_args
-split_limit_violators eco_split 10
+split_limit_violators eco_split 10 $extracted_violators $pins_before
 
 # Setup is repaired by sizing and threshold swaps only. With buffering and cloning as well, the top's
 # repair stopped with GRT-0703 in its 63rd iteration, whatever max_passes said. The block's setup margin

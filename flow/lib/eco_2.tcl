@@ -26,6 +26,7 @@ source $flow_lib/report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
+set extracted_violators [limit_violators 0.9]
 
 # Settings of the pass (eco_2_slew_margin, eco_2_setup_margin) and any block objects that the route needs
 source $root/flow/$block/eco_2.tcl
@@ -50,7 +51,7 @@ read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 repair_design -slew_margin $eco_2_slew_margin
-split_limit_violators eco_2_split 10
+split_limit_violators eco_2_split 10 $extracted_violators $pins_before
 repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \
     -max_passes $repair_passes -verbose
 if {[catch {repair_hold -verbose} message]} {

@@ -25,6 +25,7 @@ source $flow_lib/report.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
+set extracted_violators [limit_violators 0.9]
 
 # The block's via keep-outs of the second pass (flow/BLOCK/eco_2.tcl) hold for this route too.
 source $root/flow/$block/eco_2.tcl
@@ -38,7 +39,7 @@ read_spef_corners $build/5_4_eco_2.spef
 read_constraints
 set_propagated_clock [all_clocks]
 repair_design
-split_limit_violators eco_3_split 10
+split_limit_violators eco_3_split 10 $extracted_violators $pins_before
 legalize_changed $places_before
 
 global_route -end_incremental -allow_congestion {*}[incremental_route_args] \

@@ -19,6 +19,12 @@ proc read_spef_corners {file} {
     }
 }
 
+# The timer's pin of a database pin. The database escapes the brackets of bus names (slice_word\[14\]),
+# while the timer's names carry them bare.
+proc sta_pin {iterm} {
+    return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
 # Cell pins over a fraction of the slew limit, or over their capacitance limit, at any corner, as pin and
 # net names. The slew limit is the kit's 320 ps on every pin (and the top's SDC), so for the check the design's
 # limit is lowered to the fraction and set back to 320 ps after it.
@@ -35,8 +41,11 @@ proc limit_violators {fraction} {
                 continue
             }
             set name [lindex $line 0]
-            set inst [[ord::get_db_block] findInst [file dirname $name]]
-            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
             if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
                 dict set found $name [[$iterm getNet] getName]
             }
@@ -47,19 +56,41 @@ proc limit_violators {fraction} {
 }
 
 # repair_design finds slew and capacitance misses on the parasitics that it is given, the extracted wires
-# included, but it places its repeaters by Steiner estimates. On the third pass of the release 1.0 budgets
-# trial it judged a 392 ps net repaired and inserted nothing there. Each net still over margin_fraction of
-# a limit after the repair is therefore split here: a repeater at the midpoint between the driver and the
-# loads that see the miss (all its loads, where the miss is at the driver) takes those loads.
-proc split_limit_violators {prefix margin_percent} {
+# included, but it places its repeaters by Steiner estimates, and a net that it touches is estimated again
+# from placement. On the third pass of the release 1.0 budgets trial it judged a 392 ps net repaired and
+# inserted nothing there. So the misses are listed on the extracted wires before the repair (extracted,
+# from limit_violators), and after it every listed net whose pins the repair left as they were, and every
+# net still over the fraction, is split: a repeater near the midpoint between the driver and the loads
+# that see the miss (all its loads, where the miss is at the driver) takes those loads. The midpoint is
+# moved along the line toward either end until it lies outside every hardened block, since the legalizer
+# would otherwise take the repeater up to half a block away.
+proc split_limit_violators {prefix margin_percent extracted pins_before} {
     global dont_use
     set fraction [expr {1.0 - $margin_percent / 100.0}]
     set violators [limit_violators $fraction]
+    set block [ord::get_db_block]
+    set kept 0
+    dict for {name net_name} $extracted {
+        if {[dict exists $violators $name]} {
+            continue
+        }
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [dict exists $pins_before $net_name] && [dict get $pins_before $net_name] eq [net_signature $net]} {
+            dict set violators $name $net_name
+            incr kept
+        }
+    }
     set by_net [dict create]
     dict for {name net_name} $violators {
         dict lappend by_net $net_name $name
     }
-    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks [$inst getBBox]
+        }
+    }
     set count 0
     dict for {net_name names} $by_net {
         set net [$block findNet $net_name]
@@ -74,8 +105,7 @@ proc split_limit_violators {prefix margin_percent} {
         }
         set loads {}
         foreach name $names {
-            set inst [$block findInst [file dirname $name]]
-            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+            set iterm [sta::sta_to_db_pin [get_pins $name]]
             if {$iterm ne "NULL" && [$iterm isInputSignal]} {
                 lappend loads $iterm
             }
@@ -94,36 +124,54 @@ proc split_limit_violators {prefix margin_percent} {
             incr load_x $x
             incr load_y $y
         }
-        set dbu [$block getDbUnitsPerMicron]
-        set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $dbu}]
-        set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $dbu}]
+        set load_x [expr {$load_x / double([llength $loads])}]
+        set load_y [expr {$load_y / double([llength $loads])}]
+        foreach fraction_along {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+            set x [expr {$driver_x + $fraction_along * ($load_x - $driver_x)}]
+            set y [expr {$driver_y + $fraction_along * ($load_y - $driver_y)}]
+            set inside 0
+            foreach box $blocks {
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                break
+            }
+        }
+        set x [expr {$x / $dbu}]
+        set y [expr {$y / $dbu}]
         if {![regexp {_ASAP7_75t_\w+$} [[[$driver getInst] getMaster] getName] suffix]} {
             set suffix _ASAP7_75t_R
         }
-        set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        set pins [lmap iterm $loads {sta_pin $iterm}]
         incr count
-        insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f$suffix] 0] -net [get_nets $net_name] -load_pins $pins \
+        insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f$suffix] 0] -net [get_nets [string map {\\ {}} $net_name]] -load_pins $pins \
             -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
         utl::info FLW 96 [format "net %s: repeater %s at (%.1f, %.1f) for %d loads" $net_name ${prefix}_$count $x $y [llength $loads]]
     }
-    utl::info FLW 97 "$count nets over [format %.0f [expr {100 * $fraction}]]% of a limit after the repair are split"
+    utl::info FLW 97 "$count nets over [format %.0f [expr {100 * $fraction}]]% of a limit are split, $kept of them left as they were by the repair"
     return $count
 }
 
 # Each net's pins, with their cells' masters and places, so that the nets that a repair touched can be
 # found afterwards
+proc net_signature {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return [lsort $items]
+}
+
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $items]
+        dict set pins [$net getName] [net_signature $net]
     }
     return $pins
 }
