@@ -228,9 +228,11 @@ drives the inputs with ``BUFx4_ASAP7_75t_R``, loads the outputs with 4 fF and li
      - 2.0 ns
      - The tester, in ``scan_shift``. The other ports also take 2.0 ns in that mode.
 
-Inside the macro the bank ports have budgets too (``doc/budgets.rst``). On the release databases three
-groups leave a negative margin in the worst placement, so the bank's own sign-off does not cover every
-placement. The top's sign-off and flat timing time those paths directly, and their results are below.
+Inside the macro the bank ports have budgets too (``doc/budgets.rst``). On release 1.0's databases three
+groups leave a negative setup margin in the worst placement, so the bank's own sign-off does not cover every
+placement there. The top's sign-off and flat timing time those paths directly, and their results are below.
+The budgets on the main branch cover the setup side of every placement on the routed top of their first
+build, but not yet the hold side of the returns, one fill input and one scan input.
 
 Timing results
 --------------
@@ -329,5 +331,5 @@ The release's margins are thin in two places: setup at SS from ``l2_req_ready`` 
 is +0.98 ps, and the worst slew is 319.0 ps at SS against 320 ps on
 ``u_return1/g_slice[16].slice_word[20]/D``, a return bit driven from the channel.
 
-The bank port budgets leave a negative margin in the worst placement for three groups
-(``doc/budgets.rst``).
+The bank port budgets leave a negative margin in the worst placement for three groups in release 1.0
+(``doc/budgets.rst``). Release 1.1, which is to close them, is not signed off yet.

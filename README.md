@@ -18,13 +18,33 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-Release 1.0 is signed off. One `make signoff` from an empty build folder in a clean clone of commit 441c176
-rebuilt both levels from the RTL to GDS, and `signoff run --release` then passed on both levels
-(`runs/release_1_0.rst`). The bank partition says SIGNOFF PASS with setup +22.8 ps at SS and hold +2.2 ps
-at FF. The top, built on that bank's views and finished by three ECO passes on its routed database, says
-SIGNOFF PASS with setup +0.98 ps at SS, hold +5.0 ps at FF, 0 router violations, shorts and opens, and no
-slew over the limit. Flat timing across both levels, the scan shift simulations of both levels, the
-four-state simulation and the target checks pass, and `make handoff` built every view.
+Release 1.0 is signed off, and it is rebuilt by checking out commit 441c176 and running `make signoff`
+there. That run, from an empty build folder in a clean clone, rebuilt both levels from the RTL to GDS, and
+`signoff run --release` then passed on both levels (`runs/release_1_0.rst`). The bank partition says SIGNOFF
+PASS with setup +22.8 ps at SS and hold +2.2 ps at FF. The top, built on that bank's views and finished by
+three ECO passes on its routed database, says SIGNOFF PASS with setup +0.98 ps at SS, hold +5.0 ps at FF,
+0 router violations, shorts and opens, and no slew over the limit. Flat timing across both levels, the
+scan shift simulations of both levels, the four-state simulation and the target checks pass, and `make
+handoff` built every view.
+
+Release 1.1 is in progress and not signed off. Since release 1.0 the main branch has changed the flow, not
+the RTL (`runs/release_1_1_rounds.rst`):
+
+- The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
+  check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
+  SDC carries the first round's budgets (`req_*` 600, `rsp_*` 460, `miss_ready` 480, miss outputs 680, fill
+  inputs 390 and `scan_out[1:7]` 720 ps), with which the bank signs off (29 checks, +15.2 ps at SS, +4.9 ps
+  at FF) and every setup margin of the routed top is positive. Their hold side is open.
+- The three ECO passes share one set of procedures, the first reads its SPEF into every corner, every pass
+  splits the nets that stay over 90% of the slew limit on the extracted wires, and the nets that
+  `scripts/route_hazards.py` lists are unrouted before each ECO route. No ECO route has stopped with
+  DRT-1231 since.
+- The top's ring leaves are balanced to the banks' ring registers, the first ECO pass leaves a copy of the
+  L2 request enable in the spine for `stage_valid` and sizes up the south banks' long return drivers, and
+  `join_block_clocks` is gone.
+
+The top has not been built to sign-off with these changes. On the first round's routed top the ECO passes
+end at -34.1 ps of setup at SS in the miss unit.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
@@ -103,11 +123,11 @@ Other targets:
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-gds` | the bank stage by stage; each stage reruns only when the content of its inputs changes |
 | `make bank-views` | the bank's abstract LEF and one Liberty view a corner, each written in a session of its own |
 | `make top-place`, `top-cts`, `top-route`, `top-gds` | the top stage by stage, on the bank's views |
-| `make bank-eco`, `top-eco` | repair on the routed database with extracted parasitics, then a detailed route again |
+| `make bank-eco`, `top-eco` | the first ECO pass: repair at SS, TT and FF on the routed database's extracted parasitics, then a detailed route of the changed nets |
 | `make top-eco-2` | the top's second ECO pass: repair at SS, TT and FF on the first pass's routed database and its extracted parasitics, then a detailed route again |
 | `make top-eco-3` | the top's third ECO pass: slew alone, where it is over the limit on the second pass's routed database, then a detailed route of the changed nets |
 | `make bank-trial-route`, `top-trial-route` | a global route of the placed level before its clock tree, to judge a floorplan |
-| `make handoff`, `handoff-check` | the hand-off views of both levels with a manifest, and a fresh session that reads and times them |
+| `make handoff`, `handoff-check` | the hand-off views of both levels with a manifest and the bank's budget table (setup at SS, hold at SS and FF), and a fresh session that reads and times them |
 | `make scan-sim-bank`, `scan-sim-top` | shifts a pattern through every scan chain of the final (or, with `SCAN_STAGE=3_place`, placed) netlist |
 | `make xprop` | the four-state simulation alone |
 
@@ -119,33 +139,24 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- Thin margins: `l2_req_ready` to `stage_valid` keeps +0.98 ps at SS, and the worst slew is 319.0 ps at
-  SS against 320 ps (`u_return1/g_slice[16].slice_word[20]/D`). The first ECO pass moves the request
-  enable's cone to the request registers at the west end of the north strip, and `stage_valid` in the
-  spine is then 114 um away. The south banks' return bits cross from the channel to the north strip
-  without a repeater.
-- The first ECO pass still reads its SPEF into the slow corner alone (the second pass and the final stage
-  read it into each corner), so its hold repair at FF works on placement estimates.
-- `flow/lib/eco.tcl` and `flow/lib/eco_route.tcl` keep their own copies of the net bookkeeping and the
-  route sessions that the second pass takes from `flow/lib/eco_procs.tcl` and `flow/lib/eco_2_route.tcl`.
-  Moving the first pass onto them, with the SPEF fix above, reruns that stage on both levels.
-- The top's ECO routes stopped with DRT-1231 three times in the release run (and in the run of record before it), about 16 min a session.
-  The cause is traced (`runs/top_eco_drt_1231.rst`): the first detailed route cuts a few wires on a worker
-  box's edge right on a flop's M2 pin, and a later route whose box edge falls there finds the pin without
-  an access point. `scripts/route_hazards.py` lists such pins (7 in the final top). Unrouting the listed
-  nets before each ECO route was not yet put into the ECO scripts.
-- The 12 ps of extra hold uncertainty at the top's return registers cost 2,757 hold cells in the tree
-  stage. The tree should join each bank's clock pin so that the bank's returns and the top's return
-  registers are clocked together, which the current search trades against the fill inputs' hold.
-- Port budgets: on the release databases three groups leave a negative margin in the worst of the four
-  placements (`rsp_*` outputs -51.8 ps, scan outputs -79.0 ps, `miss_*` inputs -11.3 ps;
-  `doc/budgets.rst`), so the bank's SDC budgets do not yet cover every placement. A build from nothing with
-  those budgets and the fill inputs' raised to cover release 1.0's routed top (440, 700, 460 and 350 ps) gave
-  every group a positive margin and a bank that signs off, but its top failed sign-off on two slews that the
-  third ECO pass judged on placement estimates and left as they were (392.3 and 329.0 ps at SS), and flat
-  timing missed hold at FF by 1.3 ps at the ring outputs (`runs/bank_budgets_raised.rst`). The change was
-  not taken; it needs those two fixes and another build.
-- `flow/lib/clock.tcl` still holds `join_block_clocks`, which the top's drawn tree no longer calls.
+- Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
+  since release 1.0 (`runs/release_1_1_rounds.rst`).
+- Bank port budgets, hold side: on the first round's routed top the returns need the bank to hold them
+  until 98 ps after its mean clock arrival at SS (earliest outside delay -67.9 ps), one fill data bit and
+  one scan input less. A third round of budgets that covers this (`rsp_*` 500 / -90 ps, fill inputs
+  410 / -40 ps and five more) leaves the bank's flow at -23.0 ps setup and -19.9 ps hold, so the SDC keeps
+  the first round's budgets with every `-min` at 0 (`doc/budgets.rst`, section Rounds). The returns' window
+  is set by the top's clock: its return registers in the north strip are clocked 61 to 76 ps after the
+  banks' registers. The same clock offset costs the top about 2,700 hold cells in its tree stage (2,757 in
+  release 1.0, with 12 ps of extra hold uncertainty at the return registers). The tree should clock the
+  return registers with the banks, and the budgets should then be measured again.
+- Top setup after the ECO passes: on the first round's routed top the passes end at -34.1 ps at SS, from
+  `u_miss_unit/queue_head[2]` to `stage_addr[23]`. The second pass's `repair_design` put a second BUFx16f
+  on a 41-load select on placement estimates, and routed it carries 84 ps of wire delay; the passes' setup
+  repair only sizes cells.
+- The two thin margins of release 1.0 (`l2_req_ready` to `stage_valid` +0.98 ps, worst slew 319.0 ps) have
+  their fixes in the first ECO pass, but no top with them has reached sign-off, so what each margin became
+  is not yet known. Flat timing with the rebalanced ring tree has not run either.
 - Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
   SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
   reset, which lasts one cycle inside a reset of at least 32 cycles, while everything it drives is still in
