@@ -499,3 +499,33 @@ in the first column.
      - 0
      - 107,289 die
      - 37,401
+   * - release_1_1_rounds (bank, first round's budgets, built by make in the working build folder)
+     - bank
+     - GDS and sign-off: SIGNOFF PASS, 29 checks
+     - +15.2 (sign-off, SS)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 27,600
+   * - release_1_1_rounds (top on that bank, ECO passes by hand in a scratch folder)
+     - top
+     - third ECO pass and final stage; no sign-off
+     - -34.1 (flow, SS)
+     - -163.9
+     - +5.7 (FF)
+     - 0
+     - 1 after the third pass's route
+     - 107,289 die
+     - 37,631
+   * - release_1_1_rounds (bank, third round's budgets, clean clone of a4cab49; stopped in the top's route)
+     - bank
+     - GDS and sign-off: SIGNOFF FAIL on slack (-23.2 ps SS, hold -19.9 ps FF) and 7 slews (339 ps)
+     - -23.2 (sign-off, SS)
+     - -187.7
+     - -19.9 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 29,330

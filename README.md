@@ -154,9 +154,15 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   `u_miss_unit/queue_head[2]` to `stage_addr[23]`. The second pass's `repair_design` put a second BUFx16f
   on a 41-load select on placement estimates, and routed it carries 84 ps of wire delay; the passes' setup
   repair only sizes cells.
+- Slew after the ECO passes: a net split on the extracted wires can leave its new repeater's input over the
+  limit (328.9 ps at the first round's top, up to 339.0 ps in the third round's bank, where hold cells
+  drive long nets). The split must size the driver or move the repeater toward it.
+- Ring outputs: the rebalanced ring tree still clocks the top's ring output registers 72 ps before the flat
+  reference at FF. Flat timing passes hold there (+10.0 ps on the first round's top), but through a 40 ps
+  hold cell, not the clock.
 - The two thin margins of release 1.0 (`l2_req_ready` to `stage_valid` +0.98 ps, worst slew 319.0 ps) have
   their fixes in the first ECO pass, but no top with them has reached sign-off, so what each margin became
-  is not yet known. Flat timing with the rebalanced ring tree has not run either.
+  is not yet known.
 - Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
   SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
   reset, which lasts one cycle inside a reset of at least 32 cycles, while everything it drives is still in
