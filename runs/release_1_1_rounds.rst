@@ -99,10 +99,12 @@ over 288 ps, among them that one; its results are below.
    max slew                eco_3_split_122677/A  320.00  328.88  -8.88 (VIOLATED)
 
 The return bit's slew is gone, but the repeater that took its load now sees 328.9 ps at its own input: the
-driver's half of the span is still too much for the driver. The bank of the third round, split by the
-earlier form of the procedure, shows the same at 7 pins (``eco_split_110004/A`` 339.0 ps, below), where hold
-cells drive long nets. A split must also check the driver's side, by sizing the driver or by moving the
-repeater toward it; that is not done yet.
+driver's half of the span was still too much for the driver. The bank of the third round, split by the
+earlier form of the procedure, shows the same at 7 pins (``eco_split_110004/A`` 339.0 ps, below), where
+hold cells drive long nets. The split now turns a plain buffer that drives such a net into a BUFx12f, and
+with any other driver it puts the repeater a third of the way from it. Run once more on the second pass's
+database, the third pass split the same 17 nets, routed in 19 min with one violation left, and the final
+stage reported no pin over the slew or capacitance limit (setup -34.1 ps and hold +5.7 ps as before).
 
 Flat timing of this top with the first round's bank (``scripts/flat_timing.py``, ``func`` mode; the top's
 parasitics are the flow's own extraction, read into both corners, and the bank's are its sign-off run's)::
@@ -149,7 +151,7 @@ The bank's SDC keeps the first round's budgets, which the bank signs off with. O
   ``-min`` that covers this makes the bank miss setup. The top's clock tree should clock the return
   registers with the banks first.
 * The top's setup after the ECO passes (-34.1 ps in the miss unit on the first round's top).
-* The split repeaters' own inputs (328.9 ps at the top, up to 339.0 ps in the third round's bank).
+* The one router violation that the third pass's route leaves at the top.
 * The ring outputs' hold at FF rests on a hold cell, not on the clock.
 * The top's sign-off was not run on these builds, and flat timing only on the first round's top with the
   flow's parasitics.

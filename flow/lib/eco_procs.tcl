@@ -61,9 +61,9 @@ proc limit_violators {fraction} {
 # inserted nothing there. So the misses are listed on the extracted wires before the repair (extracted,
 # from limit_violators), and after it every listed net whose pins the repair left as they were, and every
 # net still over the fraction, is split: a repeater near the midpoint between the driver and the loads
-# that see the miss (all its loads, where the miss is at the driver) takes those loads. The midpoint is
-# moved along the line toward either end until it lies outside every hardened block, since the legalizer
-# would otherwise take the repeater up to half a block away.
+# that see the miss (all its loads, where the miss is at the driver) takes those loads. The point is
+# moved along the line toward either end until it lies outside every hardened block and macro, since the
+# legalizer would otherwise take the repeater up to half a block away.
 proc split_limit_violators {prefix margin_percent extracted pins_before} {
     global dont_use
     set fraction [expr {1.0 - $margin_percent / 100.0}]
@@ -126,7 +126,25 @@ proc split_limit_violators {prefix margin_percent extracted pins_before} {
         }
         set load_x [expr {$load_x / double([llength $loads])}]
         set load_y [expr {$load_y / double([llength $loads])}]
-        foreach fraction_along {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+
+        # The driver keeps the span up to the repeater. A plain buffer becomes a BUFx12f and the repeater
+        # stands at the midpoint; any other driver (a hold cell or a gate) keeps its size and the repeater
+        # stands a third of the way from it. With the repeater at the midpoint of a weak driver's net, the
+        # first round's top read 328.9 ps at the repeater's own input.
+        set driver_inst [$driver getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_\w+$} $driver_master suffix]} {
+            set suffix _ASAP7_75t_R
+        }
+        set start 0.33
+        if {[regexp {^BUFx(\d+)f?_} $driver_master -> size]} {
+            set start 0.5
+            if {$size < 12} {
+                $driver_inst swapMaster [[ord::get_db] findMaster BUFx12f$suffix]
+            }
+        }
+        foreach step {0.0 -0.1 0.1 -0.2 0.2 -0.3 0.3 0.4} {
+            set fraction_along [expr {min(0.95, max(0.05, $start + $step))}]
             set x [expr {$driver_x + $fraction_along * ($load_x - $driver_x)}]
             set y [expr {$driver_y + $fraction_along * ($load_y - $driver_y)}]
             set inside 0
@@ -141,9 +159,6 @@ proc split_limit_violators {prefix margin_percent extracted pins_before} {
         }
         set x [expr {$x / $dbu}]
         set y [expr {$y / $dbu}]
-        if {![regexp {_ASAP7_75t_\w+$} [[[$driver getInst] getMaster] getName] suffix]} {
-            set suffix _ASAP7_75t_R
-        }
         set pins [lmap iterm $loads {sta_pin $iterm}]
         incr count
         insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f$suffix] 0] -net [get_nets [string map {\\ {}} $net_name]] -load_pins $pins \

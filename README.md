@@ -105,7 +105,8 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 (unconstrained endpoints, SDC patterns that match nothing, macro legality, supply pins, floorplan and scan
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
-12 min 48 s at commit d6e59d2 (release 1.0), and 9 min 54 s at commit a83d02a on a newer build machine.
+12 min 48 s at commit d6e59d2 (release 1.0), 9 min 54 s at commit a83d02a on a newer build machine, and
+11 min 21 s at commit 8f74fd4 beside an ECO route at low priority.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
@@ -154,9 +155,8 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   `u_miss_unit/queue_head[2]` to `stage_addr[23]`. The second pass's `repair_design` put a second BUFx16f
   on a 41-load select on placement estimates, and routed it carries 84 ps of wire delay; the passes' setup
   repair only sizes cells.
-- Slew after the ECO passes: a net split on the extracted wires can leave its new repeater's input over the
-  limit (328.9 ps at the first round's top, up to 339.0 ps in the third round's bank, where hold cells
-  drive long nets). The split must size the driver or move the repeater toward it.
+- The top's third ECO pass leaves one router violation, and its final stage then reports no slew over the
+  limit; sign-off has not judged either.
 - Ring outputs: the rebalanced ring tree still clocks the top's ring output registers 72 ps before the flat
   reference at FF. Flat timing passes hold there (+10.0 ps on the first round's top), but through a 40 ps
   hold cell, not the clock.
