@@ -72,8 +72,9 @@ at 457.2 ps, so the budget became 457.2 + 40 = 497.2, rounded up to 500 ps. The 
 The bank's own check only holds an output until its mean arrival plus the uncertainty less its ``-min``,
 while the return register, clocked 61 ps (FF) and 76 ps (SS) after the bank's mean arrival, needs it
 longer. The ``-min`` of ``rsp_*`` became -67.9 - 20 = -87.9, rounded down to -90 ps: the bank must keep its
-returns stable until 98 ps after its mean clock arrival. The bank's own views give 229.8 ps at FF and
-383.8 ps at SS from its clock pin to that output, so the bank met this before the budget asked for it.
+returns stable until 98 ps after its mean clock arrival, at 392.1 ps at FF and 554.5 ps at SS in this
+placement. The first round's bank changes that output 229.8 ps (FF) and 383.8 ps (SS) after its clock pin,
+at 356.9 and 580.0 ps, so at FF its hold repair must add 35.2 ps to the return.
 
 Rounds
 ~~~~~~
