@@ -34,7 +34,9 @@ the RTL (`runs/release_1_1_rounds.rst`):
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
   SDC carries the first round's budgets (`req_*` 600, `rsp_*` 460, `miss_ready` 480, miss outputs 680, fill
   inputs 390 and `scan_out[1:7]` 720 ps), with which the bank signs off (29 checks, +15.2 ps at SS, +4.9 ps
-  at FF) and every setup margin of the routed top is positive. Their hold side is open.
+  at FF; `signoff run` on the first round's bank, built by make on the scripts of commit 8400f79 with the
+  budgets that commit 2ed2b5d carries) and every setup margin of that build's routed top is positive. Their
+  hold side is open.
 - The three ECO passes share one set of procedures, the first reads its SPEF into every corner, every pass
   splits the nets that stay over 90% of the slew limit on the extracted wires, and the nets that
   `scripts/route_hazards.py` lists are unrouted before each ECO route. No ECO route has stopped with
@@ -44,7 +46,9 @@ the RTL (`runs/release_1_1_rounds.rst`):
   `join_block_clocks` is gone.
 
 The top has not been built to sign-off with these changes. On the first round's routed top the ECO passes
-end at -34.1 ps of setup at SS in the miss unit.
+(the scripts of commit 612b3e6, run by hand) end at -34.1 ps of setup at SS in the miss unit. The misses
+that a `make signoff` of the main branch is expected to show stand in `signoff/pending` with their figures
+and runs; all figures of this paragraph and of the Open list come from `runs/release_1_1_rounds.rst`.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
