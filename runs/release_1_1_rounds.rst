@@ -138,6 +138,11 @@ the build was stopped in the top's detailed route (top: tree -53.2 ps, global ro
     fail hold/func/FF: -0.019946 ns, scan_in[2] to in_line[28]$_DFF_P_/SI; 10 of 8674 endpoints miss
     fail slew/func/SS: 7 pins over; worst eco_split_110004/A 0.339 ns (at most 0.32)
 
+.. image:: images/bank_release_1_1_round3.png
+   :width: 480
+
+The third round's routed bank, drawn from its final database the same way.
+
 A second round (commit 34afeab) was started the same way at 18:45 and stopped in the top's placement when
 the design review found the budget check's faults (``doc/design_review.rst``, rows B1 to B5).
 
@@ -159,7 +164,8 @@ The bank's SDC keeps the first round's budgets, which the bank signs off with. O
 .. image:: images/top_release_1_1_round1.png
    :width: 480
 
-The first round's top after the third pass (banks blue, M5 red, M6 orange), and its bank:
+The first round's top after the third pass as run again with the driver sizing (banks blue, M5 red, M6
+orange), and its bank:
 
 .. image:: images/bank_release_1_1_round1.png
    :width: 480
