@@ -529,3 +529,13 @@ in the first column.
      - 0
      - 20,594 die
      - 29,330
+   * - release_1_1_rounds (both levels, second round's budgets, clean clone of 34afeab; stopped)
+     - bank and top
+     - stopped in the top's placement after the design review's rows B1 and B2; the bank's figures were not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 20,594 die
+     - not kept
