@@ -346,20 +346,6 @@ proc mean_arrival {net} {
     return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}] [llength $pins]]
 }
 
-# Buffers of a delay line that bring late_slow late_fast closest, at a buffer's delay of step_slow step_fast
-proc delay_count {late_slow late_fast step_slow step_fast} {
-    set best 0
-    set best_cost inf
-    for {set count 0} {$count <= 40} {incr count} {
-        set cost [expr {abs($late_slow - $count * $step_slow) + abs($late_fast - $count * $step_fast)}]
-        if {$cost < $best_cost} {
-            set best $count
-            set best_cost $cost
-        }
-    }
-    return $best
-}
-
 # The constraints are read again as for the built tree, so that the bank pins lose the latency that stands
 # in for the tree before it is built and the port budgets count from the registers' mean arrival.
 estimate_parasitics -placement
@@ -582,11 +568,22 @@ foreach interface $interfaces {
     lappend ranked [list [negative_slack [lindex $interface 5]] $interface]
 }
 
+# Lengths are tried nearest the balanced ones first, and another is taken only for a gain of more than 1 ps
+# of negative slack, so that a bank keeps its registers on the top's mean unless its pins gain by leaving
+# it. Tried from the shortest, equal sums went to the shortest line.
+proc nearest_first {low high centre} {
+    set values {}
+    for {set value $low} {$value <= $high} {incr value} {
+        lappend values [list [expr {abs($value - $centre)}] $value]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $values]] {lindex $entry 1}]
+}
+
 foreach entry [lsort -real -index 0 $ranked] {
     lassign [lindex $entry 1] name bank_input bank_first fill_input fill_first pins
     set best [list $middle $fill_base]
     set best_slack -inf
-    for {set fill [expr {$fill_input eq "" ? 0 : $fill_range}]} {$fill >= 0} {incr fill -1} {
+    foreach fill [nearest_first 0 [expr {$fill_input eq "" ? 0 : $fill_range}] $fill_base] {
         if {$fill_input ne ""} {
             $fill_input disconnect
             $fill_input connect [line_net clkbuf_fill_${name}_line $fill $fill_first]
@@ -596,12 +593,12 @@ foreach entry [lsort -real -index 0 $ranked] {
                 continue
             }
         }
-        for {set count 0} {$count <= $bank_range} {incr count} {
+        foreach count [nearest_first 0 $bank_range $middle] {
             $bank_input disconnect
             $bank_input connect [line_net clkbuf_${name}_delay $count $bank_first]
             estimate_parasitics -placement
             set slack [negative_slack $pins]
-            if {$slack > $best_slack} {
+            if {$slack > $best_slack + 1.0} {
                 set best [list $count $fill]
                 set best_slack $slack
             }
@@ -653,9 +650,11 @@ if {$lines} {
 
 # Ring clock
 # The ring's registers sit in the top node in the spine, with the ring outputs by the west edge, and the
-# bank ring pins on the spine's edges. A trunk runs from the pin along the north strip and down the spine,
-# with a buffer at most every 50 um, and each leaf and bank pin hangs on the nearest trunk buffer. The
-# ring's port registers may lie 250 ps from its mean.
+# bank ring pins on the spine's edges. A trunk runs from the pin east along the channel to the spine, and
+# from there up and down the spine, with a buffer at most every 50 um, and each leaf and bank pin hangs on
+# the nearest trunk buffer. The ring's port registers may lie 250 ps from its mean. A trunk drawn straight
+# from the pin to the north strip crossed bank 2, and the legalizer moved its buffers there up to 50 um
+# off their line after the ring had been balanced.
 set ring_net [$block findNet ring_clk]
 set ring_registers {}
 set ring_pins {}
@@ -672,24 +671,39 @@ foreach iterm [$ring_net getITerms] {
 set ring_leaves [leaf_buffers $ring_net $ring_registers ring_clk]
 set ring_loads [lmap leaf $ring_leaves {$leaf findITerm A}]
 lappend ring_loads {*}$ring_pins
-set lowest [tcl::mathfunc::min {*}[lmap iterm $ring_loads {lindex [pin_point $iterm] 1}]]
+set load_ys [lmap iterm $ring_loads {lindex [pin_point $iterm] 1}]
+set lowest [tcl::mathfunc::min {*}$load_ys]
+set highest [tcl::mathfunc::max {*}$load_ys]
 set ring_pin [lindex [[$block findBTerm ring_clk] getBPins] 0]
 set ring_box [$ring_pin getBBox]
 set ring_x [expr {max([microns [$ring_box xMax]], $core_left)}]
 set ring_y [microns [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]]
-set waypoints [list $ring_x $ring_y $spine_x $north_y $spine_x $lowest]
 set ring_trunk [list [tree_buffer clkbuf_ring_0 $trunk_buffer $ring_x $ring_y $ring_net]]
-set previous [lindex $ring_trunk 0]
-foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set steps [expr {int(ceil($length / 50.0))}]
+
+# Buffers from x0 y0 to x1 y1, fed from the trunk buffer first. Returns the last.
+proc trunk_line {first x0 y0 x1 y1} {
+    global ring_trunk clock_buffer
+    set previous $first
+    set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 50.0))}]
     for {set step 1} {$step <= $steps} {incr step} {
         set fraction [expr {double($step) / $steps}]
         set previous [tree_buffer clkbuf_ring_[llength $ring_trunk] $clock_buffer \
             [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] [output_net $previous]]
         lappend ring_trunk $previous
     }
+    return $previous
 }
+
+set junction [trunk_line [lindex $ring_trunk 0] $ring_x $channel_y $spine_x $channel_y]
+if {$highest > $channel_y} {
+    trunk_line $junction $spine_x $channel_y $spine_x $highest
+}
+if {$lowest < $channel_y} {
+    trunk_line $junction $spine_x $channel_y $spine_x $lowest
+}
+
+# The trunk and the leaves are legalized before the ring is balanced on their places.
+detailed_placement
 foreach iterm $ring_loads {
     lassign [pin_point $iterm] x y
     set nearest ""

@@ -60,18 +60,20 @@ set max_displacement {90 70}
 # Global route
 set route_layer_adjustment 0.25
 
-# Mean insertion delay of the bank's own clock tree, from its timing view of one corner (the middle of the
-# view's min and max clock tree paths on the clock pin, in ps; clk at the slow view unless named). The
-# top's SDC gives clk's to the bank clock pins as negative latency before the top's tree is built.
+# Mean clock arrival at the bank's registers behind its clock pin at one corner, in ps (clk unless named),
+# as the bank's view step writes it beside the Liberty view. The bank's port budgets count from it. The
+# top's SDC gives clk's to the bank clock pins as negative latency before the top's tree is built, and the
+# tree brings the top's registers to it.
 proc flow_bank_insertion {{corner SS} {clock clk}} {
     global root
-    set view [open [block_lib $root icache_bank $corner] r]
-    set text [read $view]
-    close $view
-    set pattern {pin\("CLOCK"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    set found [regexp [string map [list CLOCK $clock] $pattern] $text -> early late]
-    if {!$found} {
-        error "no clock tree paths on $clock in the bank's $corner view"
+    set path [file rootname [block_lib $root icache_bank $corner]]_clocks.txt
+    set channel [open $path r]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach line $lines {
+        if {[lindex $line 0] eq $clock} {
+            return [lindex $line 1]
+        }
     }
-    return [expr {($early + $late) / 2.0}]
+    error "no mean clock arrival of $clock in $path"
 }

@@ -40,3 +40,14 @@ if {$routed} {
 
 set view_file [block_lib $root $design $view]
 write_timing_model -library_name [file rootname [file tail $view_file]] -cell_name $design $view_file
+
+# Mean clock arrival at the registers
+# The view's clock tree paths give the earliest and the latest clock pin, and the SRAMs, joined a few levels
+# above the leaves, are the earliest: their midpoint lies well before the registers' mean, from which the
+# port budgets count. The level above balances its own registers to this figure (ps).
+set clock_file [open [file rootname $view_file]_clocks.txt w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $clock_file [format "%s %.1f" $name [mean_clock_arrival $name]]
+}
+close $clock_file

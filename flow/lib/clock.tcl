@@ -154,3 +154,17 @@ proc balance_register_tree {clock_net buffer_cell} {
             -buffer_name ${root_name}_balance_$count
     }
 }
+
+# Buffers of a delay line that bring late_slow late_fast closest, at a buffer's delay of step_slow step_fast
+proc delay_count {late_slow late_fast step_slow step_fast} {
+    set best 0
+    set best_cost inf
+    for {set count 0} {$count <= 40} {incr count} {
+        set cost [expr {abs($late_slow - $count * $step_slow) + abs($late_fast - $count * $step_fast)}]
+        if {$cost < $best_cost} {
+            set best $count
+            set best_cost $cost
+        }
+    }
+    return $best
+}
