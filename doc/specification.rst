@@ -603,8 +603,11 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters the top on the west edge and is buffered to the centre of the spine. From there it drives
-the four bank clock pins, which all face the spine, and the two strips. The top's registers on bank
-interfaces are balanced against the insertion delay inside each bank, taken from the bank's timing view.
+the four bank clock pins, which all face the spine, and the two strips. The top's registers are balanced
+against the mean clock arrival at each bank's registers, which is also the point that the bank's port
+budgets count from. The bank's flow writes that mean beside each timing view, because the view itself
+gives only the earliest and latest clock pin, and the SRAMs, clocked a few levels ahead, make their
+midpoint 61 ps (SS) and 37 ps (FF) earlier than the registers' mean.
 Clock gates are the kit's ICG behind a wrapper (``icache_clock_gate``) with their test enable tied to
 ``scan_en``. A gate clocks at most 64 registers in the bank and 32 at the top: the return and fill
 registers of the bank have one gate per 64-bit slice, and the top's return and fill registers one per
@@ -621,11 +624,17 @@ a buffer of its own (an SRAM clock pin is 25 fF), two levels (bank) or three lev
 leaf. They are thus clocked ahead of the registers that feed them, which leaves the 50 ps hold of the kit's
 SRAM models to the wires instead of hundreds of hold buffers, and gives the SRAM read paths the same time.
 
-Each bank clock pin also joins after the build, at the top tree's buffer from which the bank's own mean
-insertion delay (from its slow and fast views) brings the bank's registers nearest the mean arrival of
-the top's registers at both corners, behind a buffer of its own (the pin is 20 fF). Hold that is left, at
-the top mostly from the banks' return data into the return registers and from the fetch inputs, is
-repaired with the kit's hold buffers.
+Each bank clock pin also joins after the build, behind a buffer of its own (the pin is 20 fF) and a line
+of delay buffers whose length brings the bank's registers nearest the mean arrival of the top's registers
+at both corners. A bank leaves that length only where it gains more than 1 ps of negative slack at its
+pins. The tree is built on placement estimates, so the top's first ECO pass compares each bank's
+registers with the top's mean again on the extracted wires and adds delay buffers in front of a bank
+that runs ahead. Hold that is left, at the top mostly from the banks' return data into the return
+registers and from the fetch inputs, is repaired with the kit's hold buffers.
+
+The ring clock runs from its pin east along the channel to the spine and from there up and down the
+spine, with a buffer at most every 50 um. Each ring leaf takes the delay line that brings its registers
+to the mean of the banks' ring registers.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -44,6 +44,62 @@ dict for {name entry} $strong_drivers {
 }
 utl::info FLW 101 "[dict size $strong_drivers] buffers that drive return registers over 100 um become BUFx6f"
 
+# Bank clocks on the top's mean
+# The tree is balanced on placement estimates, while the port budgets count from the banks' mean register
+# arrival. On the extracted wires each bank's registers are compared with the mean of the top's registers
+# at SS (late) and FF (early), the bank's mean taken with the SDC's derates of 1.05 and 0.95, and a bank
+# that runs ahead of it gets the delay buffers that bring it closest, in front of its pin buffer
+# (clkbuf_u_bankN).
+source $flow_lib/clock.tcl
+set top_slow 0.0
+set top_fast 0.0
+set top_count 0
+foreach pin [all_registers -clock_pins -clock clk] {
+    set cell [[$pin instance] cell]
+    if {$cell eq "NULL" || [string match icache_bank* [$cell name]] || [string match fake* [$cell name]]} {
+        continue
+    }
+    set top_slow [expr {$top_slow + [get_property $pin arrival_max_rise]}]
+    set top_fast [expr {$top_fast + [get_property $pin arrival_min_rise]}]
+    incr top_count
+}
+set top_slow [expr {$top_slow / $top_count}]
+set top_fast [expr {$top_fast / $top_count}]
+
+set delay_inst [$eco_block findInst clkbuf_u_bank0_delay_1]
+if {$delay_inst eq "NULL"} {
+    utl::error FLW 107 "no delay buffer clkbuf_u_bank0_delay_1 to measure a step on"
+}
+set delay_master [[$delay_inst getMaster] getName]
+set step_slow [expr {[get_property [get_pins clkbuf_u_bank0_delay_1/Y] arrival_max_rise]
+    - [get_property [get_pins clkbuf_u_bank0_delay_1/A] arrival_max_rise]}]
+set step_fast [expr {[get_property [get_pins clkbuf_u_bank0_delay_1/Y] arrival_min_rise]
+    - [get_property [get_pins clkbuf_u_bank0_delay_1/A] arrival_min_rise]}]
+
+set bank_clock_buffers 0
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set clock_pin [get_pins $bank/clk]
+    set bank_slow [expr {[get_property $clock_pin arrival_max_rise] + 1.05 * [flow_bank_insertion SS]}]
+    set bank_fast [expr {[get_property $clock_pin arrival_min_rise] + 0.95 * [flow_bank_insertion FF]}]
+    set count [delay_count [expr {$top_slow - $bank_slow}] [expr {$top_fast - $bank_fast}] $step_slow $step_fast]
+    utl::info FLW 106 [format "%s registers at %.1f / %.1f ps, the top's at %.1f / %.1f ps: %d delay buffers of %.1f / %.1f ps" \
+        $bank $bank_slow $bank_fast $top_slow $top_fast $count $step_slow $step_fast]
+    lassign [[$eco_block findInst clkbuf_$bank] getLocation] x y
+    for {set step 1} {$step <= $count} {incr step} {
+        set buffer_name [clock_buffer_name clkbuf_${bank}_eco_delay_$step]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_master] 0] -load_pins [get_pins clkbuf_$bank/A] \
+            -location [list [expr {double($x) / $dbu + $step}] [expr {double($y) / $dbu}]] \
+            -buffer_name $buffer_name -net_name clknet_${bank}_eco_delay_$step
+        incr bank_clock_buffers
+    }
+}
+foreach net [$eco_block getNets] {
+    if {[string match clknet_u_bank*_eco_delay_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+utl::info FLW 108 "$bank_clock_buffers delay buffers added in front of the bank clock pins"
+
 # The request registers sit at the west end of the north strip by their pins, while the placement region
 # of the miss path kept the gate that computes their enable from l2_req_ready, its buffers and the
 # registers' input muxes in the spine. l2_req_ready thus ran 170 um east and its result 130 um back, and

@@ -132,6 +132,7 @@ if {[info exists eco_slew_margin]} {
 if {[info exists max_wire_length]} {
     lappend design_args -max_wire_length $max_wire_length
 }
+split_slow_nets eco_setup 30.0 8
 repair_design {*}$design_args
 split_limit_violators eco_split 10 $extracted_violators $pins_before
 

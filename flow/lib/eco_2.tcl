@@ -50,6 +50,7 @@ estimate_parasitics -placement
 read_spef_corners $build/5_3_eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
+split_slow_nets eco_2_setup 30.0 8
 repair_design -slew_margin $eco_2_slew_margin
 split_limit_violators eco_2_split 10 $extracted_violators $pins_before
 repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin $eco_2_setup_margin -repair_tns 100 \

@@ -1,8 +1,8 @@
 # Third ECO pass: slew alone, on the second pass's routed database. The second pass's route can lengthen
 # a net that no repair touched (at the top a return bit of bank 0 went from 14.9 to 30.3 fF and 359 ps of
 # slew), so only what is over the limit on the extracted wires is repaired here, and nothing else moves.
-# Setup and hold are not repaired: each resized cell's nets are routed again, and on the top such routes
-# moved the 114 um span into stage_valid by up to 18 ps.
+# Setup and hold are not repaired by sizing: each resized cell's nets are routed again, and on the top such
+# routes moved the 114 um span into stage_valid by up to 18 ps. Long nets on failing paths are split.
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
@@ -38,6 +38,7 @@ estimate_parasitics -placement
 read_spef_corners $build/5_4_eco_2.spef
 read_constraints
 set_propagated_clock [all_clocks]
+split_slow_nets eco_3_setup 30.0 8
 repair_design
 split_limit_violators eco_3_split 10 $extracted_violators $pins_before
 legalize_changed $places_before

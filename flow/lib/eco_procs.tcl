@@ -169,6 +169,132 @@ proc split_limit_violators {prefix margin_percent extracted pins_before} {
     return $count
 }
 
+# Long nets on paths that miss setup at the slow corner
+# The passes' setup repair only sizes cells, and a wide net that a repair buffered on placement estimates
+# can come out of the route with far more wire than estimated: on the first round's top a 41-load select
+# in the miss unit carried 84 ps of wire delay at SS after the second pass, and no pass split it. Each net
+# on the worst path of a failing endpoint whose extracted wire delay from its driver to the path's load
+# exceeds wire_limit (ps), with at least min_loads loads, keeps the loads of the failing paths on its
+# driver, and its other loads go behind repeaters at the centres of clusters of at most 16 loads within
+# 20 um. The driver then sees short wires to the critical loads and one pin for each cluster.
+proc split_slow_nets {prefix wire_limit min_loads} {
+    global dont_use
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # The paths' pin names are collected first: reading pin properties while the path list is
+    # walked crashes the timer. The paths begin with their clock's network, whose nets are left out.
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
+            -endpoint_path_count 1 -slack_max 0.0] {
+        lappend paths [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+    }
+    set critical [dict create]
+    set slow_nets [dict create]
+    foreach names $paths {
+        set previous ""
+        foreach name $names {
+            # The path starts at the clock port, which is no pin.
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                set previous ""
+                continue
+            }
+            set direction [get_property $pin direction]
+            if {$previous ne "" && $direction eq "input"} {
+                set wire 0.0
+                foreach edge {rise fall} {
+                    set from [get_property $previous arrival_max_$edge]
+                    set to [get_property $pin arrival_max_$edge]
+                    if {[string is double -strict $from] && [string is double -strict $to]} {
+                        set wire [expr {max($wire, $to - $from)}]
+                    }
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+                    set net_name [[$iterm getNet] getName]
+                    dict set critical $net_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+                    if {$wire > $wire_limit && (![dict exists $slow_nets $net_name] || [dict get $slow_nets $net_name] < $wire)} {
+                        dict set slow_nets $net_name $wire
+                    }
+                }
+            }
+            set previous [expr {$direction eq "output" ? $pin : ""}]
+        }
+    }
+
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks [$inst getBBox]
+        }
+    }
+    set count 0
+    dict for {net_name wire} $slow_nets {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        set others {}
+        set total 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr total
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $critical $net_name $name]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend others [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+            }
+        }
+        if {$driver eq "NULL" || $total < $min_loads || ![llength $others]} {
+            utl::warn FLW 102 [format "net %s on a failing path has %.1f ps of wire and %d loads, none off the failing paths: not split" \
+                $net_name $wire $total]
+            continue
+        }
+        set driver_master [[[$driver getInst] getMaster] getName]
+        if {![regexp {_ASAP7_75t_\w+$} $driver_master suffix]} {
+            set suffix _ASAP7_75t_R
+        }
+        set groups [load_clusters $others 16 20.0]
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            foreach box $blocks {
+                if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+                    utl::warn FLW 103 [format "a repeater of net %s would stand over a block at (%.1f, %.1f)" $net_name $x $y]
+                }
+            }
+            set pins [lmap item $group {sta_pin [lindex $item 2]}]
+            incr count
+            insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f$suffix] 0] -net [get_nets [string map {\\ {}} $net_name]] \
+                -load_pins $pins -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        }
+        utl::info FLW 104 [format "net %s: %.1f ps of wire, %d of %d loads behind %d repeaters" \
+            $net_name $wire [llength $others] $total [llength $groups]]
+    }
+    utl::info FLW 105 "[dict size $slow_nets] nets on failing paths over $wire_limit ps of wire, $count repeaters inserted"
+    return $count
+}
+
+# Clusters of x y item lists, split at the median of the longer side until each holds at most size
+# items within span microns
+proc load_clusters {items size span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && max($width, $height) <= $span} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [load_clusters [lrange $sorted $half end] $size $span]]
+}
+
 # Each net's pins, with their cells' masters and places, so that the nets that a repair touched can be
 # found afterwards
 proc net_signature {net} {
