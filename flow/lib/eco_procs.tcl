@@ -183,11 +183,12 @@ proc split_slow_nets {prefix wire_limit min_loads} {
     set dbu [$block getDbUnitsPerMicron]
 
     # The paths' pin names are collected first: reading pin properties while the path list is
-    # walked crashes the timer. The paths begin with their clock's network, whose nets are left out.
+    # walked crashes the timer. The timer lists a path from its endpoint back, and a path begins with its
+    # clock's network, whose nets are left out.
     set paths {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
             -endpoint_path_count 1 -slack_max 0.0] {
-        lappend paths [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+        lappend paths [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
     }
     set critical [dict create]
     set slow_nets [dict create]
