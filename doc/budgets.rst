@@ -265,11 +265,181 @@ The raised maximum and the lowered minimum close in on the same paths from both 
 the ``-min`` asks for at FF are about twice as slow at SS, where the larger maximum leaves less room. The
 hold repair of the ECO stage stopped with 19.6 ps left on the scan input (RSZ-0064). The window that the top
 asks of the returns is set by its clock, not by its wires: the return registers in the north strip are
-clocked 61 to 76 ps after the banks' mean arrival. The next step is therefore the top's clock tree, which
-should clock the return registers with the banks, so that the returns need no ``-min`` of their own; the
-budgets are measured again on that top. Until then the bank's SDC keeps the first round's budgets, with
-which the bank signs off (29 checks, setup +15.2 ps at SS, hold +4.9 ps at FF) and every setup margin of the
+clocked 61 to 76 ps after the banks' mean arrival. The next step was therefore the top's clock tree, to
+clock the return registers with the banks, and the budgets were measured again on that top. As the fourth
+measurement below shows, the returns still need a ``-min`` of their own. The bank's SDC keeps the first
+round's budgets, with which the bank signs off (29 checks, setup +15.2 ps at SS, hold +4.9 ps at FF) and every setup margin of the
 routed top is positive, and the hold side of the three groups above is covered by the top's own timing only.
+
+Fourth measurement, on the reworked clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree was then reworked (``runs/release_1_1_clock.rst``). It now balances the top's registers to
+the banks' mean register arrival, written beside each view, instead of the midpoint of the view's earliest
+and latest clock pin, which lay 61 ps (SS) and 37 ps (FF) before that mean. Each bank also keeps the
+balanced length of its pin's delay line unless another gains more than 1 ps of negative slack. On the
+extracted wires of the routed top the four banks' mean arrivals lie within 17 ps of the mean of the top's
+registers at SS and 19 ps at FF. The same top, built on the first round's bank and measured with
+``BUDGET_STAGE=route``, gave these figures (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 9 11 10 11 11 11
+
+   * - Group
+     - Dir
+     - Round 1
+     - Worst outside, SS
+     - Setup margin
+     - Earliest outside, FF
+     - Earliest outside, SS
+     - Rule gives
+   * - ``req_*``
+     - in
+     - 600
+     - 555.5
+     - 44.5
+     - 7.3
+     - 25.5
+     - 600 / -20
+   * - ``req_taken``
+     - out
+     - 550
+     - 465.0
+     - 85.0
+     - 30.4
+     - 48.3
+     - 550 / 0
+   * - ``rsp_*``
+     - out
+     - 460
+     - 452.2
+     - 7.8
+     - -60.8
+     - -75.8
+     - 500 / -100
+   * - ``miss_ready``
+     - in
+     - 480
+     - 441.0
+     - 39.0
+     - 52.8
+     - 128.7
+     - 490 / 0
+   * - ``miss_*``
+     - out
+     - 680
+     - 664.3
+     - 15.7
+     - 75.7
+     - 140.4
+     - 710 / 0
+   * - ``fill_*``
+     - in
+     - 390
+     - 319.4
+     - 70.6
+     - -31.6
+     - -15.6
+     - 390 / -60
+   * - ``fill_ready``
+     - out
+     - 170
+     - 161.1
+     - 8.9
+     - 33.7
+     - 53.6
+     - 210 / 0
+   * - ``cfg_ready``
+     - out
+     - 370
+     - 229.9
+     - 140.1
+     - 12.4
+     - 1.0
+     - 370 / -20
+   * - ``rst_n``
+     - in
+     - 480
+     - 305.7
+     - 174.3
+     - 25.7
+     - 72.2
+     - 480 / 0
+   * - ``scan_in[1:7]``
+     - in
+     - 600
+     - 446.0
+     - 154.0
+     - -21.0
+     - 15.1
+     - 600 / -50
+   * - ``scan_out[1:7]``
+     - out
+     - 720
+     - 750.7
+     - -30.7
+     - 31.0
+     - 67.2
+     - 800 / 0
+   * - ring inputs
+     - in
+     - 4000
+     - 394.2
+     - 3605.8
+     - 46.1
+     - 95.9
+     - 4000 / 0
+   * - ring outputs
+     - out
+     - 4000
+     - 587.8
+     - 3412.2
+     - 27.0
+     - 56.8
+     - 4000 / 0
+   * - ``scan_in[0]``
+     - in
+     - 4000
+     - 244.5
+     - 3755.5
+     - 51.5
+     - 106.1
+     - 4000 / 0
+   * - ``scan_out[0]``
+     - out
+     - 4000
+     - 2790.3
+     - 1209.7
+     - 53.6
+     - 87.9
+     - 4000 / 0
+
+The returns' hold figure hardly moved (-60.8 ps at FF, -75.8 ps at SS, against -56.4 and -67.9), because it
+does not come from the bank being clocked early. Take ``u_bank2/rsp_data[273]`` at FF, captured by
+``u_return2/g_slice[8].slice_word[17]`` in the north strip:
+
+.. code-block:: text
+
+   u_bank2/clk, early arrival                      154.4
+   mean arrival inside the bank                    167.0
+   bank's mean arrival                             321.4
+   top's mean register arrival, early              321.1
+   return register's clock, early / late     342.1 / 391.9
+
+The bank sits on the top's mean, and the return register is clocked 21 ps after it. A hold check pairs the
+late capture clock with the early launch, and with 5% derates on a 390 ps clock path the two arrivals of
+that register lie 50 ps apart, of which the shared trunk's pessimism credit returns 11 ps. So most of the
+figure is on-chip variation on the top's deep tree, which no balance removes. Its clock passes through
+14 cells from the clock pin. Every return needs the bank to
+hold it past its mean arrival. The same holds, less strongly, for the fill inputs and the scan inputs.
+
+The hold side therefore stays a budget of the bank: the rule gives ``-min`` values of -100 ps on the
+returns, -60 ps on the fill inputs, -50 ps on ``scan_in[1:7]`` and -20 ps on the request inputs and
+``cfg_ready``. The setup side raises five budgets (``rsp_*`` 500, ``miss_ready`` 490, miss outputs 710,
+``fill_ready`` 210 and ``scan_out[1:7]`` 800). ``scan_out[6]`` of ``u_bank0`` runs to the top's own
+``scan_out[6]`` pin through three BUFx16f wire buffers with 104 and 141 ps of wire, which the top's ECO
+repairs, and the figure is taken before it.
 
 Check against the routed top
 ----------------------------

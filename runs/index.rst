@@ -539,3 +539,43 @@ in the first column.
      - not run
      - 20,594 die
      - not kept
+   * - release_1_1_clock (bank, first round's budgets, rebuilt from nothing on a new build machine)
+     - bank
+     - GDS and sign-off: SIGNOFF PASS, 29 checks
+     - +15.2 (sign-off, SS)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 20,594 die
+     - 27,600
+   * - release_1_1_clock (top, reworked clock tree, ECO passes of commit 431613e by hand)
+     - top
+     - GDS and sign-off: SIGNOFF FAIL (setup and hold open, one slew, a stale pending row)
+     - -5.1 (sign-off, SS)
+     - -7.1
+     - -8.0 (SS)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,070
+   * - release_1_1_clock (same top, third pass again with the corrected split, scratch folder)
+     - top
+     - final stage and sign-off: setup met, hold open (-8.0 ps SS), slew clean
+     - +9.3 (flow, SS)
+     - 0
+     - -7.1 (flow, SS)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,074
+   * - release_1_1_clock (bank on the budgets that the rule gives, scratch clone)
+     - bank
+     - final stage; not signed off
+     - -82.1 (flow, SS)
+     - -692.6
+     - -30.2
+     - 0
+     - 0
+     - 20,594 die
+     - 29,727

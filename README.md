@@ -28,27 +28,29 @@ scan shift simulations of both levels, the four-state simulation and the target 
 handoff` built every view.
 
 Release 1.1 is in progress and not signed off. Since release 1.0 the main branch has changed the flow, not
-the RTL (`runs/release_1_1_rounds.rst`):
+the RTL (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clock.rst`):
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
   SDC carries the first round's budgets (`req_*` 600, `rsp_*` 460, `miss_ready` 480, miss outputs 680, fill
   inputs 390 and `scan_out[1:7]` 720 ps), with which the bank signs off (29 checks, +15.2 ps at SS, +4.9 ps
-  at FF; `signoff run` on the first round's bank, built by make on the scripts of commit 8400f79 with the
-  budgets that commit 2ed2b5d carries) and every setup margin of that build's routed top is positive. Their
-  hold side is open.
-- The three ECO passes share one set of procedures, the first reads its SPEF into every corner, every pass
-  splits the nets that stay over 90% of the slew limit on the extracted wires, and the nets that
-  `scripts/route_hazards.py` lists are unrouted before each ECO route. No ECO route has stopped with
-  DRT-1231 since.
-- The top's ring leaves are balanced to the banks' ring registers, the first ECO pass leaves a copy of the
-  L2 request enable in the spine for `stage_valid` and sizes up the south banks' long return drivers, and
-  `join_block_clocks` is gone.
+  at FF, repeated from nothing on a new build machine, `runs/release_1_1_clock.rst`). Their hold side is open.
+- The top's clock tree balances its registers to the banks' mean register arrival, which the bank's view
+  step now writes beside each Liberty view, keeps each bank's pin line at its balanced length unless
+  another gains more than 1 ps, and runs the ring trunk along the channel and the spine. On the extracted
+  wires the four banks lie within 17 ps (SS) and 19 ps (FF) of the top's mean, and the ring outputs pass
+  hold at FF in flat timing by the clock, +13.1 ps with no hold cell.
+- The three ECO passes share one set of procedures and read their SPEF into every corner. Every pass splits
+  the nets that stay over 90% of the slew limit on the extracted wires, and the long nets of failing setup
+  paths; the nets that `scripts/route_hazards.py` lists are unrouted before each ECO route, and no ECO
+  route has stopped with DRT-1231 since. The first pass leaves a copy of the L2 request enable in the spine
+  for `stage_valid` and sizes up the south banks' long return drivers. `join_block_clocks` is gone.
 
-The top has not been built to sign-off with these changes. On the first round's routed top the ECO passes
-(the scripts of commit 612b3e6, run by hand) end at -34.1 ps of setup at SS in the miss unit. The misses
-that a `make signoff` of the main branch is expected to show stand in `signoff/pending` with their figures
-and runs; all figures of this paragraph and of the Open list come from `runs/release_1_1_rounds.rst`.
+The top with the reworked tree was built to sign-off once (`runs/release_1_1_clock.rst`): SIGNOFF FAIL,
+with setup -5.1 ps and hold -8.0 ps at SS open, one slew of 322.5 ps, and drc, lvs and routing clean. Its
+third ECO pass, run again with the split's path order corrected (commit ea62e64), removes the setup miss
+and the slew in sign-off; the hold miss at `scan_in[4]` stays. The misses that a `make signoff` of the
+main branch is expected to show stand in `signoff/pending` with their figures and runs.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
@@ -145,28 +147,23 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 ## Open
 
 - Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
-  since release 1.0 (`runs/release_1_1_rounds.rst`).
-- Bank port budgets, hold side: on the first round's routed top the returns need the bank to hold them
-  until 98 ps after its mean clock arrival at SS (earliest outside delay -67.9 ps), one fill data bit and
-  one scan input less. A third round of budgets that covers this (`rsp_*` 500 / -90 ps, fill inputs
-  410 / -40 ps and five more) leaves the bank's flow at -23.0 ps setup and -19.9 ps hold, so the SDC keeps
-  the first round's budgets with every `-min` at 0 (`doc/budgets.rst`, section Rounds). The returns' window
-  is set by the top's clock: its return registers in the north strip are clocked 61 to 76 ps after the
-  banks' registers. The same clock offset costs the top about 2,700 hold cells in its tree stage (2,757 in
-  release 1.0, with 12 ps of extra hold uncertainty at the return registers). The tree should clock the
-  return registers with the banks, and the budgets should then be measured again.
-- Top setup after the ECO passes: on the first round's routed top the passes end at -34.1 ps at SS, from
-  `u_miss_unit/queue_head[2]` to `stage_addr[23]`. The second pass's `repair_design` put a second BUFx16f
-  on a 41-load select on placement estimates, and routed it carries 84 ps of wire delay; the passes' setup
-  repair only sizes cells.
-- The top's third ECO pass leaves one router violation, and its final stage then reports no slew over the
-  limit; sign-off has not judged either.
-- Ring outputs: the rebalanced ring tree still clocks the top's ring output registers 72 ps before the flat
-  reference at FF. Flat timing passes hold there (+10.0 ps on the first round's top), but through a 40 ps
-  hold cell, not the clock.
-- The two thin margins of release 1.0 (`l2_req_ready` to `stage_valid` +0.98 ps, worst slew 319.0 ps) have
-  their fixes in the first ECO pass, but no top with them has reached sign-off, so what each margin became
-  is not yet known.
+  since release 1.0 (`runs/release_1_1_clock.rst`).
+- Bank port budgets, hold side: on the reworked tree's routed top the returns still need the bank to hold
+  them past its mean arrival (earliest outside delay -75.8 ps at SS, -60.8 ps at FF), and the fill and scan
+  inputs less. The banks now sit on the top's mean; most of the figure is on-chip variation on the top's
+  390 ps clock path, which a hold check takes late at the return register and early at the bank. The
+  budgets that the rule gives from that top (`rsp_*` 500 / -100 ps, `scan_out[1:7]` 800 ps and seven more)
+  leave a bank built on them at -82.1 ps setup and -30.2 ps hold, so the SDC keeps the first round's
+  budgets (`doc/budgets.rst`, section Fourth measurement). The rule itself needs rework: two of its figures
+  come from paths that the top's ECO repairs after the measurement.
+- Top hold at SS: `scan_in[4]` to the scan input of `u_miss_unit/request_addr[8]`, -8.0 ps in sign-off,
+  which the second ECO pass's hold repair leaves (RSZ-0064) and no later pass repairs.
+- Top setup: the reworked top's passes ended at -5.1 ps in sign-off on the miss unit's 41-load select,
+  which the second pass buffers on placement estimates. The corrected split removes it in a rerun of the
+  third pass, but no `make signoff` has run with it.
+- The south banks' return bits still cross a north bank unbuffered on M7: the main build's worst slew was
+  322.5 ps (limit 320 ps) at the north end of one of them, 132 um from a BUFx12f in the channel. The rerun
+  third pass passed sign-off's slew check.
 - Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
   SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
   reset, which lasts one cycle inside a reset of at least 32 cycles, while everything it drives is still in
