@@ -214,7 +214,19 @@ database (4 threads, scratch folder), then signed off the same way (``-j 5``):
 .. code-block:: text
 
    final stage   wns_ps 9.3  tns_ps 0.0  hold_wns_ps -7.1  cells 37074  route_violations 0
-   sign-off      electrical PASS (13 of 13), slack open on hold alone: -0.007959 ns, scan_in[4] to request_addr[8]/SI
+   sign-off      setup +9.3 ps at SS; slack open on hold alone: -0.007959 ns, scan_in[4] to request_addr[8]/SI
+                 electrical PASS (13 of 13), drc PASS, lvs PASS
+
+That run also failed design, levels, record and routing, all from the scratch folder: it held no ``doc/``,
+no sign-off run of the bank (so the bank's power was not its own, 94.82 mW in all against 248.35 mW
+recorded), and the stale pending row.
+
+A hold buffer in front of each endpoint that the hold repair leaves (an HB1xp67 where the setup slack is at
+least 100 ps) was tried in the third pass on another copy of the second pass's database (8 threads). It
+went in front of the scan input of ``request_addr[8]`` (280.4 ps of setup slack) and the final stage read
++9.3 ps setup and +4.2 ps hold, but 398.0 ps of slew at the new buffer's input (limit 320 ps), so it was
+not committed. The buffer must stand by the port's input buffer, not by the register, or the span between
+them must be split.
 
 The two thin margins of release 1.0 on this top, in the main build's final stage report (SS): the path from
 ``l2_req_ready`` to ``u_miss_unit/stage_valid`` has +72.9 ps (``stage_valid`` +58.9 ps on its worst path),
