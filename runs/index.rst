@@ -579,3 +579,13 @@ in the first column.
      - 0
      - 20,594 die
      - 29,727
+   * - release_1_1_clock (same top, third pass with a hold buffer at the left endpoint, scratch folder; not committed)
+     - top
+     - final stage; no sign-off
+     - +9.3 (flow, SS)
+     - 0
+     - +4.2 (flow)
+     - 0
+     - 0
+     - 107,289 die
+     - 37,075

@@ -46,7 +46,7 @@ the RTL (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clock.rst`):
   route has stopped with DRT-1231 since. The first pass leaves a copy of the L2 request enable in the spine
   for `stage_valid` and sizes up the south banks' long return drivers. `join_block_clocks` is gone.
 
-The top with the reworked tree was built to sign-off once (`runs/release_1_1_clock.rst`): SIGNOFF FAIL,
+The top with the reworked tree (commit ff55881) and the ECO scripts of commit 431613e was built to sign-off once (`runs/release_1_1_clock.rst`): SIGNOFF FAIL,
 with setup -5.1 ps and hold -8.0 ps at SS open, one slew of 322.5 ps, and drc, lvs and routing clean. Its
 third ECO pass, run again with the split's path order corrected (commit ea62e64), removes the setup miss
 and the slew in sign-off; the hold miss at `scan_in[4]` stays. The misses that a `make signoff` of the
