@@ -2,7 +2,8 @@
 # a net that no repair touched (at the top a return bit of bank 0 went from 14.9 to 30.3 fF and 359 ps of
 # slew), so only what is over the limit on the extracted wires is repaired here, and nothing else moves.
 # Setup and hold are not repaired by sizing: each resized cell's nets are routed again, and on the top such
-# routes moved the 114 um span into stage_valid by up to 18 ps. Long nets on failing paths are split.
+# routes moved the 114 um span into stage_valid by up to 18 ps. Long nets on failing paths are split, and
+# a hold miss that starts at an input port gets a delay cell behind the port.
 
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/$block/route.tcl
@@ -41,6 +42,7 @@ set_propagated_clock [all_clocks]
 split_slow_nets eco_3_setup 30.0 8
 repair_design
 split_limit_violators eco_3_split 10 $extracted_violators $pins_before
+delay_port_hold eco_3_hold HB1xp67 150.0
 legalize_changed $places_before
 
 global_route -end_incremental -allow_congestion {*}[incremental_route_args] \

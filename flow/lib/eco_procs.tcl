@@ -451,3 +451,64 @@ proc route_in_sessions {stage name} {
     }
     file delete $build/${name}_unrouted.odb
 }
+
+# Hold misses from input ports that the hold repair leaves (RSZ-0064)
+# A delay cell goes between the port and its input buffer rather than in front of the endpoint. The input
+# buffer's net, which crosses the die to the register, then keeps its pins and its route. A buffer at the
+# endpoint made that net change, and its new route gave 398 ps of slew at the top. Ports whose worst
+# setup slack at the slow corner is below setup_floor (ps) are left and reported.
+proc delay_port_hold {prefix cell_name setup_floor {slack_limit 0.0}} {
+    set block [ord::get_db_block]
+    set starts {}
+    foreach corner {slow typical fast} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $slack_limit] {
+            lappend starts [get_full_name [lindex [[$path_end path] pins] end]]
+        }
+    }
+    # A register's path starts at its clock's port.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set count 0
+    foreach name [lsort -unique $starts] {
+        if {$name in $clock_ports} {
+            utl::warn FLW 115 "hold miss on a path launched by clock port $name: left"
+            continue
+        }
+        set port [get_ports -quiet $name]
+        set bterm [$block findBTerm $name]
+        if {$port eq "" || $bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+            utl::warn FLW 110 "hold miss from $name, not an input port: left"
+            continue
+        }
+        set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            utl::warn FLW 111 "hold miss from port $name, which drives no single input buffer: left"
+            continue
+        }
+        set setup [get_property $port slack_max]
+        if {$setup < $setup_floor} {
+            utl::warn FLW 112 [format "hold miss from port %s with %.1f ps of setup slack: left" $name $setup]
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {![regexp {_ASAP7_75t_\w+$} [[$buffer getMaster] getName] suffix]} {
+            set suffix _ASAP7_75t_R
+        }
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        incr count
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell_name$suffix] 0] \
+            -net [get_nets [string map {\\ {}} [[$bterm getNet] getName]]] -load_pins [sta_pin [lindex $loads 0]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        utl::info FLW 113 [format "port %s: %s before its input buffer %s, %.1f ps of setup slack" \
+            $name $cell_name$suffix [$buffer getName] $setup]
+    }
+    utl::info FLW 114 "$count delay cells put behind input ports for hold"
+    return $count
+}
