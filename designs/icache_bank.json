@@ -69,7 +69,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=contention",
+      "+test=contention,reserve_idle,full_rate",
       "+test=misses",
       "+test=misses +seed=2",
       "+test=long_miss",

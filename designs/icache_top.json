@@ -68,7 +68,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=contention",
+      "+test=contention,reserve_idle,full_rate",
       "+test=misses",
       "+test=misses +seed=2",
       "+test=long_miss",

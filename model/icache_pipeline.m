@@ -11,9 +11,10 @@
 --   the testbench's long_miss run covers);
 -- * tag parity errors, rst_n, and the ring (invalidate-all and cut-off changes simply
 --   arrive at any edge);
+-- * a second invalidate-all while an entry that the first one made stale is still live;
 -- * line contents beyond the line's name and whether the L2 read it before the last
 --   invalidate-all (see data_t);
--- * the resend bound of any fetch but that of port 0 slot 0.
+-- * a resend bound for port 0 slot 1, which is symmetric to slot 0.
 --
 -- Rules the model fixes where the plan leaves a choice:
 -- * Cycles of a lookup allocated in merge cycle m: tag read m+1, compare m+2, data read m+3,
@@ -36,13 +37,23 @@
 --   and marks stale every entry live in cycle c that is still live after the edge. An entry
 --   allocated in cycle c reads its tags after the clear, so it is not stale. A stale fill
 --   skips the victim pick, tag write, data write and valid set, and still returns at f+4.
--- * Allocation: the reserved port and slot win if they need an entry, and otherwise nobody
---   allocates. Without a reservation the round-robin port wins if it needs an entry, else
---   the other port. The round-robin pointer moves past every winner. Other ports that need
---   an entry for the winner's line are taken into the new entry in the same cycle.
+-- * Allocation needs a free entry and no fill holding it. A free entry is one free at the
+--   start of the merge cycle, so an entry allocated in the previous cycle or gathering in
+--   this one is not free. Round-robin, the pointer's port wins if it needs an entry, else
+--   the other port, and the pointer moves past every winner. Other ports that need an entry
+--   for the winner's line are taken into the new entry in the same cycle.
 -- * Rejections are counted per port for one slot at a time (the first one rejected for want
---   of an entry), the count clears when that slot's fetch is taken, and a reservation is
---   made once the count reaches two and ends when that slot's fetch is taken.
+--   of an entry or at a closing entry), up to two, and the count clears when that slot's
+--   fetch is taken. With no reservation in force, the first port after the last holder whose
+--   count stood at two before the cycle is granted one, in force from the next cycle. A grant
+--   to a slot taken in the same cycle lapses at once. A reservation ends when its slot's
+--   fetch is taken.
+-- * While a reservation is in force, a cycle in which the reserved fetch needs an entry lets
+--   only that fetch allocate. In any other cycle the ports allocate round-robin, but only
+--   with at least two entries free (both, at this size). Once the reserved fetch has been
+--   sent and not taken (window full, a fill holding allocation or its line's entry closing),
+--   the reservation is closed from the next cycle and only that fetch may allocate until it
+--   is taken.
 
 const
   PORTS: 2;
@@ -50,8 +61,9 @@ const
   ENTRIES: 2;
   WAYS: 2;
   LINES: 3;
-  -- arbitration losses of one fetch while an entry is free; the last cover shows it is reached
-  LOST_LIMIT: 7;
+  -- rejections of one fetch while an entry is free; the last covers show each is reached
+  LOST_LIMIT_0: 9;
+  LOST_LIMIT_1: 5;
 
 type
   port_t: 0..PORTS-1;
@@ -132,9 +144,12 @@ var
   reserved: boolean;
   reserved_port: port_t;
   reserved_slot: slot_t;
+  reserve_closed: boolean;
+  reserve_last: port_t;
 
-  -- check of bounded resends
-  lost: 0..LOST_LIMIT;
+  -- checks of bounded resends
+  lost_0: 0..LOST_LIMIT_0;
+  lost_1: 0..LOST_LIMIT_1;
 
 -- helpers
 
@@ -151,6 +166,11 @@ end;
 function miss_reg_busy(): boolean;
 begin
   return exists e: entry_t do window[e].state = ENTRY_MISS_REG end;
+end;
+
+function stale_live(): boolean;
+begin
+  return exists e: entry_t do window[e].state != ENTRY_FREE & window[e].stale end;
 end;
 
 -- The ring can move the cut-off at any time, so in any cycle a lookup or hit entry may be
@@ -266,7 +286,10 @@ begin
   reserved := false;
   undefine reserved_port;
   undefine reserved_slot;
-  lost := 0;
+  reserve_closed := false;
+  reserve_last := PORTS - 1;
+  lost_0 := 0;
+  lost_1 := 0;
 end;
 
 -- ports (port 1 uses slot 0 only)
@@ -287,9 +310,10 @@ end;
 ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
         cut_0: boolean; cut_1: boolean do
   rule "clock"
-    (cut_0 -> cut_matters(0)) & (cut_1 -> cut_matters(1))
+    (fill_pick != ENTRIES -> (!fill.valid & window[fill_pick].state = ENTRY_MISS_SENT))
     & (miss_ready -> miss_reg_busy())
-    & (fill_pick != ENTRIES -> (!fill.valid & window[fill_pick].state = ENTRY_MISS_SENT))
+    & (invalidate -> !stale_live())
+    & (cut_0 -> cut_matters(0)) & (cut_1 -> cut_matters(1))
   ==>
   var
     entry_now: array [entry_t] of entry_rec;
@@ -303,10 +327,16 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
     cut: array [entry_t] of boolean;
     target: array [port_t] of entry_t;
     entry_free: boolean;
+    free_count: 0..ENTRIES;
     new_entry: entry_t;
     hold: boolean;
     winner: port_t;
     has_winner: boolean;
+    reserved_needs: boolean;
+    reserved_refused: boolean;
+    round_open: boolean;
+    pick: port_t;
+    has_pick: boolean;
     hits: 0..WAYS;
     victim: way_t;
     found_invalid: boolean;
@@ -325,6 +355,7 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
     undefine target;
     undefine new_entry;
     undefine winner;
+    undefine pick;
     undefine victim;
 
     -- merge inputs
@@ -343,10 +374,14 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
 
     -- merge: match against the window
     entry_free := false;
+    free_count := 0;
     for e: entry_t do
-      if entry_now[e].state = ENTRY_FREE & !entry_free then
-        entry_free := true;
-        new_entry := e;
+      if entry_now[e].state = ENTRY_FREE then
+        free_count := free_count + 1;
+        if !entry_free then
+          entry_free := true;
+          new_entry := e;
+        endif;
       endif;
     endfor;
     hold := fill_now.valid & fill_now.phase <= 1;
@@ -374,19 +409,33 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
     endfor;
 
     -- merge: allocation
+    reserved_needs := false;
+    if reserved then
+      if decision[reserved_port] = DECIDE_NEEDS_ENTRY then
+        reserved_needs := in_slot[reserved_port] = reserved_slot;
+      endif;
+    endif;
+    if reserved then
+      round_open := !reserve_closed & free_count >= 2;
+    else
+      round_open := entry_free;
+    endif;
     has_winner := false;
-    if entry_free & !hold then
-      if reserved then
-        if decision[reserved_port] = DECIDE_NEEDS_ENTRY & in_slot[reserved_port] = reserved_slot then
-          has_winner := true;
-          winner := reserved_port;
-        endif;
-      elsif decision[round_robin] = DECIDE_NEEDS_ENTRY then
+    if reserved_needs then
+      if entry_free & !hold then
+        has_winner := true;
+        winner := reserved_port;
+      endif;
+    elsif round_open & !hold then
+      if decision[round_robin] = DECIDE_NEEDS_ENTRY then
         has_winner := true;
         winner := round_robin;
       elsif decision[other(round_robin)] = DECIDE_NEEDS_ENTRY then
         has_winner := true;
         winner := other(round_robin);
+      endif;
+      if has_winner & reserved then
+        cover "another fetch allocates while a reservation is in force" true;
       endif;
     endif;
     if has_winner then
@@ -398,11 +447,30 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
       endfor;
       round_robin := other(winner);
     endif;
+    reserved_refused := false;
+    if reserved then
+      if present[reserved_port] & in_slot[reserved_port] = reserved_slot then
+        reserved_refused := decision[reserved_port] != DECIDE_TAKEN;
+      endif;
+    endif;
 
-    -- merge: rejection counts and reservation
+    -- merge: reservation grant, from the counts before this cycle
+    has_pick := false;
+    if !reserved then
+      if reject_count[other(reserve_last)] = 2 then
+        has_pick := true;
+        pick := other(reserve_last);
+      elsif reject_count[reserve_last] = 2 then
+        has_pick := true;
+        pick := reserve_last;
+      endif;
+    endif;
+
+    -- merge: rejection counts and reservation end
     -- A port counts the rejections of one wave slot at a time, the first one rejected for want
-    -- of an entry, and the reservation names that slot. Counting the port as a whole let its
-    -- newer fetches from other slots use up the reservation while the oldest kept losing.
+    -- of an entry or at a closing entry, and the reservation names that slot. Counting the port
+    -- as a whole let its newer fetches from other slots use up the reservation while the oldest
+    -- kept losing.
     for p: port_t do
       if decision[p] = DECIDE_TAKEN then
         if reject_count[p] > 0 then
@@ -414,11 +482,12 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
         if reserved then
           if reserved_port = p & reserved_slot = in_slot[p] then
             reserved := false;
+            reserve_closed := false;
             undefine reserved_port;
             undefine reserved_slot;
           endif;
         endif;
-      elsif decision[p] = DECIDE_NEEDS_ENTRY then
+      elsif decision[p] = DECIDE_NEEDS_ENTRY | decision[p] = DECIDE_CLOSING then
         if reject_count[p] = 0 then
           reject_count[p] := 1;
           reject_slot[p] := in_slot[p];
@@ -427,27 +496,48 @@ ruleset invalidate: boolean; miss_ready: boolean; fill_pick: entry_or_none_t;
         endif;
       endif;
     endfor;
-    if !reserved then
-      if reject_count[round_robin] = 2 then
+    if has_pick then
+      reserve_last := pick;
+      if reject_count[pick] = 2 then
         reserved := true;
-        reserved_port := round_robin;
-        reserved_slot := reject_slot[round_robin];
-      elsif reject_count[other(round_robin)] = 2 then
-        reserved := true;
-        reserved_port := other(round_robin);
-        reserved_slot := reject_slot[other(round_robin)];
+        reserved_port := pick;
+        reserved_slot := reject_slot[pick];
       endif;
     endif;
 
-    -- lost arbitration of port 0 slot 0: it needed an entry, one was free, no fill held
+    -- A reserved fetch sent and not taken closes allocation to everyone else. Otherwise other
+    -- slots can create its line's entry again, or new misses and their fills hold the window,
+    -- before each of its resends.
+    if reserved_refused then
+      if !reserve_closed then
+        cover "a reservation closes after its fetch is refused" reserved_needs;
+        cover "a reservation closes after its fetch meets a closing entry"
+          decision[reserved_port] = DECIDE_CLOSING;
+      endif;
+      reserve_closed := true;
+    endif;
+
+    -- Resend bounds. A loss is any rejection of the fetch, closing-entry rejections included,
+    -- in a cycle that starts with an entry free and no fill holding allocation. The count
+    -- clears when the fetch is taken.
     if present[0] & in_slot[0] = 0 then
       if decision[0] = DECIDE_TAKEN then
-        lost := 0;
-      elsif decision[0] = DECIDE_NEEDS_ENTRY & entry_free & !hold then
-        if lost = LOST_LIMIT then
-          error "a resent fetch lost arbitration too often";
+        lost_0 := 0;
+      elsif entry_free & !hold then
+        if lost_0 = LOST_LIMIT_0 then
+          error "a fetch of port 0 was rejected too often with an entry free";
         endif;
-        lost := lost + 1;
+        lost_0 := lost_0 + 1;
+      endif;
+    endif;
+    if present[1] then
+      if decision[1] = DECIDE_TAKEN then
+        lost_1 := 0;
+      elsif entry_free & !hold then
+        if lost_1 = LOST_LIMIT_1 then
+          error "a fetch of port 1 was rejected too often with an entry free";
+        endif;
+        lost_1 := lost_1 + 1;
       endif;
     endif;
 
@@ -687,6 +777,9 @@ invariant "a live entry has a waiting slot"
       end end
   end;
 
+-- Rumur asks only that an all-idle state stays reachable from every state. The cores can
+-- always stop sending, so this finds a deadlock but not a fetch that loses for ever while
+-- others keep sending. The resend bounds catch that.
 liveness "every fetch returns"
   forall p: port_t do forall s: slot_t do fetch[p][s].state = FETCH_IDLE end end;
 
@@ -741,5 +834,8 @@ cover "invalidate-all lands between the tag write and the valid set of a fill"
 cover "data read before invalidate-all is about to return"
   exists e: entry_t do window[e].state = ENTRY_HIT & window[e].age = 3 & window[e].data.pre end;
 
-cover "a resent fetch lost arbitration as often as the limit allows"
-  lost = LOST_LIMIT;
+cover "a fetch of port 0 lost as often as its limit allows"
+  lost_0 = LOST_LIMIT_0;
+
+cover "a fetch of port 1 lost as often as its limit allows"
+  lost_1 = LOST_LIMIT_1;

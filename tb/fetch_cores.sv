@@ -30,6 +30,7 @@ module fetch_cores
   bit    one_at_a_time [PORTS];
   int    change_percent [PORTS];
   int    next_slot [PORTS];
+  bit    any_slot [PORTS];
 
   // random traffic settings, shared by the cores in random mode
   logic [41:0] pool [$];
@@ -63,6 +64,7 @@ module fetch_cores
       rate[p] = 0;
       change_percent[p] = 0;
       one_at_a_time[p] = 0;
+      any_slot[p] = 0;
       next_slot[p] = 0;
       shown[p] = 0;
       transfers[p] = 0;
@@ -91,11 +93,12 @@ module fetch_cores
     mode[p] = MODE_SCRIPT;
   endfunction
 
-  function automatic void set_random(int p, int percent, int change = 0, bit single = 0);
+  function automatic void set_random(int p, int percent, int change = 0, bit single = 0, bit random_slot = 0);
     mode[p] = MODE_RANDOM;
     rate[p] = percent;
     change_percent[p] = change;
     one_at_a_time[p] = single;
+    any_slot[p] = random_slot;
   endfunction
 
   function automatic int port_in_flight(int p);
@@ -147,6 +150,15 @@ module fetch_cores
         return s;
     end
     return -1;
+  endfunction
+
+  // any slot with nothing outstanding, each equally likely
+  function automatic int random_free_slot(int p);
+    int free [$];
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_count[p][s] == 0)
+        free.push_back(s);
+    return (free.size() > 0) ? free[$urandom_range(free.size() - 1, 0)] : -1;
   endfunction
 
   // A line is free for exclusive traffic once nothing waits on it and its
@@ -244,7 +256,7 @@ module fetch_cores
         end
         MODE_RANDOM: begin
           int s;
-          s = free_slot(p);
+          s = any_slot[p] ? random_free_slot(p) : free_slot(p);
           if (!fetch_ready[p] && int'($urandom_range(99, 0)) < change_percent[p]) begin
             // a fetch that cannot transfer may be changed or withdrawn
             if (pool.size() > 0 && $urandom_range(1, 0) == 1) begin

@@ -618,11 +618,11 @@ module icache_tb;
     write_and_sync(1, REG_CUTOFF, CUTOFF_RESET);
   endtask
 
-  // Lost arbitrations of one fetch with two cores on the bank. The pipeline
-  // model reaches 7 with two slots on one port. With free slots, a fetch can
-  // also lose while its core's count follows newer slots, and 9 is the most
-  // that a search of the rules over two cores found.
-  localparam int LOST_BOUND = 9;
+  // Lost arbitrations of one fetch with two cores sending hits to one bank.
+  // A fetch can lose while its core's count follows another of its slots,
+  // so no bound follows from the rules. LOST_FOUND is the most that a random
+  // search over two cores found.
+  localparam int LOST_FOUND = 8;
 
   // The sequence that starves a fetch when rejections are counted by port.
   // Core 0 slot 0 fetch X loses its first send to core 1 and is then resent
@@ -630,9 +630,11 @@ module icache_tb;
   // a new line from another slot, which allocates alone and leaves core 1
   // first in the round-robin, and a new line of core 1 meets the resend and
   // wins. Counted by port, the take of core 0's other slot clears its count
-  // every round, so X never earns a reservation. Counted by slot, X must be
-  // taken within LOST_BOUND lost arbitrations. Each fetch has a slot of its
-  // own, because a slot stays busy for nine cycles and a round lasts five.
+  // every round, so X never earns a reservation. Counted by slot, X holds the
+  // reservation after its second loss, the other slot's new lines still
+  // allocate while X is away, and X is taken at its third send. Each fetch
+  // has a slot of its own, because a slot stays busy for nine cycles and a
+  // round lasts five.
   task automatic slot_starvation();
     localparam int ROUNDS = 8;
     logic [41:0] target;
@@ -670,61 +672,67 @@ module icache_tb;
     end
     lost = (u_check.return_cycle(id) - u_check.transfer_cycle(id) - HIT_LATENCY) / RESEND_ROUND;
     $display("FIGURE resend_rounds_slot_starvation %0d", lost);
-    if (lost < 2)
-      fail($sformatf("slot starvation: core 0 slot 0 lost %0d arbitrations, so the sequence did not form", lost));
-    if (lost > LOST_BOUND)
-      fail($sformatf("slot starvation: core 0 slot 0 lost %0d arbitrations while core 0's other slots allocated, over %0d",
-                     lost, LOST_BOUND));
+    if (lost != 2)
+      fail($sformatf("slot starvation: core 0 slot 0 lost %0d arbitrations while core 0's other slots allocated, not 2",
+                     lost));
   endtask
 
-  // Core 0 slot 0 fetch X loses while core 0's count follows another of its
-  // slots, whose fetch was rejected first. That slot is counted, reserved and
-  // taken, and a newer fetch of core 0 is rejected before X's next resend, so
-  // the count moves on to it and not to X. Core 1's new lines win the
-  // arbitrations that X loses. This is the longest such sequence that a
-  // search of the rules over two cores with free slots found: X loses seven
-  // times uncounted, then twice counted, and is taken under its reservation.
-  task automatic uncounted_losses();
-    // send offset, core and slot of every new fetch
+  // The worst case that a random search of two cores sending hits to bank 0
+  // found. Core 0 slot 3 fetch X transfers at offset 13 and loses six times
+  // while core 0's count follows its slots 10 and 1. Slot 10 meets an entry
+  // of its own line in its gather at its reserved resend, which closes the
+  // reservation, so X also loses while nothing allocates. X's count then
+  // reaches two, and X is taken under its reservation at its ninth send.
+  task automatic worst_two_core_losses();
+    // transfer offset, core, line and slot of every fetch
     int sends [$] = '{
-      1, 0, 1,   1, 1, 0,   4, 0, 2,   4, 1, 1,   6, 0, 3,   8, 0, 0,
-      15, 0, 4,  15, 1, 2,  17, 0, 5,  18, 1, 3,  19, 0, 6,  20, 1, 4,
-      26, 0, 7,  26, 1, 5,  27, 0, 8,  28, 1, 6,  30, 0, 9,  30, 1, 7,
-      31, 1, 8,  37, 0, 10, 37, 1, 9,  43, 1, 10, 47, 0, 11, 48, 1, 11};
-    logic [41:0] target;
+      2, 0, 23, 1,   2, 1, 1, 7,   3, 0, 14, 8,   3, 1, 11, 10,
+      5, 0, 12, 0,   7, 0, 5, 4,   8, 1, 15, 14,   9, 0, 9, 10,
+      9, 1, 23, 3,   10, 1, 9, 2,   13, 0, 13, 3,   15, 0, 9, 7,
+      18, 1, 16, 1,   20, 0, 3, 1,   20, 1, 6, 11,   22, 0, 22, 11,
+      28, 1, 5, 1,   29, 0, 24, 7,   30, 1, 19, 10,   31, 0, 3, 12,
+      33, 1, 4, 15,   38, 1, 6, 13,   45, 0, 17, 12,   48, 1, 10, 0};
+    logic [41:0] lines [$];
+    int t;
     int start;
     int id;
     int lost;
-    target = bank_line(6, 0, 14);
+    for (int index = 0; index < 25; index++)
+      lines.push_back(bank_line(4 + index / 16, 0, index % 16));
     model_start(400, 4'b0001);
-    start = cycle + 6;
 
-    // a lone allocation of core 7 puts core 0 first in the round-robin
-    u_cores.push(7, bank_line(7, 0, 15), 0, start - 2);
-    for (int n = 0; n < sends.size(); n += 3) begin
-      int port;
-      int slot;
-      port = sends[n + 1];
-      slot = sends[n + 2];
-      if (port == 0 && slot == 0)
-        u_cores.push(0, target, 0, start + sends[n]);
-      else
-        u_cores.push(port, bank_line(4 + port, 0, slot), slot, start + sends[n]);
-    end
+    // Core 7 alone puts core 0 first. Core 1 then loses twice and holds a
+    // reservation, so it is the last holder, and core 7 again puts core 0
+    // first.
+    t = cycle + 20;
+    u_cores.push(7, lines[4], 0, t - 12);
+    u_cores.push(0, lines[0], 0, t);
+    u_cores.push(1, lines[1], 0, t);
+    u_cores.push(2, lines[2], 0, t + 2);
+    u_cores.push(0, lines[3], 1, t + 5);
+    u_cores.push(7, lines[4], 0, t + 20);
+    drain();
+    wait_cycles(12);
+
+    start = cycle + 2;
+    u_merge.clear_lost();
+    for (int n = 0; n < sends.size(); n += 4)
+      u_cores.push(sends[n + 1], lines[sends[n + 2]], sends[n + 3], start + sends[n]);
     drain();
     model_stop();
 
-    id = u_check.find_fetch(0, target, start);
-    if (id < 0 || u_check.transfer_cycle(id) != start + 8) begin
-      fail($sformatf("uncounted losses: core 0 slot 0 did not transfer at cycle %0d", start + 8));
-      return;
+    for (int n = 0; n < sends.size(); n += 4) begin
+      id = u_check.find_fetch(sends[n + 1], lines[sends[n + 2]], start + sends[n]);
+      if (id < 0 || u_check.transfer_cycle(id) != start + sends[n])
+        fail($sformatf("two-core sequence: core %0d slot %0d did not transfer at offset %0d", sends[n + 1], sends[n + 3],
+                       sends[n]));
     end
+    id = u_check.find_fetch(0, lines[13], start + 13);
     lost = (u_check.return_cycle(id) - u_check.transfer_cycle(id) - HIT_LATENCY) / RESEND_ROUND;
-    $display("FIGURE resend_rounds_uncounted %0d", lost);
-    if (lost <= 2)
-      fail($sformatf("uncounted losses: core 0 slot 0 lost %0d arbitrations, so the sequence did not form", lost));
-    if (lost > LOST_BOUND)
-      fail($sformatf("uncounted losses: core 0 slot 0 lost %0d arbitrations, over %0d", lost, LOST_BOUND));
+    $display("FIGURE lost_two_cores %0d", u_merge.lost_max);
+    if (lost != LOST_FOUND || u_merge.lost_max != LOST_FOUND || u_merge.lost_max_port != 0 || u_merge.lost_max_slot != 3)
+      fail($sformatf("two-core sequence: core 0 slot 3 was rejected %0d times and core %0d slot %0d lost most, %0d times, not %0d",
+                     lost, u_merge.lost_max_port, u_merge.lost_max_slot, u_merge.lost_max, LOST_FOUND));
   endtask
 
   // same-bank contention
@@ -743,7 +751,7 @@ module icache_tb;
     merge_ages();
     cutoff_every_entry();
     slot_starvation();
-    uncounted_losses();
+    worst_two_core_losses();
 
     // Cores 0 and 1 loop over cached code one line a cycle and so need bank
     // 0 every fourth cycle; core 2 asks bank 0 for other lines. With three
@@ -752,8 +760,10 @@ module icache_tb;
     // fifth send: at most 20 cycles late.
     // Core 2 is ahead of core 0 in the round-robin whichever of cores 0 and
     // 1 allocated last, so it is rejected only when it meets core 1 in core
-    // 1's own cycle. Its sends step through all four cycles of the pattern,
-    // because a random offset can miss that cycle in every round.
+    // 1's own cycle. A reservation still ends at its slot's next send, since
+    // with hits an entry is free for it there. Core 2's sends step through
+    // all four cycles of the pattern, because a random offset can miss that
+    // cycle in every round.
     void'(u_merge.take_port_delay_max(2));
     for (int round = 0; round < 3; round++) begin
       model_start(200);
@@ -791,7 +801,7 @@ module icache_tb;
 
     // Every core keeps one fetch at a time in bank 0, so the bound of the
     // reservation rule holds for each: two lost arbitrations and seven
-    // reservations ahead, 45 cycles.
+    // reservations ahead, each ending at its slot's next send, 45 cycles.
     lines.delete();
     for (int region = 4; region < 8; region++)
       for (int index = 0; index < 16; index++)
@@ -815,6 +825,331 @@ module icache_tb;
     for (int b = 0; b < BANKS; b++)
       if (u_merge.first_send_allocations[b] == 0)
         fail($sformatf("bank %0d saw no first-send allocation under contention", b));
+    check_merge_counts();
+  endtask
+
+  // A fetch transferred from a core at or after a cycle must transfer and
+  // return at the given edges.
+  task automatic expect_fetch(string context_text, string name, int port, logic [41:0] line, int from_cycle, int transfer,
+                              int returned);
+    int id;
+    id = u_check.find_fetch(port, line, from_cycle);
+    if (id < 0 || u_check.transfer_cycle(id) != transfer) begin
+      fail($sformatf("%s: %s of core %0d did not transfer at cycle %0d", context_text, name, port, transfer));
+      return;
+    end
+    if (u_check.return_cycle(id) != returned)
+      fail($sformatf("%s: %s of core %0d (line %h, transferred at %s) returned at %s, expected %s", context_text, name, port,
+                     line, edge_text(transfer - from_cycle), edge_text(u_check.return_cycle(id) - from_cycle),
+                     edge_text(returned - from_cycle)));
+  endtask
+
+  function automatic string edge_text(int offset);
+    return (offset < 0) ? $sformatf("t0 - %0d", -offset) : $sformatf("t0 + %0d", offset);
+  endfunction
+
+  // Reservations against the window, from a fresh core reset. Bank 0 holds
+  // 28 cached lines in sets 0 to 27, each fetched once by core 7 alone, so
+  // that no fetch meets another in bank 0 and nothing is counted. Lines that
+  // miss use sets 32 and up, away from the cached ones.
+  task automatic test_reserve_idle();
+    logic [41:0] cached [$];
+    logic [41:0] missing [$];
+    int region;
+    int miss_latency;
+    min_returns = 60;
+    u_cores.set_all_idle();
+    drain();
+    core_reset_pulse();
+    wait_ready(200, "reservation test after rst_n");
+    u_l2.configure(6, 12, 0, 100, 100);
+    region = new_region();
+    for (int index = 0; index < 28; index++)
+      cached.push_back(bank_line(region, 0, index));
+    for (int index = 0; index < 8; index++)
+      missing.push_back(bank_line(region, 0, 32 + index));
+    foreach (cached[index])
+      fetch_one(7, cached[index]);
+
+    reserve_while_absent(cached);
+    closing_counts(cached);
+    closed_by_closing_entry(cached);
+    fill_hold_edges(cached, missing, miss_latency);
+    closed_reservation(cached, missing[2], miss_latency);
+    missing = missing[3:7];
+    reserve_near_full(cached, missing);
+    if (u_l2.requests_for(cached[0]) != 1 || u_l2.requests_for(cached[27]) != 1)
+      fail("reservation test: a cached line of bank 0 was requested from the L2 again");
+    check_merge_counts();
+  endtask
+
+  // The reserved fetch is away for its resend, so other cores allocate.
+  // Core 1 slot 0 fetch B loses to core 0 at t0 + 3 and t0 + 8 and holds the
+  // reservation from t0 + 10. F, G and H need entries at t0 + 10, 11 and 12,
+  // while B waits for its resend, so they allocate on their first sends and
+  // return at the fixed latency, and B still allocates at its resend at
+  // t0 + 13.
+  task automatic reserve_while_absent(logic [41:0] cached [$]);
+    string text;
+    int t0;
+    int reservations;
+    text = "reservation in force with its fetch absent";
+    reservations = u_merge.reservations;
+    model_start(400, 4'b0001);
+    t0 = cycle + 20;
+
+    // a lone allocation of core 7 puts core 0 first
+    u_cores.push(7, cached[0], 3, t0 - 12);
+    u_cores.push(0, cached[1], 0, t0);
+    u_cores.push(1, cached[2], 0, t0);
+    u_cores.push(2, cached[3], 0, t0 + 2);
+    u_cores.push(0, cached[4], 1, t0 + 5);
+    u_cores.push(2, cached[5], 1, t0 + 7);
+    u_cores.push(3, cached[6], 0, t0 + 8);
+    u_cores.push(4, cached[7], 0, t0 + 9);
+    drain();
+    model_stop();
+
+    expect_fetch(text, "A", 0, cached[1], t0, t0, t0 + 9);
+    expect_fetch(text, "B", 1, cached[2], t0, t0, t0 + 19);
+    expect_fetch(text, "C", 2, cached[3], t0, t0 + 2, t0 + 11);
+    expect_fetch(text, "E", 0, cached[4], t0, t0 + 5, t0 + 14);
+    expect_fetch(text, "F", 2, cached[5], t0, t0 + 7, t0 + 16);
+    expect_fetch(text, "G", 3, cached[6], t0, t0 + 8, t0 + 17);
+    expect_fetch(text, "H", 4, cached[7], t0, t0 + 9, t0 + 18);
+    if (u_merge.reservations - reservations != 1)
+      fail($sformatf("%s: %0d slots reached two rejections, expected core 1 slot 0 alone", text,
+                     u_merge.reservations - reservations));
+  endtask
+
+  // A rejection by a closing entry counts like a lost arbitration. Core 6
+  // meets the entry of line X in its gather at d + 4 and then loses to core 0
+  // at d + 9, so it holds the reservation from d + 11. At its resend at
+  // d + 14 it allocates alone, and the new line of core 1, which comes first
+  // in the round-robin, is rejected.
+  task automatic closing_counts(logic [41:0] cached [$]);
+    string text;
+    int t0;
+    text = "closing entry counted";
+    model_start(400, 4'b0001);
+    t0 = cycle + 20;
+    u_cores.push(7, cached[0], 3, t0 - 12);
+    u_cores.push(5, cached[1], 0, t0);
+    u_cores.push(6, cached[1], 0, t0 + 4);
+    u_cores.push(7, cached[2], 4, t0 + 7);
+    u_cores.push(0, cached[3], 0, t0 + 9);
+    u_cores.push(1, cached[4], 0, t0 + 14);
+    drain();
+    model_stop();
+
+    expect_fetch(text, "X", 5, cached[1], t0, t0, t0 + 9);
+    expect_fetch(text, "X", 6, cached[1], t0, t0 + 4, t0 + 23);
+    expect_fetch(text, "lone line", 7, cached[2], t0, t0 + 7, t0 + 16);
+    expect_fetch(text, "winner at d + 9", 0, cached[3], t0, t0 + 9, t0 + 18);
+    expect_fetch(text, "line at d + 14", 1, cached[4], t0, t0 + 14, t0 + 28);
+  endtask
+
+  // A reservation closed by a closing entry. B of core 1 holds the
+  // reservation from d0 + 7 as above. Core 3 fetches B's line at d0 + 6,
+  // before the reservation is in force, so at B's resend at d0 + 10 that
+  // entry is in its gather and B is rejected. The reservation closes, and a
+  // new line of core 4 at d0 + 11 is rejected although B is away. B
+  // allocates at d0 + 15, once the entry has freed.
+  task automatic closed_by_closing_entry(logic [41:0] cached [$]);
+    string text;
+    int t0;
+    text = "reservation closed by a closing entry";
+    model_start(400, 4'b0001);
+    t0 = cycle + 20;
+    u_cores.push(7, cached[0], 3, t0 - 12);
+    u_cores.push(0, cached[1], 0, t0);
+    u_cores.push(1, cached[2], 0, t0);
+    u_cores.push(2, cached[3], 0, t0 + 2);
+    u_cores.push(0, cached[4], 1, t0 + 5);
+    u_cores.push(3, cached[2], 0, t0 + 6);
+    u_cores.push(4, cached[5], 0, t0 + 11);
+    drain();
+    model_stop();
+
+    expect_fetch(text, "A", 0, cached[1], t0, t0, t0 + 9);
+    expect_fetch(text, "C", 2, cached[3], t0, t0 + 2, t0 + 11);
+    expect_fetch(text, "E", 0, cached[4], t0, t0 + 5, t0 + 14);
+    expect_fetch(text, "B's line", 3, cached[2], t0, t0 + 6, t0 + 15);
+    expect_fetch(text, "B", 1, cached[2], t0, t0, t0 + 24);
+    expect_fetch(text, "line of core 4 at d0 + 11", 4, cached[5], t0, t0 + 11, t0 + 25);
+  endtask
+
+  // Edges at which a fill holds allocation, seen from the ports. A lone miss
+  // of core 7 gives the miss latency, which is fixed with a fixed L2 latency
+  // and nothing else in flight. With a second miss returning at R, lone hits
+  // of cores 0 to 3 are decided at R - 7 to R - 4. The fill holds the
+  // decisions at R - 6 and R - 5, so those two are rejected once.
+  task automatic fill_hold_edges(logic [41:0] cached [$], logic [41:0] missing [$], output int miss_latency);
+    string text;
+    int start;
+    int id;
+    int ret;
+    text = "fill hold";
+    for (int index = 0; index < 2; index++)
+      u_l2.set_line_latency(missing[index], 20);
+    start = cycle + 6;
+    u_cores.push(7, missing[0], 2, start);
+    drain();
+    id = u_check.find_fetch(7, missing[0], start);
+    miss_latency = u_check.return_cycle(id) - start;
+    if (id < 0 || u_check.transfer_cycle(id) != start || miss_latency < 16) begin
+      fail($sformatf("%s: the lone miss transferred at cycle %0d and returned after %0d cycles", text,
+                     u_check.transfer_cycle(id), miss_latency));
+      miss_latency = 40;
+    end
+    $display("reservation test: a lone miss returns %0d cycles after its transfer", miss_latency);
+
+    start = cycle + 6;
+    ret = start + miss_latency;
+    u_cores.push(7, missing[1], 2, start);
+    for (int q = 0; q < 4; q++)
+      u_cores.push(q, cached[8 + q], 0, ret - 10 + q);
+    drain();
+    expect_fetch(text, "miss", 7, missing[1], start, start, ret);
+    expect_fetch(text, "hit decided at R - 7", 0, cached[8], start, ret - 10, ret - 1);
+    expect_fetch(text, "hit decided at R - 6", 1, cached[9], start, ret - 9, ret + 5);
+    expect_fetch(text, "hit decided at R - 5", 2, cached[10], start, ret - 8, ret + 6);
+    expect_fetch(text, "hit decided at R - 4", 3, cached[11], start, ret - 7, ret + 2);
+  endtask
+
+  // A closed reservation. B of core 1 holds the reservation from d0 + 7 as
+  // above (d0 = t0 + 3), and its resend at d0 + 10 meets a fill that holds
+  // allocation, so the reservation closes. New lines of cores 3 and 4 at
+  // d0 + 11 and d0 + 13 are rejected although B is away, and a new line of
+  // core 6 at B's next resend, d0 + 15, loses to B. A core 7 miss whose fill
+  // holds d0 + 9 and d0 + 10 also makes core 0 first at t0.
+  task automatic closed_reservation(logic [41:0] cached [$], logic [41:0] missing, int miss_latency);
+    string text;
+    int t0;
+    text = "closed reservation";
+    u_l2.set_line_latency(missing, 20);
+    t0 = cycle + miss_latency + 10;
+    u_cores.push(7, missing, 2, t0 + 18 - miss_latency);
+    u_cores.push(0, cached[12], 0, t0);
+    u_cores.push(1, cached[13], 0, t0);
+    u_cores.push(2, cached[14], 0, t0 + 2);
+    u_cores.push(0, cached[15], 1, t0 + 5);
+    u_cores.push(3, cached[16], 0, t0 + 11);
+    u_cores.push(4, cached[17], 0, t0 + 13);
+    u_cores.push(6, cached[18], 0, t0 + 15);
+    drain();
+
+    expect_fetch(text, "miss", 7, missing, t0 - miss_latency, t0 + 18 - miss_latency, t0 + 18);
+    expect_fetch(text, "A", 0, cached[12], t0, t0, t0 + 9);
+    expect_fetch(text, "C", 2, cached[14], t0, t0 + 2, t0 + 11);
+    expect_fetch(text, "E", 0, cached[15], t0, t0 + 5, t0 + 14);
+    expect_fetch(text, "B", 1, cached[13], t0, t0, t0 + 24);
+    expect_fetch(text, "line of core 3 at d0 + 11", 3, cached[16], t0, t0 + 11, t0 + 25);
+    expect_fetch(text, "line of core 4 at d0 + 13", 4, cached[17], t0, t0 + 13, t0 + 27);
+    expect_fetch(text, "line of core 6 at d0 + 15", 6, cached[18], t0, t0 + 15, t0 + 29);
+  endtask
+
+  // One entry stays free for the reserved fetch. Five misses of core 7 with
+  // a long L2 latency hold five of the eight entries. B of core 1 holds the
+  // reservation from d0 + 7 as above, with its resend at d0 + 10. At d0 + 7
+  // two entries are free and the line of core 3 allocates. At d0 + 8 that
+  // entry, allocated at the decision before, leaves one free, and at d0 + 9
+  // the entry of E is in its gather and still counts, so the lines of cores
+  // 4 and 5 are rejected. B then allocates, and the resends of cores 4 and 5
+  // allocate with no reservation in force, the second one into the last
+  // free entry.
+  task automatic reserve_near_full(logic [41:0] cached [$], logic [41:0] missing [$]);
+    string text;
+    int t0;
+    text = "reservation with the window nearly full";
+    t0 = cycle + 20;
+    foreach (missing[index]) begin
+      u_l2.set_line_latency(missing[index], 300);
+      u_cores.push(7, missing[index], 4 + index, t0 - 12 + index);
+    end
+    u_cores.push(0, cached[19], 0, t0);
+    u_cores.push(1, cached[20], 0, t0);
+    u_cores.push(2, cached[21], 0, t0 + 2);
+    u_cores.push(0, cached[22], 1, t0 + 5);
+    u_cores.push(3, cached[23], 0, t0 + 7);
+    u_cores.push(4, cached[24], 0, t0 + 8);
+    u_cores.push(5, cached[25], 0, t0 + 9);
+    drain();
+    u_l2.clear_line_latency();
+
+    foreach (missing[index]) begin
+      int id;
+      id = u_check.find_fetch(7, missing[index], t0 - 12);
+      if (id < 0 || u_check.transfer_cycle(id) != t0 - 12 + index || u_check.return_cycle(id) < t0 + 40)
+        fail($sformatf("%s: miss %0d of core 7 did not transfer at %s or returned before t0 + 40", text, index,
+                       edge_text(index - 12)));
+    end
+    expect_fetch(text, "A", 0, cached[19], t0, t0, t0 + 9);
+    expect_fetch(text, "C", 2, cached[21], t0, t0 + 2, t0 + 11);
+    expect_fetch(text, "E", 0, cached[22], t0, t0 + 5, t0 + 14);
+    expect_fetch(text, "B", 1, cached[20], t0, t0, t0 + 19);
+    expect_fetch(text, "line of core 3 at d0 + 7, two entries free", 3, cached[23], t0, t0 + 7, t0 + 16);
+    expect_fetch(text, "line of core 4 at d0 + 8, one entry free", 4, cached[24], t0, t0 + 8, t0 + 22);
+    expect_fetch(text, "line of core 5 at d0 + 9, one entry free", 5, cached[25], t0, t0 + 9, t0 + 23);
+  endtask
+
+  // Every core presents a fetch in every cycle in which its fetch_ready is
+  // high, or in about half of them, to a random bank and one of 24 cached
+  // lines there, from a random free wave slot.
+  task automatic full_rate_phase(logic [41:0] lines [$], int percent, string name, output real line_rate);
+    int start;
+    int transfers;
+    int length;
+    real fetch_rate;
+    length = 4000;
+    model_start(400);
+    u_merge.clear_lost();
+    u_cores.set_pool(lines, 0);
+    start = cycle + 2;
+    count_from = start + HIT_LATENCY + 1;
+    count_to = start + length;
+    counted_returns = 0;
+    counted_cycles = 0;
+    while (cycle < start)
+      @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      u_cores.set_random(p, percent, 0, 0, 1);
+    transfers = u_cores.transfers_total();
+    while (cycle < count_to)
+      @(posedge clk);
+    transfers = u_cores.transfers_total() - transfers;
+    u_cores.set_all_idle();
+    drain();
+    model_stop();
+    line_rate = real'(counted_returns) / real'(counted_cycles);
+    fetch_rate = real'(transfers) / real'(length);
+    $display("FIGURE %s_lines_per_cycle %0.3f", name, line_rate);
+    $display("FIGURE %s_fetches_per_cycle %0.3f", name, fetch_rate);
+    $display("FIGURE %s_lost_max %0d", name, u_merge.lost_max);
+    $display("%s: %0d line reads in %0d cycles, %0d fetches in %0d cycles", name, counted_returns, counted_cycles, transfers,
+             length);
+    $display("%s: most lost arbitrations %0d, core %0d slot %0d transferred at cycle %0d", name, u_merge.lost_max,
+             u_merge.lost_max_port, u_merge.lost_max_slot, u_merge.lost_max_transfer);
+  endtask
+
+  task automatic test_full_rate();
+    logic [41:0] lines [$];
+    int region;
+    real full;
+    real half;
+    min_returns = 10000;
+    u_l2.configure(6, 20, 4, 100, 100);
+    region = new_region();
+    for (int b = 0; b < BANKS; b++)
+      for (int index = 0; index < 24; index++)
+        lines.push_back(bank_line(region, b, index));
+    warm(lines);
+    wait_cycles(10);
+    full_rate_phase(lines, 100, "full_rate", full);
+    full_rate_phase(lines, 50, "half_rate", half);
+    if (full < 3.0)
+      fail($sformatf("%0.3f line reads per cycle with every core fetching at full rate, under 3.0", full));
+    expect_all_requested(lines, 1, "full rate");
     check_merge_counts();
   endtask
 
@@ -1999,22 +2334,40 @@ module icache_tb;
     join_none
 
     power_on_reset();
-    case (test)
-      "workload": test_workload();
-      "contention": test_contention();
-      "misses": test_misses();
-      "long_miss": test_long_miss();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "invalidate": test_invalidate();
-      "inval_events": test_inval_events();
-      "parity": test_parity();
-      "ring": test_ring();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    run_tests(test);
     finish_run();
   end
+
+  // A run may name several tests, separated by commas, which run in turn.
+  task automatic run_tests(string names);
+    string name;
+    name = "";
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index < names.len() && names[index] != ",") begin
+        name = {name, names.substr(index, index)};
+        continue;
+      end
+      case (name)
+        "workload": test_workload();
+        "contention": test_contention();
+        "reserve_idle": test_reserve_idle();
+        "full_rate": test_full_rate();
+        "misses": test_misses();
+        "long_miss": test_long_miss();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "reset_both": test_reset_both();
+        "invalidate": test_invalidate();
+        "inval_events": test_inval_events();
+        "parity": test_parity();
+        "ring": test_ring();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+      u_cores.set_all_idle();
+      drain();
+      name = "";
+    end
+  endtask
 
   task automatic power_on_reset();
     #0.01;

@@ -6,11 +6,13 @@
 // from fetch_ready, checks it against the merge, allocation and reservation
 // rules, and from that state predicts the edge and mask of every return.
 //
-// The round-robin pointer and the port that last held a reservation are not
-// visible at the ports, so the model follows every value of them that the
-// outcomes seen so far allow, and fails when no value explains a decision.
-// A phase must start on an idle cache in which every fetch has been taken,
-// so that no wave slot has a rejection counted and no reservation is in force.
+// The round-robin pointer, the port that last held a reservation and the
+// reservation itself are not visible at the ports, so the model follows every
+// value of them that the outcomes seen so far allow, and fails when no value
+// explains a decision. A phase must start on an idle cache in which every
+// fetch has been taken, so that no wave slot has a rejection counted and no
+// reservation is in force. Fills and a missing configuration never hold
+// allocation here, so the only entry limit is the window.
 module merge_model
   import icache_tb_pkg::*;
 (
@@ -29,6 +31,7 @@ module merge_model
     logic [41:0] line;
     logic [3:0]  slot;
     logic [7:0]  rejections;
+    logic [7:0]  losses;
   } send_t;
 
   typedef struct packed {
@@ -43,6 +46,7 @@ module merge_model
     logic [2:0] pointer;
     logic [2:0] last_holder;
     logic       holding;
+    logic       closed;
     logic [2:0] holder;
   } arbiter_t;
 
@@ -98,6 +102,10 @@ module merge_model
   int reservations;
   int reserved_rejections;
   int resend_delay_max;
+  int lost_max;
+  int lost_max_port;
+  int lost_max_slot;
+  int lost_max_transfer;
   int resend_delay_port_max [PORTS];
   int resend_delay_limit [PORTS];
   int resent_allocations;
@@ -144,6 +152,14 @@ module merge_model
     reserved_rejections = 0;
     resend_delay_max = 0;
     resent_allocations = 0;
+    clear_lost();
+  endfunction
+
+  function automatic void clear_lost();
+    lost_max = 0;
+    lost_max_port = -1;
+    lost_max_slot = -1;
+    lost_max_transfer = -1;
   endfunction
 
   // The cache must be idle when a phase starts, so that every return seen
@@ -170,6 +186,7 @@ module merge_model
           account.pointer = 3'(pointer);
           account.last_holder = 3'(last);
           account.holding = 0;
+          account.closed = 0;
           account.holder = '0;
           accounts[b].push_back(account);
         end
@@ -334,12 +351,20 @@ module merge_model
     index = SLOTS * p + int'(send.slot);
     waiter_kind[b][index] = kind;
     waiter_rejections[b][index] = int'(send.rejections);
+    if (int'(send.losses) > lost_max) begin
+      lost_max = int'(send.losses);
+      lost_max_port = p;
+      lost_max_slot = int'(send.slot);
+      lost_max_transfer = waiter_transfer[b][index];
+    end
     if (rejected_in_row[b][p] > 0 && send.slot == tracked_slot[b][p])
       rejected_in_row[b][p] = 0;
   endfunction
 
   // Each port counts the rejections of one wave slot, the first it had
-  // rejected for want of an entry, until a fetch of that slot is taken.
+  // rejected for want of an entry or by a closing entry, until a fetch of
+  // that slot is taken. A rejection because the slot still waits does not
+  // count.
   function automatic void count_rejection(int b, int p, send_t send);
     if (rejected_in_row[b][p] == 0) begin
       tracked_slot[b][p] = send.slot;
@@ -350,10 +375,11 @@ module merge_model
     end
   endfunction
 
-  function automatic void reject(int p, send_t send, int decision);
+  function automatic void reject(int p, send_t send, int decision, bit lost = 0);
     send_t again;
     again = send;
     again.rejections = send.rejections + 1;
+    again.losses = send.losses + 8'(lost);
     rejections++;
     if (sends[p].exists(decision + 3))
       fail($sformatf("core %0d: a fetch transferred in the cycle in which its retry must go out", p));
@@ -372,11 +398,16 @@ module merge_model
   // Allocation among the fetches that need an entry. Each account that
   // predicts the outcome seen goes on, moved by the round-robin and
   // reservation rules; the rejection counts are those before this decision.
-  // A reservation admits only the tracked slot of its port.
-  function automatic void arbitrate(int b, int decision, logic [7:0] need, logic [41:0] lines [PORTS], logic [3:0] slots [PORTS],
-                                    logic [7:0] seen);
+  // While a reservation is in force, the reserved slot's fetch allocates
+  // alone when it needs an entry. In any other decision the round-robin
+  // runs over every fetch that needs an entry, but only with two entries
+  // free, so that one stays for the reserved fetch. A reserved fetch that
+  // is sent and not taken closes the reservation, and a closed one lets no
+  // other fetch allocate until the reserved slot is taken.
+  function automatic void arbitrate(int b, int decision, logic [7:0] need, logic [7:0] present, logic [7:0] merging,
+                                    logic [41:0] lines [PORTS], logic [3:0] slots [PORTS], logic [7:0] seen, int free);
     arbiter_t next [$];
-    bit       known [1024];
+    bit       known [2048];
     bit       told [string];
     string    expected;
     bit       all_reserved;
@@ -387,16 +418,25 @@ module merge_model
       arbiter_t account;
       arbiter_t moved;
       bit       in_force;
+      bit       reserved_sent;
+      bit       reserved_needs;
       logic [7:0] eligible;
       logic [7:0] predicted;
       int       winner;
+      string    state;
 
       account = accounts[b][index];
       in_force = account.holding && rejected_in_row[b][account.holder] >= 2;
-      eligible = need;
+      reserved_sent = in_force && present[account.holder] && slots[account.holder] == tracked_slot[b][account.holder];
+      reserved_needs = reserved_sent && need[account.holder];
+      eligible = (free >= 1) ? need : '0;
       if (in_force) begin
-        eligible = '0;
-        eligible[account.holder] = need[account.holder] && slots[account.holder] == tracked_slot[b][account.holder];
+        if (reserved_needs) begin
+          eligible = '0;
+          eligible[account.holder] = free >= 1;
+        end else if (account.closed || free < 2) begin
+          eligible = '0;
+        end
       end
       if (!in_force || eligible == need)
         all_reserved = 0;
@@ -415,10 +455,10 @@ module merge_model
 
       if (predicted != seen) begin
         string text;
-        text = $sformatf(" %s (pointer at core %0d, %s)", ports_text(predicted), account.pointer,
-                         in_force ? $sformatf("reservation of core %0d slot %0d in force", account.holder,
-                                              tracked_slot[b][account.holder])
-                                  : "no reservation in force");
+        state = in_force ? $sformatf("%0s reservation of core %0d slot %0d in force", account.closed ? "closed" : "open",
+                                     account.holder, tracked_slot[b][account.holder])
+                         : "no reservation in force";
+        text = $sformatf(" %s (pointer at core %0d, %s, %0d entries free)", ports_text(predicted), account.pointer, state, free);
         if (!told.exists(text) && expected.len() < 400)
           expected = {expected, text};
         told[text] = 1;
@@ -428,7 +468,10 @@ module merge_model
       moved = account;
       if (winner >= 0)
         moved.pointer = 3'(winner + 1);
-      if (!in_force) begin
+      if (in_force) begin
+        if (reserved_sent && !merging[account.holder] && !predicted[account.holder])
+          moved.closed = 1;
+      end else begin
         int pick;
         pick = -1;
         for (int step = 1; step <= PORTS; step++) begin
@@ -438,6 +481,7 @@ module merge_model
             pick = q;
         end
         moved.holding = (pick >= 0);
+        moved.closed = 0;
         moved.holder = (pick >= 0) ? 3'(pick) : 3'd0;
         if (pick >= 0)
           moved.last_holder = 3'(pick);
@@ -496,6 +540,8 @@ module merge_model
       logic [41:0] lines [PORTS];
       logic [3:0] slots [PORTS];
       logic [7:0] need;
+      logic [7:0] present;
+      logic [7:0] merging;
       logic [7:0] seen;
       logic [41:0] winner;
       bit has_winner;
@@ -506,6 +552,8 @@ module merge_model
 
       // merges and fixed rejections
       need = '0;
+      present = '0;
+      merging = '0;
       seen = '0;
       for (int p = 0; p < PORTS; p++) begin
         lines[p] = '0;
@@ -514,7 +562,9 @@ module merge_model
           continue;
         lines[p] = send[p].line;
         slots[p] = send[p].slot;
+        present[p] = 1;
         outcome[p] = classify(b, decision, send[p], SLOTS * p + int'(send[p].slot), entry_of[p], age_of[p]);
+        merging[p] = outcome[p] == MUST_TAKE;
         if (outcome[p] == NEEDS_ENTRY) begin
           need[p] = 1;
           seen[p] = ready[p];
@@ -546,12 +596,12 @@ module merge_model
         if (need[p] && has_winner && send[p].line == winner && !ready[p])
           fail($sformatf("bank %0d: core %0d fetch of line %h rejected although that line allocated", b, p, winner));
 
+      // An entry occupies the window from the decision after its allocation
+      // up to and including the decision of its gather.
       live = 0;
       foreach (entries[b][position])
         if (decision - int'(entries[b][position].allocated) < FREE_AFTER)
           live++;
-      if (need != '0 && live >= WINDOW_DEPTH)
-        fail($sformatf("bank %0d: %0d entries are live, so the window is full (stimulus fault)", b, live));
 
       if (trace && need != '0) begin
         string text;
@@ -564,7 +614,7 @@ module merge_model
       end
 
       if (following[b])
-        arbitrate(b, decision, need, lines, slots, seen);
+        arbitrate(b, decision, need, present, merging, lines, slots, seen, WINDOW_DEPTH - live);
 
       if (has_winner) begin
         entry_t entry;
@@ -591,7 +641,7 @@ module merge_model
             take(b, p, send[p], (send[p].rejections == 0) ? KIND_FIRST_SEND : KIND_RESENT);
           end else begin
             count_rejection(b, p, send[p]);
-            reject(p, send[p], decision);
+            reject(p, send[p], decision, 1);
           end
         end else if (ready[p]) begin
           if (entry_of[p] >= 0) begin
@@ -600,6 +650,8 @@ module merge_model
           end
           take(b, p, send[p], KIND_MERGED);
         end else begin
+          if (outcome[p] == MUST_REJECT && entry_of[p] >= 0)
+            count_rejection(b, p, send[p]);
           reject(p, send[p], decision);
         end
       end
@@ -623,6 +675,7 @@ module merge_model
             send.line = line;
             send.slot = fetch_slot[4*p +: 4];
             send.rejections = 0;
+            send.losses = 0;
             sends[p][cycle + 1] = send;
             index = SLOTS * p + int'(send.slot);
             waiter_busy[bank_of(line)][index] = 1;

@@ -2,8 +2,9 @@
 // against the window lines as they will stand in the next cycle and registers the results. In the decision
 // stage a fetch that meets an open entry, or the entry allocated in the previous cycle (held here until the
 // window has it), merges into it, while a closing entry or a waiting wave slot rejects it. Fetches that need
-// an entry compete for one allocation, round-robin among ports unless a port holds the reservation after
-// two rejections in a row. Every port on the winning line is taken with it.
+// an entry compete for one allocation, round-robin among ports. A wave slot rejected twice in a row gets a
+// reservation, which wins every decision in which its fetch needs an entry, and which stops all other
+// allocation once its fetch has been sent and not taken. Every port on the winning line is taken with it.
 module icache_bank_merge #(
   parameter int WINDOW_DEPTH = 16
 ) (
@@ -128,6 +129,7 @@ module icache_bank_merge #(
   logic [WINDOW_DEPTH-1:0] first_free_onehot;
   logic [4:0]              first_free;
   logic                    free_any;
+  logic                    free_two;
 
   assign free_vector = entry_free & ~alloc_select;
 
@@ -147,6 +149,7 @@ module icache_bank_merge #(
   end
 
   assign free_any = |free_vector;
+  assign free_two = |(free_vector & ~first_free_onehot);
 
   // Round-robin arbitration with reservation
   logic [2:0]      round_robin;
@@ -155,13 +158,19 @@ module icache_bank_merge #(
   logic [7:0][3:0] tracked_slot;
   logic [7:0]      tracked;
   logic [7:0]      rejected;
+  logic [7:0]      closing_reject;
   logic [7:0]      slot_reserved;
   logic [7:0]      reject_twice;
-  logic [7:0]      reserve_mask;
   logic            reservation_active;
   logic [7:0]      need_entry;
-  logic [7:0]      eligible;
   logic [7:0][7:0] ahead;
+  logic [7:0]      round_grant;
+  logic [7:0]      reserved_need;
+  logic            reserved_present;
+  logic            reserve_closed;
+  logic            reserved_sent;
+  logic            reserved_taken;
+  logic            round_room;
   logic [7:0]      grant;
   logic            alloc_now;
   logic [7:0]      group_taken;
@@ -172,7 +181,7 @@ module icache_bank_merge #(
   end
 
   // Each port counts the rejections of one wave slot at a time, the first it sent that was rejected for want
-  // of an entry, and the reservation names that slot. Counting by port alone let the port's other slots
+  // of an entry or for a closing entry, and the reservation names that slot. Counting by port alone let the port's other slots
   // use up its reservation while the first slot kept losing.
   for (genvar p = 0; p < 8; p++) begin : g_tracked
     assign tracked[p] = reject_count[p] != 2'd0 && fetch_slot[p] == tracked_slot[p];
@@ -217,7 +226,6 @@ module icache_bank_merge #(
   end
 
   assign reservation_active = |(reserved & reject_twice);
-  assign reserve_mask = reservation_active ? slot_reserved : 8'hff;
 
   // ahead[p][q]: port q comes before port p in the order that starts at round_robin
   for (genvar p = 0; p < 8; p++) begin : g_ahead_row
@@ -230,10 +238,22 @@ module icache_bank_merge #(
   end
 
   assign need_entry = fetch_valid & ~slot_busy & ~any_match;
-  assign eligible = need_entry & reserve_mask;
+
+  // Reserved slot first, otherwise round-robin
+  // While a reservation is in force, other fetches may allocate only in decisions without the reserved
+  // fetch and only with a second entry free, so an entry is left for it. Once the reserved fetch has been
+  // sent and not taken (a fill held allocation, the window was full or its line's entry was closing),
+  // nobody else allocates until it is taken. Otherwise other slots could keep re-allocating its line, or
+  // new misses and their fills could hold allocation, at each of its resends.
+  assign reserved_need = slot_reserved & need_entry;
+  assign reserved_present = reservation_active & (|reserved_need);
+  assign reserved_sent = reservation_active & (|(slot_reserved & fetch_valid));
+  assign reserved_taken = |(slot_reserved & take);
+  assign round_room = reservation_active ? free_two & ~reserve_closed : free_any;
 
   for (genvar p = 0; p < 8; p++) begin : g_grant
-    assign grant[p] = alloc_enable & free_any & eligible[p] & ~(|(eligible & ahead[p]));
+    assign round_grant[p] = round_room & need_entry[p] & ~(|(need_entry & ahead[p]));
+    assign grant[p] = alloc_enable & (reserved_present ? reserved_need[p] & free_any : round_grant[p]);
   end
 
   assign alloc_now = |grant;
@@ -247,7 +267,11 @@ module icache_bank_merge #(
   end
 
   assign take = fetch_valid & ~slot_busy & (open_match | group_taken);
-  assign rejected = need_entry & ~take;
+
+  // A rejection for a closing entry counts like a lost arbitration. A fetch that meets its line's entry
+  // in the gather cycle at every resend would otherwise never earn a reservation.
+  assign closing_reject = fetch_valid & ~slot_busy & any_match & ~open_match;
+  assign rejected = (need_entry & ~take) | closing_reject;
 
   // Line of the winning port
   logic [39:0] winner_line;
@@ -325,6 +349,14 @@ module icache_bank_merge #(
       first[i] = candidates[i] & ~(|(candidates & ((16'd1 << i) - 16'd1)));
     end
     reserve_pick = first[15:8] | first[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_closed <= 1'b0;
+    end else begin
+      reserve_closed <= reservation_active & (reserve_closed | (reserved_sent & ~reserved_taken));
+    end
   end
 
   always_ff @(posedge clk) begin
