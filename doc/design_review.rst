@@ -6,7 +6,9 @@ part in writing it. Each read hunted one kind of failure across the whole design
 limits, errors and mode changes, and the budgets. The readers worked concrete cases through the plan step by
 step, recomputed its budgets and reported only faults that they could show with a failing case. The plan
 was then fixed as shown below, and *Getafe-IC specification* and *Getafe-IC interface* state the result.
-Rows R16 to R19 came from a second reading of the fixed plan, and R20 from the protocol model. Rows C1 to
+Rows R16 to R19 came from a second reading of the fixed plan, and R20 from the protocol model. R21 came
+from a throughput analysis of the allocation rule as built, and R22 from a reading of its fix, given only
+the requirements and the rule, which worked cases through it at the decision level. Rows C1 to
 C10 came from a review of the first pass's layouts at both levels, and C11 from the bank's timing after
 global route. Rows B1 to B5 came from a review of release 1.1's port budgets (*Getafe-IC bank port
 budgets*, section Budgets of release 1.1), given only the requirements and that section with its
@@ -205,10 +207,34 @@ The last column says whether the covering test or run has been made. Bench runs 
        it.
      - serious
      - The bank tracks one wave slot a port, counts only that slot's rejections and reserves for that
-       slot. While the reservation stands every other fetch that needs an entry is rejected.
-     - ``make model``, and ``+test=contention`` repeating the sequence, with at most 9 lost arbitrations
-       (2 measured), and a second sequence in which the count follows newer slots (9 measured).
-     - passed (bench at 28465be, ``make model``)
+       slot.
+     - ``make model``, and ``+test=contention`` repeating the sequence (2 lost arbitrations measured) and
+       the worst two-port sequence that a random search found (8 measured).
+     - passed (bench and ``make model`` with the allocation fix of R21 and R22)
+   * - R21
+     - Bank 0, distinct cached lines, port 1 loses at decisions t0+3 and t0+8 and is reserved. Fetches F,
+       G and H of ports 2, 3 and 4 are rejected at t0+10 to t0+12 because the allocation is reserved,
+       and the bank allocates nothing in those decisions while port 1's fetch waits for its resend at
+       t0+13. Under load a new reservation follows each one, and eight ports at full rate on cached lines
+       read 1.90 lines a cycle.
+     - serious
+     - A reservation stops other allocation only in a decision in which its fetch needs an entry. In the
+       others the bank allocates round-robin while a second entry is free, so one entry waits for the
+       reserved fetch.
+     - ``+test=contention`` with the case (F, G and H return at t0+16 to t0+18) and ``+test=full_rate``
+       (at least 3.0 lines a cycle, 3.196 measured), both failing on the earlier rule.
+     - passed (bench with the fix)
+   * - R22
+     - With R21's fix as first written, port 0 allocates line X every five cycles from two wave slots.
+       Port 1's fetch of X meets the entry in its gather cycle at every resend and is rejected as closing,
+       which neither counted toward a reservation nor closed one, so it loses for ever. Once reserved, it
+       also kept the reservation open for ever and starved a third fetch.
+     - critical
+     - A rejection at a closing entry counts toward a reservation, and a reservation whose fetch is sent
+       and not taken closes: no other fetch allocates until it is taken.
+     - ``make model`` (bounds of 9 and 5 rejections, each failing without either part) and
+       ``+test=contention`` with closing-entry, fill and full-window cases.
+     - passed (bench and ``make model`` with the fix)
    * - C1
      - The top's global route overflows by 24,818 after the tree, because east-west routing exists only in
        the strips, the channel and the spine, and the channel's west half carries 748 wires on 595 tracks.

@@ -161,7 +161,9 @@ set in ``ret_mask``. Returns of different fetches of one port may come in any or
 * while the core logic is in reset (see `Resets`_), and until every ring node holds a configuration
   received after the last ``rst_n``;
 * while ``CTRL.FETCH_EN`` of the top node is 0 in the configuration in force;
-* for one cycle after each rejection of one of the port's fetches (see `Rejection and resend`_).
+* for one cycle after each rejection of one of the port's fetches (see `Rejection and resend`_),
+
+and high in every other cycle.
 
 Hit latency
 ~~~~~~~~~~~
@@ -184,7 +186,7 @@ fetch:
 * whose line has a live entry that no longer accepts merges (the entry is closing);
 * whose wave slot already waits on an entry of this bank;
 * that needs a new entry while the bank has no configuration, its window is full, a fill holds allocation in
-  this cycle, another port won this cycle's allocation, or the bank's allocation is reserved for another port.
+  this cycle, another port won this cycle's allocation, or a reservation of another slot stops it (below).
 
 A rejected fetch enters its port's retry register. ``fetch_ready`` of that port is low for one cycle and the
 fetch is sent again in the cycle that this leaves free. A fetch that transfers at edge t and is rejected
@@ -194,42 +196,66 @@ frees the send slot before the next rejection of that port can arrive.
 
 Allocation among ports is round-robin: after an allocation the port that follows the winner comes first.
 A reservation keeps a fetch from losing for ever. Each bank tracks, for each port, one wave slot at a time:
-the slot of the first fetch of that port that the bank rejected while it needed an entry. It counts the
-consecutive rejections of the tracked slot's fetches that needed an entry, up to two, and clears the count
-when it takes a fetch of the tracked slot. Rejections of the port's other slots are not counted.
+the slot of the first fetch of that port that the bank rejected while it needed an entry or met a closing
+entry. It counts the rejections of the tracked slot's fetches for either reason, up to two, and clears the
+count when it takes a fetch of the tracked slot. Rejections of the port's other slots, and of a slot that
+already waits, are not counted and leave the count as it is. A closing entry counts because a fetch that
+meets its line's entry in the gather cycle at every resend would otherwise never be reserved.
 
 * When no reservation is in force at a decision, the bank grants one to the first port whose count is two,
-  in round-robin order after the port that last held one. The reservation is in force from the next
-  decision on.
-* While a reservation is in force, every fetch that needs an entry is rejected except the reserved slot's,
-  including fetches of the reserved port's other slots. Other ports' fetches for the line that the reserved
-  slot allocates are taken with it, as for any allocation.
-* The reservation ends at the decision that takes a fetch of the reserved slot. At the decision after that
-  no reservation is in force, and allocation is round-robin among all ports.
+  in round-robin order after the port that last held one. The grant reads the counts as they stood before
+  this decision. The reservation is in force from the next decision on. A grant to a slot that this
+  decision takes lapses at once, and its port still counts as the last holder.
+* A reservation is open from its grant. In a decision in which the reserved slot's fetch needs an entry,
+  only that fetch can allocate, if an entry is free and no fill holds allocation. Other ports' fetches for
+  its line are taken with it, as for any allocation, and every other fetch that needs an entry is rejected.
+  In every other decision of an open reservation, including one that takes the reserved fetch by a merge,
+  allocation is round-robin among the fetches that need an entry, the reserved port's other slots
+  included, but only while at least two entries are free. One entry therefore stays free for the reserved
+  fetch.
+* If the reserved slot's fetch is sent and not taken (a fill holds allocation, the window is full, the bank
+  has no configuration or its line's entry is closing), the reservation is closed from the next decision
+  on. While it is closed no other fetch allocates, in any decision, until the reserved slot's fetch is
+  taken. Otherwise other slots could create its line's entry again before each of its resends, or new
+  misses and the fills that hold allocation for them could keep it out for ever.
+* The reservation ends at the decision that takes a fetch of the reserved slot, and is still in force in
+  that decision. At the decision after that no reservation is in force, and allocation is round-robin among
+  all ports.
 
-With an entry free, a fetch whose slot its port tracks is rejected at most twice for lost arbitration
-before its slot is next in line for a reservation, and then waits behind at most one reservation of each
-other port. Each of them ends when that slot's fetch is sent again, five cycles after its rejection.
+An open reservation therefore holds the bank only in the decisions in which its fetch needs an entry, and
+the bank goes on allocating for other fetches while that fetch waits for its resend. A closed reservation
+holds the bank in every decision until its fetch is taken.
+
+With an entry free, a fetch whose slot its port tracks is rejected at most twice before its slot is next in
+line for a reservation, and then waits behind at most one reservation of each other port. Each of them ends
+at that slot's next send, five cycles after its rejection, unless the send is refused. The reservation is
+then closed, so no entry of its line can be created again and no new miss made before its following send.
 
 A fetch can also lose while its port's count follows another wave slot of the same port, whose fetch was
 rejected first. These losses are not counted. When the other slot is taken the count clears, and if a
 newer fetch of the port is rejected before the losing fetch's next resend, the count follows that slot
-instead. The bound on lost arbitrations of one fetch therefore depends on how many of its port's slots
-send to the bank meanwhile:
+instead. How often one fetch can lose therefore depends on how many of its port's slots send to the bank
+meanwhile. The figures below are the most that each method found, and only the pipeline model's are bounds,
+at its size:
 
 .. list-table::
    :header-rows: 1
 
    * - Traffic on the bank
-     - Most lost arbitrations of one fetch
+     - Most rejections of one fetch
      - Found by
-   * - Two ports, two wave slots on one of them, with fills, misses and invalidate-all
-     - 7 (5 uncounted, then 2 counted)
-     - Pipeline model (``make model``), exhaustive at that size
+   * - Two ports, two wave slots on port 0, with fills, misses, invalidate-all and any cut-off
+     - 9 for a slot of port 0 and 5 for port 1, counting every rejection in a cycle that starts with an
+       entry free and no fill holding allocation
+     - Pipeline model (``make model``), exhaustive at that size. Each figure is reached, and a limit one
+       lower fails.
    * - Two ports sending hits, any number of wave slots
-     - 9 (7 uncounted, then 2 counted)
-     - A search of these rules at the decision level, and ``+test=contention``, which drives the
-       sequence it found and measures 9
+     - 8 lost arbitrations with lines shared between the ports, 7 without
+     - A random search of about 50 million cycles of such traffic. ``+test=contention`` drives the sequence
+       that gave 8 and asserts it.
+   * - Eight ports at full rate on 96 cached lines (the load of ``+test=full_rate``)
+     - 10 lost arbitrations
+     - ``+test=full_rate``
 
 No bound is derived for more ports, or for more wave slots together with misses and fills. The random
 contention run of the testbench holds each fetch to a limit that only catches starvation.
@@ -246,8 +272,9 @@ the bank's merge decision (edge ``t + 3`` for a fetch that transferred at edge t
 next decision, and its age rises by one at each decision after that. An entry in lookup or hit state
 accepts merges at ages 0, 1 and 2 while its age is below ``CUTOFF``, and at age 3 its mask is gathered and
 it is closing. A ``CUTOFF`` of 3 or more therefore has no effect on a hit, and a ``CUTOFF`` of 0 allows only
-the merges of ports that fetch the line in the allocating decision itself. The entry frees after the
-gather, so a fetch for the same line at the decision after that allocates a new entry.
+the merges of ports that fetch the line in the allocating decision itself. The entry still occupies the
+window in the decision of its gather and can be allocated again from the next decision, so a fetch for the
+same line at the decision after the gather allocates a new entry.
 
 An entry whose lookup misses waits on the L2. Its miss is known at age 2, and from that decision on it
 accepts merges whatever its age and the cut-off, until the cycle before its fill return is gathered, so an
@@ -258,17 +285,24 @@ Return channels
 
 ``ret_valid[b]`` is high for one cycle with the line, its address and its mask. The mask holds every wave
 slot that waited on the line's entry at the cycle the mask was gathered, and those slots are released then.
-A bank returns at most one line a cycle. Four line reads per cycle is the full throughput of the cache.
+A bank returns at most one line a cycle. Four line reads per cycle is the full throughput of the cache, which
+a workload that spreads its fetches over the banks reaches (``+test=workload`` reads 4.000 lines a cycle).
+When eight ports each present a fetch in every cycle that ``fetch_ready`` allows, each to a random bank and
+one of 24 cached lines of that bank, the cache reads 3.196 lines and accepts 4.226 fetches a cycle, and with
+each port presenting in half of the cycles it reads 2.655 lines (``+test=full_rate``).
 
 L2 port
 ~~~~~~~
 
 A request holds ``l2_req_addr`` and ``l2_req_id`` until it transfers. At most 16 requests are outstanding,
 one per id. An id stays outstanding until both of its beats have transferred, and it is not reused before.
+Two requests transfer at consecutive edges only when ``l2_req_ready`` was low at the edge before the first,
+and never three at three consecutive edges.
 
 Fill beats arrive in any order, between ids and within one id. ``l2_fill_ready`` is high at every edge
 outside reset, so the L2 is never held off. A beat whose id is not outstanding, or whose beat number has
-already arrived for that id, is dropped and counted in ``ORPHAN_COUNT``.
+already arrived for that id, is dropped and counted in ``ORPHAN_COUNT``. A beat that transfers at the edge
+at which its id's request transfers is dropped and counted.
 
 While ``rst_n`` is asserted the L2 discards every request and every fill of this cache, so no beat of a
 request issued before a core reset may arrive after it. The cache drops and counts any that does.
@@ -327,9 +361,11 @@ asserted for its minimum length with both clocks running.
      - What it does alone
    * - ``rst_n``
      - 32 ``clk`` cycles and 6 ``ring_clk`` cycles
-     - Clears every fetch buffer, the window, the slot tables, the valid bits, the miss entries and the fill
-       buffer state, and the counters. Returns both sides of every ring-to-core handshake to idle. Ring
-       registers keep their values, and each node sends them to the core again after the reset ends.
+     - Clears every fetch buffer, the window, the slot tables, the rejection counts and the reservation, the
+       valid bits, the miss entries and the fill buffer state, and the counters. Afterwards port 0 comes first
+       in allocation, the last holder of a reservation is port 7, and each set's round-robin way is way 0.
+       Returns both sides of every ring-to-core handshake to idle. Ring registers keep their values, and each
+       node sends them to the core again after the reset ends.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - Sets every ring register to its reset value, discards any partial packet and returns both sides of
@@ -393,10 +429,21 @@ cache as a request with its count reduced by 5.
 Registers
 ~~~~~~~~~
 
-Every register lives in the ring domain, and a write always lands there. After each change, and after
-either reset ends, the node sends its configuration registers to the core side over a four-phase handshake.
-The send also copies the core's counters into the node, where they can be read. ``STATUS.SYNC_BUSY`` is 1 from
-a write until the core has taken the last configuration and the counters have come back.
+Every register lives in the ring domain, and a write always lands there. A write to a read-only register
+changes nothing. The node sends its configuration registers to the core side over a four-phase handshake
+after either reset ends and after each write that starts a send. At a bank node a write to ``CTRL``,
+``SNAPSHOT``, ``CUTOFF`` or ``PINJECT`` starts a send whatever its value, and so does a write of 1 to
+``INVAL``. At the top node only ``CTRL`` and ``SNAPSHOT`` start one. A write of 0 to ``INVAL``, or a write to
+a read-only or unused address, starts no send.
+
+The send also copies the core's counters into the node, where they can be read. The counters are copied at
+the ``clk`` edge at which the core takes the send. ``STATUS.SYNC_BUSY`` is 1 from a write that starts a send
+until the core has taken the last configuration and the counters have come back. It is also 1 while either
+reset acts and until the node's send after it is done.
+
+The time that a write takes to reach the core is not fixed. ``SYNC_BUSY`` read as 0 shows that the write is
+in force. The registers that one send carries take effect at the core within two ``clk`` cycles of each
+other, in no fixed order.
 
 Top node, hop count 0:
 
@@ -421,7 +468,7 @@ Top node, hop count 0:
      - Bit 0 ``SYNC_BUSY``.
    * - 0x2
      - ``SNAPSHOT``
-     - W
+     - W, reads 0
      - 
      - A write of any value starts a send, which copies the counters.
    * - 0x3
@@ -458,7 +505,7 @@ Bank node, hop count ``1 + b``:
      - Bit 0 ``SYNC_BUSY``, bit 1 ``INVAL_PENDING``.
    * - 0x2
      - ``SNAPSHOT``
-     - W
+     - W, reads 0
      - 
      - A write of any value starts a send, which copies the counters.
    * - 0x3
@@ -476,7 +523,7 @@ Bank node, hop count ``1 + b``:
      - ``PINJECT``
      - RW
      - 0x00
-     - Bit 0: while set, every tag write stores the inverted parity bit.
+     - Bit 0: while set, every tag write stores the inverted parity bit. Other bits read 0.
    * - 0x6
      - ``PARITY_COUNT``
      - R
@@ -509,7 +556,8 @@ A stale entry still returns its line to the slots that wait on it, but never ins
 merges into it.
 
 Parity. Each tag is stored with one even-parity bit over its 34 bits. With ``PARITY_EN`` set, a lookup that
-reads a valid way with wrong parity treats that way as a miss, clears its valid bit and counts one error.
+reads a valid way with wrong parity treats that way as a miss, clears its valid bit and counts one error
+for each such way.
 Lookups of one set in consecutive cycles can each count the same bad way before its valid bit clears.
 
 Bank partition ports
@@ -542,7 +590,7 @@ an output comes from a register. Bank ports use only ``clk`` or ``ring_clk``.
    * - ``req_taken[7:0]``
      - out
      - clk
-     - Two cycles after a send: 1 if the bank took the fetch of port ``p``, 0 if it rejected it.
+     - Three cycles after a send: 1 if the bank took the fetch of port ``p``, 0 if it rejected it.
    * - ``rsp_valid``
      - out
      - clk
@@ -582,7 +630,8 @@ an output comes from a register. Bank ports use only ``clk`` or ``ring_clk``.
    * - ``fill_ready``
      - out
      - clk
-     - The bank takes a fill at the next edge.
+     - The bank takes a fill at the next edge. Low in reset and for the four cycles after a fill transfers,
+       high otherwise.
    * - ``fill_entry[4:0]``
      - in
      - clk

@@ -10,7 +10,9 @@ cores 0, 3 and 5 fetch line ``0x1234`` within three cycles, the first fetch allo
 Eight fetch ports on the south edge reach four bank partitions. Each bank holds 16 KB, looks up one new
 line a cycle and returns it on its channel at the north edge, with a mask of every wave slot that
 waits on it. The cache therefore reads up to four lines a cycle, and each read serves every fetch merged
-into it. Misses go to the cluster's L2 over a port on the west edge, and a slow register ring configures
+into it. A workload that spreads its fetches over the banks reads 4.000 lines a cycle (``+test=workload``),
+and eight ports that each present a fetch in every cycle allowed, to random banks and cached lines, read
+3.196 (``+test=full_rate``). Misses go to the cluster's L2 over a port on the west edge, and a slow register ring configures
 the cache and reads its counters.
 
 The design has two levels. The bank partition ``icache_bank`` is hardened once and placed four times
@@ -399,12 +401,15 @@ running its own loop over cached code that needs a new entry in bank 0 every fif
 in merge cycles 3, 8 and 13, and port 1 in cycles 4, 9 and 14. Port 2 asks bank 0 for another line in cycle 4
 and, after each rejection, comes back five cycles later. Port 0 wins alone in cycles 3, 8 and 13, so the
 pointer always stands at port 1 when port 2 meets port 1, and port 2 loses for ever. The bank therefore
-counts the consecutive rejections of fetches that needed an entry. After two in a
-row it reserves its next allocation for that fetch's port and wave slot until that slot's fetch is taken. In
-the
-example, port 2 is rejected in cycles 4 and 9 and then holds the reservation. Port 0 is rejected in cycle 13,
-and in cycle 14 port 2 allocates while port 1 is rejected. The exact rule and the bound that follows from it
-are given in *Getafe-IC interface*, section Rejection and resend.
+counts the consecutive rejections of fetches that needed an entry or met a closing entry. After two in a row
+it reserves allocation for that fetch's port and wave slot until that slot's fetch is taken. In a decision
+in which the reserved fetch needs an entry, no other fetch can allocate. In the other decisions the bank goes
+on allocating round-robin as long as a second entry is free, so one entry waits for the reserved fetch and
+the bank does not stand idle while that fetch is on its way back. Once the reserved fetch has been sent and
+not taken, the reservation is closed and no other fetch allocates until it is taken. In the example, port 2 is
+rejected in cycles 4 and 9 and then holds the reservation. Port 0 still allocates in cycle 13, when port 2
+is not sending, and in cycle 14 port 2 allocates while port 1 is rejected. The exact rule and the bound
+that follows from it are given in *Getafe-IC interface*, section Rejection and resend.
 
 The count and the reservation follow one wave slot of each port, not the port. The pipeline model found that
 a count by port lets a fetch lose for ever: between its resends the same port sends new lines from its other
@@ -431,9 +436,9 @@ bits wide in the ports, enough for 24 entries, and the table holds only the bits
 In the line compare cycle each of the eight fetches is compared with each entry, and in the merge cycle with
 the other seven fetches. In the merge cycle a fetch that matches an open entry records that entry in its slot
 and is taken. A fetch that needs a new entry competes for the bank's single allocation. Every port on the
-winning line is taken with it, and the line is read once. An entry is freed in the cycle in which its mask
-is gathered. The mask holds all valid slots that name the entry, and those slots are cleared in the same
-cycle.
+winning line is taken with it, and the line is read once. An entry still occupies the window in the decision
+of its gather and can be allocated again from the next decision. The mask holds all valid slots that name the
+entry, and those slots are cleared in the same cycle.
 
 An entry is open for merges under these rules:
 
@@ -510,11 +515,11 @@ line still waits for its bank, and it is given out only when the row it will use
 
 When both beats of a line are in, the top sends the line over the 512-bit fill bus (``fill_*``) with its
 window entry. The bank then holds allocation for two cycles, which frees two tag cycles and the data cycle
-that goes with them. In that time the bank reads the set's tag row and picks an invalid way, or else the
-way that the set's round-robin pointer names. It clears that way's valid bit, writes the tag row with the
-new tag and parity, writes the line into the four data SRAMs and sets the valid bit. The line is returned
-from the fill register in the return slot that the held allocation left free. A hit that compared the old
-tag has already read its data before the write. The entry of the filled line stays live until its return,
+that goes with them. In that time the bank reads the set's tag row and picks the lowest-numbered invalid way,
+or else the way that the set's round-robin pointer names. It clears that way's valid bit, writes the tag row
+with the new tag and parity, writes the line into the four data SRAMs and sets the valid bit. The line is
+returned from the fill register in the return slot that the held allocation left free. A hit that compared the
+old tag has already read its data before the write. The entry of the filled line stays live until its return,
 so no fetch can look the line up half written.
 
 The L2 port is reset with ``rst_n``, and the L2 discards every request and fill of this cache while
@@ -523,17 +528,17 @@ same id given to a new miss after it, and the old line would be installed under 
 whose id is not outstanding is dropped and counted in ``ORPHAN_COUNT``.
 
 Let F be the edge at which a fill transfers into the bank's fill register. Allocation is held for the
-decisions registered at F+1 and F+2. The tag row of the set is read at F+2, and at F+3 it is written back
-with the victim way replaced, while the victim's valid bit is cleared. At F+4 the data macros are written
-and the valid bit is set, and at F+5 the line is returned from the fill register in the return slot that
-the held decision left free. The next fill can transfer at F+5, so a bank takes one fill every five cycles.
-The victim is an invalid way if the set has one, else the set's round-robin way, and the pointer advances
-only when no way was invalid.
+decisions registered at F+1 and F+2. The tag row of the set is read at F+2, and at F+3 it is written back with
+the victim way replaced, while the victim's valid bit is cleared. At F+4 the data macros are written and the
+valid bit is set, and at F+5 the line is returned from the fill register in the return slot that the held
+decision left free. The next fill can transfer at F+5, so a bank takes one fill every five cycles. The victim
+is the lowest-numbered invalid way if the set has one, else the set's round-robin way, and the pointer
+advances only when no way was invalid.
 
 Lookups decided at or before F read their data by F+3, before the data write at F+4, and lookups decided at
 F+3 or later read the tag after it has been written. An entry that is stale when its fill arrives, or that
 an invalidate reaches up to F+3, writes no tag, clears no victim and writes no data, but still returns its
-line. An invalidate at F+4 wins over the valid set.
+line. A stale fill leaves the set's round-robin way unchanged. An invalidate at F+4 wins over the valid set.
 
 Invalidate-all and parity
 -------------------------
@@ -569,8 +574,9 @@ Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
 Every ring register lives in the ring domain, and a write always lands there. A separate send register
-is loaded from the ring registers only while the crossing is idle. A dirty bit, set by each write and at
-the end of either reset, starts another send after each acknowledge. The last write always reaches the
+is loaded from the ring registers only while the crossing is idle. A dirty bit, set by each write that
+starts a send (*Getafe-IC interface*, section Registers) and at the end of either reset, starts another
+send after each acknowledge. The last write always reaches the
 core, and the data stay unchanged under a pending handshake.
 
 The crossing is a four-phase request and acknowledge (``icache_cfg_crossing``). The core side loads its
@@ -1025,6 +1031,9 @@ arbitrations of a resent fetch. Their findings are in this specification:
 * A miss id is outstanding from the edge at which its ``l2_req`` transfers, not from its allocation. With the
   other rule a stray beat on an allocated id that has not been requested yet was taken as fill data.
 * The reservation counts and reserves by wave slot (see Fetch sending and rejection).
+* A rejection at a closing entry counts toward a reservation, and a reservation closes once its fetch has
+  been sent and not taken. Without either, a fetch that meets its line's entry in the gather cycle at every
+  resend, while another slot allocates that line again each time, loses for ever.
 * Each rule that the plan left open (ages against the cut-off, the cycle a slot is written and cleared, the
   fill install plan, stale fills, the victim choice) is as this specification states.
 
@@ -1032,15 +1041,17 @@ The models leave out the other three banks, more ids, lines, ports, entries, set
 ``rst_n`` in the pipeline model and the ring. The cut-off is modelled as closing a lookup entry in any
 cycle, which covers every value. Line data is the line's name and whether the L2 read it before the last
 invalidate-all, which stands for a version number with the worst timing. The pipeline model grants a
-reservation at the decision where the count reaches two and picks by the allocation pointer, one decision
-earlier than the RTL, so the lost arbitrations are checked on the RTL by the testbench's contention run.
-The model reaches seven with two wave slots on port 0. With more slots on two ports a fetch can lose nine times,
-and the testbench holds the RTL to that (*Getafe-IC interface*, section Rejection and resend).
+reservation as the RTL does, from the counts that stood before the decision, to the first port after the
+last holder. At its size a fetch of port 0 is rejected at most nine times and port 1's at most five, with an
+entry free and no fill holding allocation. With more slots on two ports the most found on the RTL is eight
+lost arbitrations, and on eight ports at full rate ten (*Getafe-IC interface*, section Rejection and resend).
 
 The pipeline model was cut down to run in under five minutes when the resend round grew to five cycles. It
 leaves out a second fetch from a slot that still waits in the bank, which is a core protocol error that the
-bank rejects. The testbench's ``long_miss`` run sends such fetches. On four threads ``make model`` runs the
-pipeline model in 139 s (3,124,159 states) and the message model in 13 s.
+bank rejects, and a second invalidate-all while an entry that the first made stale is still live. The
+testbench's ``long_miss`` run sends such fetches. On four threads ``make model`` runs the
+pipeline model in 235 s (5,467,735 states) and the message model in 16 s, and in 410 s and 18 s beside a
+layout run and a sign-off run, which is over the five minutes that the model is meant to take.
 
 A self-checking testbench and a reference model are written from this specification and
 *Getafe-IC interface* by an engineer other than the RTL's author. The testbench measures the hit latency of
