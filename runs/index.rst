@@ -589,3 +589,23 @@ in the first column.
      - 0
      - 107,289 die
      - 37,075
+   * - release_1_1_allocation (bank on the mended allocation rule, commit 265c451)
+     - bank
+     - sign-off: SIGNOFF OPEN, 27 checks pass, clock slew at TT open (64.0 ps)
+     - +20.0 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 20,679 die
+     - 28,206
+   * - release_1_1_allocation (top on that bank)
+     - top
+     - detailed route, 60 violations after 10 rounds, unfinished
+     - -5.3 (global route, SS)
+     - -5.3
+     - +6.0
+     - 0
+     - not reached
+     - not reached
+     - not reached

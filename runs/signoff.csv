@@ -1,30 +1,36 @@
 name,figure,value
-icache_bank,bench_cycles,6114
+icache_bank,bench_cycles,6304
+icache_bank,bench_full_rate_fetches_per_cycle,4.226
+icache_bank,bench_full_rate_lines_per_cycle,3.196
+icache_bank,bench_full_rate_lost_max,10
+icache_bank,bench_half_rate_fetches_per_cycle,3.154
+icache_bank,bench_half_rate_lines_per_cycle,2.655
+icache_bank,bench_half_rate_lost_max,6
 icache_bank,bench_hit_latency_bank0,9
 icache_bank,bench_hit_latency_bank1,9
 icache_bank,bench_hit_latency_bank2,9
 icache_bank,bench_hit_latency_bank3,9
 icache_bank,bench_line_reads_per_cycle,4
+icache_bank,bench_lost_two_cores,8
 icache_bank,bench_resend_delay_core2,5
-icache_bank,bench_resend_delay_max,115
+icache_bank,bench_resend_delay_max,65
 icache_bank,bench_resend_delay_single,35
 icache_bank,bench_resend_rounds_slot_starvation,2
-icache_bank,bench_resend_rounds_uncounted,9
-icache_bank,bench_steady_from_ns,824.6
-icache_bank,bench_steady_to_ns,2234.9
-icache_bank,cell_area_um2,3985.2
-icache_bank,core_area_um2,19971.7
-icache_bank,die_area_um2,20593.8
+icache_bank,bench_steady_from_ns,852.9
+icache_bank,bench_steady_to_ns,2263.2
+icache_bank,cell_area_um2,4043.46
+icache_bank,core_area_um2,20055.5
+icache_bank,die_area_um2,20679
 icache_bank,excepted_endpoints,152
 icache_bank,exceptions,22
-icache_bank,hold_slack_ns,0.002192
+icache_bank,hold_slack_ns,0.005263
 icache_bank,max_delays_ns,0.9434
 icache_bank,period_ns,0.9434
-icache_bank,power_mw,38.4095
-icache_bank,setup_slack_ns,0.022833
-icache_bank,synth_cells,24176
-icache_bank,timed_endpoints,18862
-icache_bank,wire_length_um,286277
+icache_bank,power_mw,38.4037
+icache_bank,setup_slack_ns,0.019969
+icache_bank,synth_cells,24416
+icache_bank,timed_endpoints,18866
+icache_bank,wire_length_um,285546
 icache_top,bench_cycles,6114
 icache_top,bench_hit_latency_bank0,9
 icache_top,bench_hit_latency_bank1,9

@@ -27,8 +27,18 @@ three ECO passes on its routed database, says SIGNOFF PASS with setup +0.98 ps a
 scan shift simulations of both levels, the four-state simulation and the target checks pass, and `make
 handoff` built every view.
 
-Release 1.1 is in progress and not signed off. Since release 1.0 the main branch has changed the flow, not
-the RTL (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clock.rst`):
+Release 1.1 is in progress and not signed off. Since release 1.0 the main branch has changed the flow and
+the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clock.rst`,
+`runs/release_1_1_allocation.rst`):
+
+- A reservation no longer stops its bank while the reserved fetch waits for its resend. An open reservation
+  wins only the decisions in which its fetch needs an entry, the bank keeps one entry free for it and
+  allocates round-robin otherwise, a rejection at a closing entry counts toward a reservation, and a
+  reservation whose fetch is sent and not taken is closed until that fetch is taken (*Getafe-IC interface*,
+  section Rejection and resend). Eight ports fetching cached lines at full rate now read 3.196 lines a
+  cycle, against 1.901 before (`+test=full_rate`). The bank built on this RTL signs off but for one clock
+  pin's slew at TT (SIGNOFF OPEN, 27 checks, setup +20.0 ps at SS, hold +5.3 ps at FF). The top has not
+  been built to sign-off on it yet.
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
@@ -53,8 +63,9 @@ and the slew in sign-off; the hold miss at `scan_in[4]` stays. The misses that a
 main branch is expected to show stand in `signoff/pending` with their figures and runs.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
-change needs a reason from a report, a review row or a failing test. The one since is the bank's compare
-stage (commit d59c372, `runs/bank_merge_stage.rst`).
+change needs a reason from a report, a review row or a failing test. The changes since are the bank's
+compare stage (commit d59c372, `runs/bank_merge_stage.rst`) and the allocation rule under a reservation
+(commit 265c451, design review rows R21 and R22, `runs/release_1_1_allocation.rst`).
 
 The table gives the figures of the release run, commit 441c176 (`runs/release_1_0.rst`). Its layouts are
 the same as those of the earlier run of record (`runs/top_eco_second_pass.rst`), which make had continued
@@ -62,7 +73,7 @@ over several commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 line reads per cycle | 4.000 | bench `+test=workload` in the bank's sign-off run, release run |
+| Throughput | 4 line reads per cycle | 4.000; 3.196 with eight ports at full rate on cached lines | bench `+test=workload` in the bank's sign-off run, release run; `+test=full_rate` in the bank's sign-off run of commit 265c451 |
 | Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 | same run |
 | Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank in `make signoff`, release run (same figures as run J) |
 | Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, both modes | same run |
@@ -126,7 +137,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
-| `make model` | both Murphi models (needs Debian's `rumur`, about 4 minutes; outside the landing checks) |
+| `make model` | both Murphi models (needs Debian's `rumur`, 4 to 7 minutes on four threads; outside the landing checks) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-gds` | the bank stage by stage; each stage reruns only when the content of its inputs changes |
 | `make bank-views` | the bank's abstract LEF and one Liberty view a corner, each written in a session of its own |
 | `make top-place`, `top-cts`, `top-route`, `top-gds` | the top stage by stage, on the bank's views |
@@ -147,7 +158,14 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 ## Open
 
 - Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
-  since release 1.0 (`runs/release_1_1_clock.rst`).
+  since release 1.0 (`runs/release_1_1_clock.rst`). The top has not been rebuilt to sign-off on the bank of
+  the mended allocation rule, so flat timing, the scan shift simulations and the hand-off wait for it
+  (`runs/release_1_1_allocation.rst`).
+- Bank clock slew at TT: 64.0 ps against 60 ps at `in_slot[14]`'s clock pin, which hangs on a branch net
+  67 um from its BUFx12f. No stage of the bank's flow checks clock slew at TT. The fix needs the top rebuilt
+  on new bank views.
+- The pipeline model took 410 s on four threads beside layout runs, over its five minutes (235 s with
+  less load).
 - Bank port budgets, hold side: on the reworked tree's routed top the returns still need the bank to hold
   them past its mean arrival (earliest outside delay -75.8 ps at SS, -60.8 ps at FF), and the fill and scan
   inputs less. The banks now sit on the top's mean; most of the figure is on-chip variation on the top's
@@ -157,7 +175,8 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   budgets (`doc/budgets.rst`, section Fourth measurement). The rule itself needs rework: two of its figures
   come from paths that the top's ECO repairs after the measurement.
 - Top hold at SS: `scan_in[4]` to the scan input of `u_miss_unit/request_addr[8]`, -8.0 ps in sign-off,
-  which the second ECO pass's hold repair leaves (RSZ-0064) and no later pass repairs.
+  which the second ECO pass's hold repair leaves (RSZ-0064). The third pass now puts a delay cell between
+  such a port and its input buffer (commit 81c4f9a); it has been run on the placed bank, not yet on a top.
 - Top setup: the reworked top's passes ended at -5.1 ps in sign-off on the miss unit's 41-load select,
   which the second pass buffers on placement estimates. The corrected split removes it in a rerun of the
   third pass, but no `make signoff` has run with it.
