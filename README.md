@@ -123,7 +123,8 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
 12 min 48 s at commit d6e59d2 (release 1.0), 9 min 54 s at commit a83d02a on a newer build machine, and
-11 min 21 s at commit 8f74fd4 beside an ECO route at low priority.
+11 min 21 s at commit 8f74fd4 beside an ECO route at low priority, and 19 min 58 s at commit d4b9978
+beside the top's detailed route.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
