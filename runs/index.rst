@@ -601,11 +601,11 @@ in the first column.
      - 28,206
    * - release_1_1_allocation (top on that bank)
      - top
-     - detailed route, 60 violations after 10 rounds, unfinished
-     - -5.3 (global route, SS)
-     - -5.3
-     - +6.0
+     - detailed route (20 violations), first ECO pass unfinished
+     - -16.3 (routed, extracted, SS)
+     - not read
+     - -27.1 (routed, extracted)
      - 0
-     - not reached
+     - 20 (router)
      - not reached
      - not reached

@@ -148,11 +148,22 @@ The top was started on this bank's views by the same ``make``. It was not finish
 
 .. code-block:: text
 
-   stage          WNS (ps)   TNS (ps)   hold (ps)
-   global route     -5.3       -5.3       +6.0
-   detailed route   60 violations after 10 rounds, still running at the time of this record
+   stage                        WNS (ps)   hold (ps)
+   global route                   -5.3       +6.0     overflow 0
+   detailed route                 20 violations at its end (00:58, 1 h 30 min; the last build: 1, 32 min)
+   routed, extracted, all corners -16.3      -27.1    (first ECO pass's opening report)
 
-The top has therefore not been signed off on the mended bank, and flat timing, the scan shift simulations
+The first ECO pass compares each bank's mean register arrival with the top's on the extracted wires. Bank 2
+runs late, which no delay buffer can mend, and its fetch and fill inputs lose hold margin by that much:
+
+.. code-block:: text
+
+   [INFO FLW-0106] u_bank0 registers at 565.4 / 323.0 ps, the top's at 567.4 / 311.9 ps: 0 delay buffers of 39.9 / 21.0 ps
+   [INFO FLW-0106] u_bank2 registers at 605.6 / 337.2 ps, the top's at 567.4 / 311.9 ps: 0 delay buffers of 39.9 / 21.0 ps
+   [INFO FLW-0106] u_bank3 registers at 575.6 / 321.6 ps, the top's at 567.4 / 311.9 ps: 0 delay buffers of 39.9 / 21.0 ps
+
+The ECO passes were still running when this record was written. The top has therefore not been signed off
+on the mended bank, and flat timing, the scan shift simulations
 and the hand-off have not been run on it. The top's rows in ``signoff/pending`` and the flat-timing row
 still give the figures of the top built on the earlier bank (``runs/release_1_1_clock.rst``).
 
