@@ -162,7 +162,21 @@ runs late, which no delay buffer can mend, and its fetch and fill inputs lose ho
    [INFO FLW-0106] u_bank2 registers at 605.6 / 337.2 ps, the top's at 567.4 / 311.9 ps: 0 delay buffers of 39.9 / 21.0 ps
    [INFO FLW-0106] u_bank3 registers at 575.6 / 321.6 ps, the top's at 567.4 / 311.9 ps: 0 delay buffers of 39.9 / 21.0 ps
 
-The ECO passes were still running when this record was written. The top has therefore not been signed off
+The router's 20 violations all lie at x = 167.98 to 168.10 um, where the spine meets the east edge of the
+west banks, on M4, M6 and their vias (``reports/detail_route_drc.rpt``):
+
+.. code-block:: text
+
+   6 Cut Short, 5 Metal Spacing, 3 Lef58EolKeepOut, 2 Short, 2 Lef58SpacingEndOfLine, 2 Lef58CutSpacingTable
+   srcs: net:fill_data\[1097\] net:u_miss_unit/net9289
+   srcs: inst:u_bank2 net:u_miss_unit/net9283
+
+.. image:: images/top_release_1_1_allocation_route.png
+   :width: 480
+
+The routed top before its ECO passes (banks blue, M5 red, M6 orange).
+
+The first ECO pass was stopped unfinished at the end of the session that made this record. The top has therefore not been signed off
 on the mended bank, and flat timing, the scan shift simulations
 and the hand-off have not been run on it. The top's rows in ``signoff/pending`` and the flat-timing row
 still give the figures of the top built on the earlier bank (``runs/release_1_1_clock.rst``).

@@ -36,9 +36,11 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   allocates round-robin otherwise, a rejection at a closing entry counts toward a reservation, and a
   reservation whose fetch is sent and not taken is closed until that fetch is taken (*Getafe-IC interface*,
   section Rejection and resend). Eight ports fetching cached lines at full rate now read 3.196 lines a
-  cycle, against 1.901 before (`+test=full_rate`). The bank built on this RTL signs off but for one clock
-  pin's slew at TT (SIGNOFF OPEN, 27 checks, setup +20.0 ps at SS, hold +5.3 ps at FF). The top has not
-  been built to sign-off on it yet.
+  cycle, against 1.901 before (`+test=full_rate`, bank sign-off run of commit 265c451). The bank built from
+  commit 265c451 signs off but for one clock pin's slew at TT (SIGNOFF OPEN, 27 checks, setup +20.0 ps at
+  SS, hold +5.3 ps at FF, `runs/release_1_1_allocation.rst`). The top built on it ended its detailed route
+  with 20 violations at the spine's edge of the west banks (-16.3 / -27.1 ps on the extracted wires), and
+  its ECO passes, GDS and sign-off have not run.
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
