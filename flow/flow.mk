@@ -81,14 +81,15 @@ $(BANK)/5_2_route.odb: $(BANK)/.inputs/detail_route
 	$(call openroad_stage,icache_bank,detail_route,5_2_route,$(BANK_SDC))
 
 # ECO on the routed database: repair on extracted parasitics, and a route of the nets that it changed
-$(BANK)/.inputs/eco: FORCE $(BANK)/5_2_route.odb $(BANK_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_2_route.tcl $(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+$(BANK)/.inputs/eco: FORCE $(BANK)/5_2_route.odb $(BANK_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_2_route.tcl $(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl \
+		flow/icache_bank/eco.tcl
 	$(input_stamp)
 
 $(BANK)/5_3_eco.odb: $(BANK)/.inputs/eco
 	$(call openroad_stage,icache_bank,eco_extract,5_3_eco_extract,$(BANK_SDC))
 	$(call openroad_stage,icache_bank,eco,5_3_eco,$(BANK_SDC))
 
-$(BANK)/.inputs/final: FORCE $(BANK)/5_3_eco.odb $(BANK_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
+$(BANK)/.inputs/final: FORCE $(BANK)/5_3_eco.odb $(BANK_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/clock_slew.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(BANK)/6_final.odb: $(BANK)/.inputs/final

@@ -121,7 +121,7 @@ $(TOP)/.inputs/eco_3: FORCE $(TOP)/5_4_eco_2.odb $(TOP_LATE) $(FLOW_LIB)/eco_3.t
 $(TOP)/5_5_eco_3.odb: $(TOP)/.inputs/eco_3
 	$(call openroad_stage,icache_top,eco_3,5_5_eco_3,$(TOP_SDC))
 
-$(TOP)/.inputs/final: FORCE $(TOP)/5_5_eco_3.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/final: FORCE $(TOP)/5_5_eco_3.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/clock_slew.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/6_final.odb: $(TOP)/.inputs/final

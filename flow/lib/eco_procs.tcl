@@ -512,3 +512,68 @@ proc delay_port_hold {prefix cell_name setup_floor {slack_limit 0.0}} {
     utl::info FLW 114 "$count delay cells put behind input ports for hold"
     return $count
 }
+
+# The tree builder leaves a register now and then on a branch net of its H-tree (clknet_L_N__leaf_ROOT,
+# driven by clkbuf_L_N__f_ROOT), where the net's other loads are leaf buffers. Far from the branch's driver
+# such a register sits at the end of a long, loaded wire: on the bank of the allocation mend, in_slot[14]
+# hung 67 um from its BUFx12f with 15.5 fF of wire and read 64.0 ps of clock slew at TT, against 60 ps in
+# sign-off. Each register clock pin on a branch net more than min_distance um from the branch's driver
+# moves to the net of the nearest leaf buffer of the same tree, where it sits behind one more buffer like
+# the registers around it. Returns the names of the nets whose pins changed.
+proc rehang_branch_sinks {min_distance} {
+    set block_db [ord::get_db_block]
+    set dbu [$block_db getDbUnitsPerMicron]
+    set leaves [dict create]
+    foreach inst [$block_db getInsts] {
+        if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+            dict lappend leaves $root $inst
+        }
+    }
+    set changed [dict create]
+    set moved 0
+    foreach inst [$block_db getInsts] {
+        if {![regexp {^clkbuf_[0-9]+_[0-9]+__f_(.+)$} [$inst getName] -> root]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ![dict exists $leaves $root]} {
+            continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {![string match DFF* $master] && ![string match SDF* $master]} {
+                continue
+            }
+            lassign [$sink getLocation] x y
+            set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+            if {$distance <= $min_distance} {
+                continue
+            }
+            set nearest ""
+            set nearest_distance inf
+            foreach leaf [dict get $leaves $root] {
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set leaf_distance [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+                if {$leaf_distance < $nearest_distance} {
+                    set nearest $leaf
+                    set nearest_distance $leaf_distance
+                }
+            }
+            set leaf_net [[$nearest findITerm Y] getNet]
+            $iterm disconnect
+            $iterm connect $leaf_net
+            dict set changed [$net getName] 1
+            dict set changed [$leaf_net getName] 1
+            incr moved
+            utl::info FLW 116 [format "%s/%s: %.1f um from %s, moved to %s at %.1f um" [$sink getName] \
+                [[$iterm getMTerm] getName] $distance [$inst getName] [$nearest getName] $nearest_distance]
+        }
+    }
+    utl::info FLW 117 "$moved register clock pins moved from branch nets to leaf nets"
+    return [dict keys $changed]
+}

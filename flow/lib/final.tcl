@@ -53,6 +53,10 @@ set_propagated_clock [all_clocks]
 source $flow_lib/report.tcl
 report_stage final
 
+# Clock slew at the clock pins, held under sign-off's limit (flow/lib/clock_slew.tcl)
+source $flow_lib/clock_slew.tcl
+check_clock_pin_slew $build/reports/final_summary.txt
+
 # Detailed-route violations left, from the router's last report: the last ECO pass's when it routed, else
 # the detailed route stage's. The router writes no report when it ends clean, so without either the count
 # is written as unknown, never as zero.
