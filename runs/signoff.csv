@@ -18,19 +18,19 @@ icache_bank,bench_resend_delay_single,35
 icache_bank,bench_resend_rounds_slot_starvation,2
 icache_bank,bench_steady_from_ns,852.9
 icache_bank,bench_steady_to_ns,2263.2
-icache_bank,cell_area_um2,4043.46
+icache_bank,cell_area_um2,4043.76
 icache_bank,core_area_um2,20055.5
 icache_bank,die_area_um2,20679
 icache_bank,excepted_endpoints,152
 icache_bank,exceptions,22
-icache_bank,hold_slack_ns,0.005263
+icache_bank,hold_slack_ns,0.001443
 icache_bank,max_delays_ns,0.9434
 icache_bank,period_ns,0.9434
-icache_bank,power_mw,38.4037
-icache_bank,setup_slack_ns,0.019969
+icache_bank,power_mw,38.3968
+icache_bank,setup_slack_ns,0.018076
 icache_bank,synth_cells,24416
 icache_bank,timed_endpoints,18866
-icache_bank,wire_length_um,285546
+icache_bank,wire_length_um,285505
 icache_top,bench_cycles,6114
 icache_top,bench_hit_latency_bank0,9
 icache_top,bench_hit_latency_bank1,9
