@@ -623,7 +623,11 @@ Both levels build their trees with the gates on the clock: the tree builder bala
 against the free ones, and keeps leaf clusters to 12 registers within 25 um. Gates taken off the clock for
 the build and joined to it afterwards clocked their registers up to 170 ps (bank) and 300 ps (top) after
 the others. At the top the builder puts a buffer every 50 um on its long branches, since the long clock
-wires there count for as much at the fast corner as at the slow one.
+wires there count for as much at the fast corner as at the slow one. The builder can leave a register on
+a branch net of its H-tree, whose other loads are leaf buffers; in the bank's ECO stage each such register
+more than 20 um from the branch's driver moves to the nearest leaf net (one had read 64 ps of clock slew
+at TT against the 60 ps limit). The final stage of each level stops when a clock pin reads more than
+60 ps at the slow corner.
 
 SRAMs and the fill-buffer register files leave the clock for the build and join it afterwards, each behind
 a buffer of its own (an SRAM clock pin is 25 fF), two levels (bank) or three levels (top) above the nearest

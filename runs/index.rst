@@ -609,3 +609,13 @@ in the first column.
      - 20 (router)
      - not reached
      - not reached
+   * - release_1_1_rebuild (bank with the clock-slew fix, commit 955aaae)
+     - bank
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +18.1 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,679 die
+     - 28,209

@@ -37,10 +37,10 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   reservation whose fetch is sent and not taken is closed until that fetch is taken (*Getafe-IC interface*,
   section Rejection and resend). Eight ports fetching cached lines at full rate now read 3.196 lines a
   cycle, against 1.901 before (`+test=full_rate`, bank sign-off run of commit 265c451). The bank built from
-  commit 265c451 signs off but for one clock pin's slew at TT (SIGNOFF OPEN, 27 checks, setup +20.0 ps at
-  SS, hold +5.3 ps at FF, `runs/release_1_1_allocation.rst`). The top built on it ended its detailed route
-  with 20 violations at the spine's edge of the west banks (-16.3 / -27.1 ps on the extracted wires), and
-  its ECO passes, GDS and sign-off have not run.
+  commit 265c451 missed one clock pin's slew at TT (64.0 ps against 60, `runs/release_1_1_allocation.rst`);
+  its ECO stage now moves a register that the tree builder left on a branch net of its H-tree to the
+  nearest leaf net, and the bank built so says SIGNOFF PASS (28 checks, setup +18.1 ps at SS, hold +1.4 ps
+  at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`).
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
@@ -164,9 +164,6 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   since release 1.0 (`runs/release_1_1_clock.rst`). The top has not been rebuilt to sign-off on the bank of
   the mended allocation rule, so flat timing, the scan shift simulations and the hand-off wait for it
   (`runs/release_1_1_allocation.rst`).
-- Bank clock slew at TT: 64.0 ps against 60 ps at `in_slot[14]`'s clock pin, which hangs on a branch net
-  67 um from its BUFx12f. No stage of the bank's flow checks clock slew at TT. The fix needs the top rebuilt
-  on new bank views.
 - The pipeline model took 410 s on four threads beside layout runs, over its five minutes (235 s with
   less load).
 - Bank port budgets, hold side: on the reworked tree's routed top the returns still need the bank to hold
