@@ -619,3 +619,13 @@ in the first column.
      - 0
      - 20,679 die
      - 28,209
+   * - release_1_1_rebuild (top on that bank, stopped in the first ECO route)
+     - top
+     - detailed route (43 violations), first ECO route unfinished
+     - -49.5 (routed, extracted, SS)
+     - not read
+     - -14.9 (routed, extracted)
+     - 0
+     - 43 (router)
+     - not reached
+     - not reached

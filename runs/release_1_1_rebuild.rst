@@ -80,3 +80,46 @@ transition limit).
    :width: 480
 
 The routed bank (SRAMs blue, M5 red, M6 orange).
+
+Top on the rebuilt bank (unfinished)
+------------------------------------
+
+``make top-gds`` was started on the rebuilt bank's views (8 threads) and stopped unfinished at the end of
+the session that made this record:
+
+.. code-block:: text
+
+   stage                          WNS (ps)    hold (ps)   cells
+   clock tree                      -47.9        +4.5      35,233
+   global route                    -68.7        +5.7      35,458   overflow 0
+   detailed route                  20 rounds, 1 h 56 min: 14,205 violations after the first, 37 after the
+                                   eighth, 43 at the end
+   routed, extracted, all corners  -49.5       -14.9               (first ECO pass's opening report)
+
+The global route's worst endpoint is ``u_miss_unit/l2_req_addr[30]`` at -68.7 ps (the next -27.7 ps): the
+path runs from the ``l2_req_ready`` input through the request enable's cone to a BUFx12f that drives 26.5 fF
+of wire, 67 ps, into the register. The tree again put bank 2 behind the longest pin line (6 delay buffers),
+and on the extracted wires its registers lie 39 ps after the top's mean at SS (593.8 against 554.6 ps;
+bank 0 18 ps before it):
+
+.. code-block:: text
+
+   [INFO FLW-0106] u_bank0 registers at 536.4 / 308.1 ps, the top's at 554.6 / 304.4 ps: 0 delay buffers of 39.6 / 21.2 ps
+   [INFO FLW-0106] u_bank2 registers at 593.8 / 330.5 ps, the top's at 554.6 / 304.4 ps: 0 delay buffers of 39.6 / 21.2 ps
+
+The first ECO pass split 16 long nets of failing paths (35 repeaters) and sent 4,857 nets to its detailed
+route, which had not ended after 2 h 18 min when the run was stopped; its log shows no finished router
+round. The earlier top's first ECO route took 35 min. No top GDS, top sign-off, flat timing, top scan shift
+simulation or hand-off was run on the rebuilt bank, so the bank's +1.4 ps hold at FF has not been read
+across both levels.
+
+Not run or open
+---------------
+
+* The top on the rebuilt bank: ECO passes, GDS, sign-off, flat timing, scan shift simulation, target checks
+  and hand-off. The top's rows in ``signoff/pending`` and the flat-timing row still give the figures of the
+  top built on the earlier bank (``runs/release_1_1_clock.rst``).
+* The bank's hold at FF (+1.4 ps) is below its 6 ps margin for flat timing.
+* The first ECO pass's route of 4,857 nets did not finish in 2 h 18 min; the cause was not read.
+* Landing checks from a clean clone with an empty HOME passed at commit dcbf8eb in 23 min 33 s at
+  nice 19 beside the top's detailed route, over the 20 minutes that release 1.1 aims at.

@@ -40,7 +40,9 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   commit 265c451 missed one clock pin's slew at TT (64.0 ps against 60, `runs/release_1_1_allocation.rst`);
   its ECO stage now moves a register that the tree builder left on a branch net of its H-tree to the
   nearest leaf net, and the bank built so says SIGNOFF PASS (28 checks, setup +18.1 ps at SS, hold +1.4 ps
-  at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`).
+  at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`). The top built
+  on that bank's views was stopped in its first ECO pass's route (routed and extracted -49.5 / -14.9 ps
+  before the pass, 43 router violations), so neither top was signed off on the mended bank.
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
@@ -125,8 +127,9 @@ lock,design,bench,coverage,mutants` on both levels, the bank's flow through glob
 chains), and `signoff run --early` on the bank's placed database and on the top's synthesized netlist. The
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
 12 min 48 s at commit d6e59d2 (release 1.0), 9 min 54 s at commit a83d02a on a newer build machine, and
-11 min 21 s at commit 8f74fd4 beside an ECO route at low priority, and 19 min 58 s at commit d4b9978
-beside the top's detailed route.
+11 min 21 s at commit 8f74fd4 beside an ECO route at low priority, 19 min 58 s at commit d4b9978
+beside the top's detailed route, and 23 min 33 s at commit dcbf8eb at low priority beside the top's
+detailed route.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
@@ -162,8 +165,11 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 - Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
   since release 1.0 (`runs/release_1_1_clock.rst`). The top has not been rebuilt to sign-off on the bank of
-  the mended allocation rule, so flat timing, the scan shift simulations and the hand-off wait for it
-  (`runs/release_1_1_allocation.rst`).
+  the mended allocation rule: the build on the bank of commit 955aaae was stopped after 2 h 18 min in its
+  first ECO route of 4,857 nets, whose cause was not read, so flat timing, the top's scan shift simulation
+  and the hand-off wait for it (`runs/release_1_1_rebuild.rst`).
+- Bank hold at FF is +1.4 ps in sign-off (a scan hop behind the leaf that took a moved register), below the
+  6 ps that the bank keeps for flat timing.
 - The pipeline model took 410 s on four threads beside layout runs, over its five minutes (235 s with
   less load).
 - Bank port budgets, hold side: on the reworked tree's routed top the returns still need the bank to hold
