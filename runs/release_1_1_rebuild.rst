@@ -96,6 +96,18 @@ the session that made this record:
                                    eighth, 43 at the end
    routed, extracted, all corners  -49.5       -14.9               (first ECO pass's opening report)
 
+The detailed route's last report (``reports/detail_route_drc.rpt``) lists 43 violations, spread wider
+than in the earlier build (x = 168 um at the west banks' edge six times, and around x = 93, 173 and 193 um):
+
+.. code-block:: text
+
+   25 Short, 7 Lef58CutSpacingTable, 7 Cut Short, 3 Lef58EolKeepOut, 1 Metal Spacing
+
+.. image:: images/top_release_1_1_rebuild_route.png
+   :width: 480
+
+The routed top before its ECO passes (banks blue, M5 red, M6 orange).
+
 The global route's worst endpoint is ``u_miss_unit/l2_req_addr[30]`` at -68.7 ps (the next -27.7 ps): the
 path runs from the ``l2_req_ready`` input through the request enable's cone to a BUFx12f that drives 26.5 fF
 of wire, 67 ps, into the register. The tree again put bank 2 behind the longest pin line (6 delay buffers),
