@@ -552,8 +552,8 @@ send that carries the request, it clears every valid bit of the bank in one cycl
 stale. ``INVAL_PENDING`` reads 0 once that has happened, so a fetch that transfers after software has read
 ``INVAL_PENDING`` as 0 sees only lines filled after the invalidation.
 
-A stale entry still returns its line to the slots that wait on it, but never installs it, and no new fetch
-merges into it.
+A stale entry still returns its line to the slots that wait on it, but never sets a valid bit for it, and no
+new fetch merges into it.
 
 Parity. Each tag is stored with one even-parity bit over its 34 bits. With ``PARITY_EN`` set, a lookup that
 reads a valid way with wrong parity treats that way as a miss, clears its valid bit and counts one error

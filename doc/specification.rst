@@ -537,8 +537,10 @@ advances only when no way was invalid.
 
 Lookups decided at or before F read their data by F+3, before the data write at F+4, and lookups decided at
 F+3 or later read the tag after it has been written. An entry that is stale when its fill arrives, or that
-an invalidate reaches up to F+3, writes no tag, clears no victim and writes no data, but still returns its
-line. A stale fill leaves the set's round-robin way unchanged. An invalidate at F+4 wins over the valid set.
+an invalidate reaches up to F+2, writes no tag, clears no victim, writes no data and leaves the set's
+round-robin way unchanged. One that an invalidate reaches at F+3 writes its tag row and moves the set's
+round-robin way as an install would, but sets no valid bit and writes no data. Either still returns its
+line. An invalidate at F+4 wins over the valid set.
 
 Invalidate-all and parity
 -------------------------
