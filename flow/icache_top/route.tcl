@@ -1,6 +1,8 @@
 # icache_top settings from the clock tree on (read by the stages after placement only)
 
-set threads 8
+# Thread count of the clock tree, routing, ECO and final stages, pinned so that runs repeat. The detailed
+# route takes most of the build: 1 h 56 min on 8 threads in the last build.
+set threads 12
 
 # Hold is repaired with a margin for the difference between the banks' timing views and flat timing.
 set hold_margin 6
