@@ -20,20 +20,10 @@ set route_args [list -output_drc $build/reports/${stage}_detail_route_drc.rpt -v
 if {[info exists route_rounds]} {
     lappend route_args -droute_end_iter $route_rounds
 }
-utl::redirectStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set log [utl::redirectStringEnd]
-puts -nonewline $log
-
-# Pins without an access point go back to the pass, which routes their nets again from a new session.
-if {$failed} {
-    set pins [lsort -unique [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
-    if {![llength $pins]} {
-        utl::error FLW 88 "the detailed route of $stage failed: $message"
-    }
-    set file [open $build/reports/${stage}_route_retry.txt w]
-    puts $file [join $pins "\n"]
-    close $file
+# A pin without an access point (DRT-1231) stops the route, and the pass routes its net again from a new
+# session.
+if {[catch {detailed_route {*}$route_args} message]} {
+    puts "route of $stage stopped: $message"
     exit 3
 }
 # The router writes no report when it ends clean. An empty one is left, so that the final stage reads

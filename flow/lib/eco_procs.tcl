@@ -422,23 +422,25 @@ proc unroute_hazards {stage database} {
 # The session writes the stage's database (name.odb), its SPEF and its report.
 proc route_in_sessions {stage name} {
     global build flow_lib
-    set retry_file $build/reports/${stage}_route_retry.txt
     set block [ord::get_db_block]
     write_db $build/${name}_unrouted.odb
     unroute_hazards $stage $build/${name}_unrouted.odb
+
+    # The route's own log shows its rounds as they finish, and the pins of a DRT-1231 are read back from it.
+    set route_log $build/logs/${name}_route.log
     for {set attempt 1} {1} {incr attempt} {
         write_db $build/${name}_unrouted.odb
-        file delete $retry_file
         if {![catch {exec env ECO_STAGE=$stage ECO_DATABASE=$name openroad -no_init -no_splash -exit \
-                $flow_lib/eco_2_route.tcl >@ stdout 2>@ stderr}]} {
+                $flow_lib/eco_2_route.tcl |& tee $route_log >@ stdout}]} {
             break
         }
-        if {$attempt == 8 || ![file exists $retry_file]} {
-            utl::error FLW 85 "the detailed route of $stage failed (try $attempt)"
-        }
-        set file [open $retry_file]
-        set pins [split [string trim [read $file]] "\n"]
+        set file [open $route_log]
+        set log [read $file]
         close $file
+        set pins [lsort -unique [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]]
+        if {$attempt == 8 || ![llength $pins]} {
+            utl::error FLW 85 "the detailed route of $stage failed (try $attempt), see $route_log"
+        }
         foreach pin $pins {
             set inst [$block findInst [file dirname $pin]]
             set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
