@@ -1,48 +1,12 @@
-# icache_top ECO settings, the return drivers that it sizes and the cells that it moves: the request enable
-# beside the L2 request registers
+# icache_top ECO settings, the bank clock lines that it lengthens and the cells that it moves: the request
+# enable beside the L2 request registers
 
 # Slew is repaired to 80% of the limit. After the ECO of the first attempt 12 pins stood over 320 ps at SS
 # (454.6 ps at u_miss_unit/place11315/A) on nets that the repair had judged on placement estimates.
 set eco_slew_margin 20
 
-# Return drivers
-# The south banks' return bits run from a buffer in the channel across the north bank to their
-# registers in the north strip. A repeater cannot stand at mid-span, which lies over the north bank, so
-# the buffer at the channel end drives the whole span: in release 1.0 a BUFx3 drove 143 um with 319 ps of
-# slew at SS against the 320 ps limit, most of it from the driver's resistance. Each smaller buffer that
-# drives a return register's data input more than 100 um away becomes a BUFx6f of its threshold, which has
-# half a BUFx3's resistance and fits the crowded channel better than the larger sizes.
 set eco_block [ord::get_db_block]
 set dbu [$eco_block getDbUnitsPerMicron]
-set strong_drivers [dict create]
-foreach inst [$eco_block getInsts] {
-    if {![string match u_return* [$inst getName]] || ![[$inst getMaster] isSequential]} {
-        continue
-    }
-    set data [$inst findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
-        continue
-    }
-    set driver [[$data getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set buffer [$driver getInst]
-    set master [[$buffer getMaster] getName]
-    if {![regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $master -> size suffix] || $size >= 6} {
-        continue
-    }
-    lassign [$buffer getLocation] bx by
-    lassign [$inst getLocation] rx ry
-    if {(abs($bx - $rx) + abs($by - $ry)) / double($dbu) > 100.0} {
-        dict set strong_drivers [$buffer getName] [list $buffer BUFx6f$suffix]
-    }
-}
-dict for {name entry} $strong_drivers {
-    lassign $entry buffer master
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-}
-utl::info FLW 101 "[dict size $strong_drivers] buffers that drive return registers over 100 um become BUFx6f"
 
 # Bank clocks on the top's mean
 # The tree is balanced on placement estimates, while the port budgets count from the banks' mean register

@@ -54,3 +54,46 @@ foreach inst [$block_db getInsts] {
         odb::dbObstruction_create $block_db $cut [$box xMax] [$box yMin] [expr {[$box xMax] + $via_keepout}] [$box yMax]
     }
 }
+
+# Return drivers
+# The south banks' return bits run from a buffer in the channel across the north bank to their
+# registers in the north strip. A repeater cannot stand at mid-span, which lies over the north bank, so
+# the buffer at the channel end drives the whole span: in release 1.0 a BUFx3 drove 143 um with 319 ps of
+# slew at SS against the 320 ps limit, most of it from the driver's resistance. Each smaller buffer that
+# drives a return register's data input more than 100 um away becomes a BUFx6f of its threshold, which has
+# half a BUFx3's resistance and fits the crowded channel better than the larger sizes. This is done before
+# the first route: done in the ECO, it sent the 2,720 nets of 1,360 such buffers back to the detailed router.
+set dbu [$block_db getDbUnitsPerMicron]
+set strong_drivers [dict create]
+foreach inst [$block_db getInsts] {
+    if {![string match u_return* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $master -> size suffix] || $size >= 6} {
+        continue
+    }
+    lassign [$buffer getLocation] bx by
+    lassign [$inst getLocation] rx ry
+    if {(abs($bx - $rx) + abs($by - $ry)) / double($dbu) > 100.0} {
+        dict set strong_drivers [$buffer getName] [list $buffer BUFx6f$suffix]
+    }
+}
+dict for {name entry} $strong_drivers {
+    lassign $entry buffer master
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 101 "[dict size $strong_drivers] buffers that drive return registers over 100 um become BUFx6f"
+if {[dict size $strong_drivers]} {
+    detailed_placement
+    check_placement -verbose
+}
