@@ -125,6 +125,47 @@ round. The earlier top's first ECO route took 35 min. No top GDS, top sign-off, 
 simulation or hand-off was run on the rebuilt bank, so the bank's +1.4 ps hold at FF has not been read
 across both levels.
 
+Second build, from an empty build folder
+----------------------------------------
+
+Both levels were built again with ``make bank-gds bank-views`` and ``make top-gds`` from an empty build
+folder on a new build machine (15 cores), the bank at commit 14377ce and the top at commit 9829a23. The bank
+repeats the first build exactly: final report +17.9 / +1.4 ps, 28,209 cells, 0 router violations, clock pin
+slew at most 31.2 ps, and ``signoff run signoff/icache_bank.toml --record`` again says SIGNOFF PASS (28
+checks) with the same figures, which left ``runs/signoff.csv`` unchanged.
+
+Three flow changes were made for the top before its route:
+
+* Its stages from the clock tree on run on 12 threads instead of 8.
+* An ECO route no longer holds the router's output back until its session ends. In the first build the log
+  of the first ECO route stayed empty for 2 h 18 min, so a slow route could not be told from a stuck one.
+  The output now goes to the stage log and to ``build/icache_top/logs/5_3_eco_route.log`` round by round.
+* Cause of the long ECO route. The first ECO pass turned each of the 1,360 buffers that drive a return
+  register more than 100 um away into a BUFx6f. A swapped cell changes its nets' pin signature, so both
+  nets of each such buffer, 2,720 in all and most of them 140 um runs on M7 across a bank, went back to the
+  detailed router (4,857 nets in that pass). The choice rests on placement alone, so the swap now happens
+  in the global route stage before the first route (``flow/icache_top/global_route_setup.tcl``,
+  FLW-0101), and the routes are built for the larger drivers from the start.
+
+.. code-block:: text
+
+   stage                          first build               second build
+   clock tree                     -47.9 / +4.5 ps           -45.0 / +4.6 ps     35,158 cells
+   global route                   -68.7 / +5.7 ps           -10.0 / +6.0 ps     overflow 0
+   detailed route                 43 violations, 1 h 56 min 11 violations, 41 min (20 rounds)
+   extracted, before the ECO      -49.5 / -14.9 ps          -26.5 / -22.9 ps
+   first ECO route                4,857 nets, unfinished    3,319 nets, 11 violations, 40 min
+   after the first ECO pass       not reached               -25.3 / -8.3 ps     37,010 cells
+
+The global route's worst path is the same (``l2_req_ready`` to ``u_miss_unit/l2_req_addr[24]``), now
+-10.0 ps instead of -68.7 ps. On the extracted wires bank 2 again lies 37 ps after the top's mean at SS
+(604.3 against 567.4 ps) and the first pass adds no delay buffer, since it only lengthens a line that runs
+early. The hold misses before the pass are return registers of ``u_return2`` and ``u_return3`` at FF (236
+and 166 endpoints, down to -18.2 ps) and scan hops into the miss unit. After the pass the worst setup path
+is ``u_miss_unit/queue_head[0]`` to ``stage_addr[27]`` (-25.3 ps, 73 ps of wire on the select's fan-out),
+and the worst hold path is ``scan_in[4]`` to ``stage_addr[24]/SI`` (-8.3 ps at SS), the two paths of the
+top's pending rows.
+
 Not run or open
 ---------------
 

@@ -58,7 +58,8 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   the nets that stay over 90% of the slew limit on the extracted wires, and the long nets of failing setup
   paths; the nets that `scripts/route_hazards.py` lists are unrouted before each ECO route, and no ECO
   route has stopped with DRT-1231 since. The first pass leaves a copy of the L2 request enable in the spine
-  for `stage_valid` and sizes up the south banks' long return drivers. `join_block_clocks` is gone.
+  for `stage_valid`, and the global route stage sizes up the south banks' long return drivers before the
+  first route. `join_block_clocks` is gone.
 
 The top with the reworked tree (commit ff55881) and the ECO scripts of commit 431613e was built to sign-off once (`runs/release_1_1_clock.rst`): SIGNOFF FAIL,
 with setup -5.1 ps and hold -8.0 ps at SS open, one slew of 322.5 ps, and drc, lvs and routing clean. Its
