@@ -629,3 +629,23 @@ in the first column.
      - 43 (router)
      - not reached
      - not reached
+   * - release_1_1_rebuild (second build, bank, commit 14377ce)
+     - bank
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +18.1 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,679 die
+     - 28,209
+   * - release_1_1_rebuild (second build, top, commit 9829a23)
+     - top
+     - sign-off: SIGNOFF FAIL (slack, electrical, routing)
+     - -17.0 (sign-off, SS)
+     - -17.0
+     - +4.9 (sign-off)
+     - 0
+     - 4 (sign-off routing)
+     - 107,289 die
+     - 37,175

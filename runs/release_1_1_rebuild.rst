@@ -166,13 +166,75 @@ is ``u_miss_unit/queue_head[0]`` to ``stage_addr[27]`` (-25.3 ps, 73 ps of wire 
 and the worst hold path is ``scan_in[4]`` to ``stage_addr[24]/SI`` (-8.3 ps at SS), the two paths of the
 top's pending rows.
 
+The second and third ECO passes and the final stage followed (all from ``make top-gds``):
+
+.. code-block:: text
+
+   pass                 nets routed again   router violations   setup / hold (ps, extracted)
+   first ECO pass       3,319               11                  -25.3 / -8.3
+   second ECO pass      377                 17                  +0.7 / -7.2
+   third ECO pass       42                  9                   -17.0 / +4.0   (final report, 37,175 cells)
+
+The third pass put a delay cell behind ``scan_in[4]`` (FLW-0113, 282.3 ps of setup slack), which cleared
+the hold miss that release 1.1 had carried at that port. It also split the nets over 90% of the slew limit,
+and that made setup worse. One of them runs from ``u_miss_unit/wire20813`` in the south strip (98.2,
+13.2 um) north across ``u_bank0`` on M7 to the channel (126.9, 140.4 um), toward the fill buffer in the
+spine. The split places its repeater part of the way from driver to loads, outside any bank. Every point on
+that line lies over ``u_bank0``, so the repeater ended at the load end in the channel, and the driver
+still drives the whole 127 um span (52.9 fF, 608 ps of slew at the repeater's input). The second pass had
+done the same on the same net. The path's register, ``u_miss_unit/fill_write_data[54]``, sits in the south
+strip on the south clock branch, while its load, the fill buffer ``u_fill_ram1``, is in the spine.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/icache_top.toml --record`` on this build says SIGNOFF FAIL (26 checks pass). Every
+check but three passes, among them drc, lvs, equiv, bench, gatesim, mutants, ir and clocks:
+
+.. code-block:: text
+
+   slack        setup -17.0 ps at SS in func, u_miss_unit/fill_write_data[54]/QN to
+                u_fill_buffer/u_fill_ram1.u_mem/wdata_in[8] (2 endpoints); hold +4.9 ps
+   electrical   6 pins over the 320 ps slew limit, worst 658.4 ps at u_miss_unit/eco_3_split_222257/A
+   routing      3 Metal_Spacing (M4, M6) and 1 Lef58SpacingEndOfLine (M6) between routes and the
+                abstracts of u_bank0 and u_bank2 at x = 168.0 um
+
+The hold row of ``signoff/pending`` was removed, since nothing fails under it any more. The setup row now
+gives this path, and rows for the slew and the four routing violations were added.
+``make scan-sim-top`` passed (8 chains, 3,486 cycles), and so did ``make check-targets-top``
+(channels at most 11.878 um, SLVT 1.5%, clock slew). The bank's ``make check-targets-bank`` and
+``make scan-sim-bank`` passed again.
+
+Flat timing (``make flat-timing``) on the two sign-off runs fails in func mode:
+
+.. code-block:: text
+
+   mode        corner   setup (ps)   hold (ps)
+   func        SS         -17.0        +15.0
+   func        FF        +195.5         -1.8
+   scan_shift  SS        +622.3        +15.0
+   scan_shift  FF        +786.5         +1.4
+
+The hold miss at FF runs from ``u_fill_bus/g_bank[2].g_slice[10].slice_word[29]`` through one inverter
+into ``u_bank2/u_fill.g_slice[5].slice_data[29]``. The capture clock arrives 92 ps after the launch
+(380.3 against 288.6 ps), because bank 2 sits behind its longest pin line. The bank's own +1.4 ps scan hop
+reads +1.4 ps here too.
+
+.. image:: images/top_release_1_1_second_build.png
+   :width: 480
+
+The final top of the second build (banks blue, M5 red, M6 orange).
+
 Not run or open
 ---------------
 
-* The top on the rebuilt bank: ECO passes, GDS, sign-off, flat timing, scan shift simulation, target checks
-  and hand-off. The top's rows in ``signoff/pending`` and the flat-timing row still give the figures of the
-  top built on the earlier bank (``runs/release_1_1_clock.rst``).
+* The bank is signed off, the top is not: it fails slack, electrical and routing as above, and flat timing
+  fails in func mode. The hand-off was not run on this build.
+* Bank 2 takes its longest pin line in the tree stage (6 delay buffers, chosen by negative slack on
+  placement estimates) and on the extracted wires runs 37 ps after the top's mean at SS. The first ECO
+  pass only lengthens a line that runs early, and the fill bus into bank 2 misses hold by 1.8 ps in flat
+  timing.
+* The slew split cannot shorten a net that crosses a bank, and the register of such a net sits in the south
+  strip while its load is in the spine. Neither has a fix yet.
+* Routing violations remain where routes meet the west banks' east edge at x = 168.0 um.
 * The bank's hold at FF (+1.4 ps) is below its 6 ps margin for flat timing.
-* The first ECO pass's route of 4,857 nets did not finish in 2 h 18 min; the cause was not read.
-* Landing checks from a clean clone with an empty HOME passed at commit dcbf8eb in 23 min 33 s at
-  nice 19 beside the top's detailed route, over the 20 minutes that release 1.1 aims at.

@@ -40,9 +40,14 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   commit 265c451 missed one clock pin's slew at TT (64.0 ps against 60, `runs/release_1_1_allocation.rst`);
   its ECO stage now moves a register that the tree builder left on a branch net of its H-tree to the
   nearest leaf net, and the bank built so says SIGNOFF PASS (28 checks, setup +18.1 ps at SS, hold +1.4 ps
-  at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`). The top built
-  on that bank's views was stopped in its first ECO pass's route (routed and extracted -49.5 / -14.9 ps
-  before the pass, 43 router violations), so neither top was signed off on the mended bank.
+  at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`), and it does so
+  again when built from an empty build folder (commit 14377ce). The top built on that bank's views from an
+  empty build folder (commit 9829a23) ran through all three ECO passes to GDS and says SIGNOFF FAIL: setup
+  -17.0 ps at SS on one net that crosses bank 0 from the south strip, 6 pins over the slew limit on that
+  kind of net (658.4 ps at most), and 4 router spacing violations at the west banks' east edge. Its hold
+  passes (+4.9 ps), and so do drc, lvs, equivalence, the bench and the gate-level simulations. Flat timing
+  fails in func mode (-17.0 ps setup at SS, -1.8 ps hold at FF into bank 2's fill registers), and passes in
+  scan_shift. So the top is not signed off on the mended bank, and each miss stands in `signoff/pending`.
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
@@ -61,11 +66,11 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   for `stage_valid`, and the global route stage sizes up the south banks' long return drivers before the
   first route. `join_block_clocks` is gone.
 
-The top with the reworked tree (commit ff55881) and the ECO scripts of commit 431613e was built to sign-off once (`runs/release_1_1_clock.rst`): SIGNOFF FAIL,
-with setup -5.1 ps and hold -8.0 ps at SS open, one slew of 322.5 ps, and drc, lvs and routing clean. Its
-third ECO pass, run again with the split's path order corrected (commit ea62e64), removes the setup miss
-and the slew in sign-off; the hold miss at `scan_in[4]` stays. The misses that a `make signoff` of the
-main branch is expected to show stand in `signoff/pending` with their figures and runs.
+The top with the reworked tree (commit ff55881) and the ECO scripts of commit 431613e was built to
+sign-off once on the earlier bank (`runs/release_1_1_clock.rst`): SIGNOFF FAIL, with setup -5.1 ps and hold
+-8.0 ps at SS open. In the build on the mended bank above, the third ECO pass's delay cell behind
+`scan_in[4]` clears that hold miss, and the misses of that build stand in `signoff/pending` with their
+figures.
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The changes since are the bank's
@@ -129,8 +134,8 @@ chains), and `signoff run --early` on the bank's placed database and on the top'
 bank's views for that early run are written from its placement. From a clean clone with an empty HOME it took
 12 min 48 s at commit d6e59d2 (release 1.0), 9 min 54 s at commit a83d02a on a newer build machine, and
 11 min 21 s at commit 8f74fd4 beside an ECO route at low priority, 19 min 58 s at commit d4b9978
-beside the top's detailed route, and 23 min 33 s at commit dcbf8eb at low priority beside the top's
-detailed route.
+beside the top's detailed route, 23 min 33 s at commit dcbf8eb at low priority beside the top's
+detailed route, and 14 min 37 s at commit 133e7cd on a 15-core build machine beside the bank's build.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
@@ -165,28 +170,29 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 ## Open
 
 - Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
-  since release 1.0 (`runs/release_1_1_clock.rst`). The top has not been rebuilt to sign-off on the bank of
-  the mended allocation rule: the build on the bank of commit 955aaae was stopped after 2 h 18 min in its
-  first ECO route of 4,857 nets, whose cause was not read, so flat timing, the top's scan shift simulation
-  and the hand-off wait for it (`runs/release_1_1_rebuild.rst`).
+  since release 1.0. The top built from an empty build folder on the mended bank (commit 9829a23) fails
+  sign-off on one setup path, six slews and four router violations, and flat timing fails in func mode
+  (`runs/release_1_1_rebuild.rst`, section Second build). The hand-off was not run on it.
+- The slew split of the ECO passes puts its repeater off the banks, so a net that crosses a bank keeps its
+  whole span on its driver. Such a net runs from `u_miss_unit/fill_write_data[54]` in the south strip
+  across bank 0 to the fill buffer in the spine; the register's place is the cause, and it has no fix yet.
+- Bank 2 takes its longest pin line in the tree stage and runs 37 ps after the top's mean at SS on the
+  extracted wires. The first ECO pass lengthens only a line that runs early, and the fill bus into bank 2
+  misses hold by 1.8 ps at FF in flat timing.
+- Router spacing violations remain where routes meet the west banks' east edge (x = 168.0 um), on M4 and
+  M6 beside the via keep-out.
 - Bank hold at FF is +1.4 ps in sign-off (a scan hop behind the leaf that took a moved register), below the
   6 ps that the bank keeps for flat timing.
 - The pipeline model took 410 s on four threads beside layout runs, over its five minutes (235 s with
   less load).
 - Bank port budgets, hold side: on the reworked tree's routed top the returns still need the bank to hold
   them past its mean arrival (earliest outside delay -75.8 ps at SS, -60.8 ps at FF), and the fill and scan
-  inputs less. The banks now sit on the top's mean; most of the figure is on-chip variation on the top's
+  inputs less. The banks sat on the top's mean in that build; most of the figure is on-chip variation on the top's
   390 ps clock path, which a hold check takes late at the return register and early at the bank. The
   budgets that the rule gives from that top (`rsp_*` 500 / -100 ps, `scan_out[1:7]` 800 ps and seven more)
   leave a bank built on them at -82.1 ps setup and -30.2 ps hold, so the SDC keeps the first round's
   budgets (`doc/budgets.rst`, section Fourth measurement). The rule itself needs rework: two of its figures
   come from paths that the top's ECO repairs after the measurement.
-- Top hold at SS: `scan_in[4]` to the scan input of `u_miss_unit/request_addr[8]`, -8.0 ps in sign-off,
-  which the second ECO pass's hold repair leaves (RSZ-0064). The third pass now puts a delay cell between
-  such a port and its input buffer (commit 81c4f9a); it has been run on the placed bank, not yet on a top.
-- Top setup: the reworked top's passes ended at -5.1 ps in sign-off on the miss unit's 41-load select,
-  which the second pass buffers on placement estimates. The corrected split removes it in a rerun of the
-  third pass, but no `make signoff` has run with it.
 - The south banks' return bits still cross a north bank unbuffered on M7: the main build's worst slew was
   322.5 ps (limit 320 ps) at the north end of one of them, 132 um from a BUFx12f in the channel. The rerun
   third pass passed sign-off's slew check.
