@@ -132,7 +132,8 @@ Both levels were built again with ``make bank-gds bank-views`` and ``make top-gd
 folder on a new build machine (15 cores), the bank at commit 14377ce and the top at commit 9829a23. The bank
 repeats the first build exactly: final report +17.9 / +1.4 ps, 28,209 cells, 0 router violations, clock pin
 slew at most 31.2 ps, and ``signoff run signoff/icache_bank.toml --record`` again says SIGNOFF PASS (28
-checks) with the same figures, which left ``runs/signoff.csv`` unchanged.
+checks) with the same figures, which left ``runs/signoff.csv`` unchanged. Its layout is the one pictured
+above (``images/bank_release_1_1_slew.png``).
 
 Three flow changes were made for the top before its route:
 
@@ -238,3 +239,5 @@ Not run or open
   strip while its load is in the spine. Neither has a fix yet.
 * Routing violations remain where routes meet the west banks' east edge at x = 168.0 um.
 * The bank's hold at FF (+1.4 ps) is below its 6 ps margin for flat timing.
+* The bank budget check (``scripts/bank_budgets.tcl``) was not run on this build, so the ``bank-budgets``
+  row of ``signoff/pending`` still gives the figures of the reworked-tree top.
