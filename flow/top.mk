@@ -86,7 +86,8 @@ $(TOP)/4_cts.odb: $(TOP)/.inputs/cts
 	$(call openroad_stage,icache_top,cts,4_cts,$(TOP_SDC))
 
 $(TOP)/.inputs/global_route: FORCE $(TOP)/4_cts.odb $(TOP_LATE) $(FLOW_LIB)/global_route.tcl $(FLOW_LIB)/hold.tcl \
-		$(FLOW_LIB)/report.tcl flow/icache_top/global_route_setup.tcl flow/icache_top/global_route_report.tcl
+		$(FLOW_LIB)/report.tcl flow/icache_top/global_route_setup.tcl flow/icache_top/global_route_report.tcl \
+		flow/icache_top/crossings.tcl
 	$(input_stamp)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/.inputs/global_route
@@ -98,7 +99,7 @@ $(TOP)/.inputs/detail_route: FORCE $(TOP)/5_1_global_route.odb $(TOP_LATE) $(FLO
 $(TOP)/5_2_route.odb: $(TOP)/.inputs/detail_route
 	$(call openroad_stage,icache_top,detail_route,5_2_route,$(TOP_SDC))
 
-$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_2_route.tcl $(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py flow/icache_top/eco.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/eco: FORCE $(TOP)/5_2_route.odb $(TOP_LATE) $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_2_route.tcl $(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py flow/icache_top/eco.tcl flow/icache_top/crossings.tcl $(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/.inputs/eco

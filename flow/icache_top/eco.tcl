@@ -200,5 +200,47 @@ dict for {name inst} $moving {
     }
     incr moved
 }
-set eco_estimated_nets [lsort -unique $eco_estimated_nets]
 utl::info FLW 82 "$moved cells between l2_req_ready and [dict size $request_registers] request registers move beside them, $copies copies stay for their other loads"
+
+# Lines of the spine's logic over a bank that the global route stage's repairs made
+# (flow/icache_top/crossings.tcl)
+source $root/flow/$block/crossings.tcl
+lappend eco_estimated_nets {*}[move_bank_crossings]
+
+# Hold into the banks, with the allowance of flat timing
+# In the second build of release 1.1, flat timing (both levels' netlists on their extracted wires) read the
+# worst hold into bank 2's fill registers at -1.8 ps at FF, while the top read its worst hold into bank 2's
+# fill inputs at +10.0 ps on the bank's fast view: bank 2 ran 25 ps behind the top's registers at FF there.
+# A bank input whose hold slack at FF is under the block's margin plus that allowance gets a hold cell in
+# front of it, unless its setup slack at SS is below bank_hold_setup_floor (ps). The hold repair below
+# keeps the block's margin.
+set bank_hold_allowance 12.0
+set bank_hold_setup_floor 80.0
+set bank_hold_pins [dict create]
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin + $bank_hold_allowance}]] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if {[llength [split $name /]] == 2 && [string match u_bank* $name]} {
+        dict set bank_hold_pins $name [expr {[$path_end slack] * 1e12}]
+    }
+}
+set bank_hold_cells 0
+dict for {name slack} $bank_hold_pins {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < $bank_hold_setup_floor} {
+        utl::warn FLW 127 [format "bank input %s with %.1f ps of hold at FF has %.1f ps of setup at SS: left" $name $slack $setup]
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    incr bank_hold_cells
+    insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] \
+        -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_bank_hold_$bank_hold_cells -net_name eco_bank_hold_net_$bank_hold_cells
+    lappend eco_estimated_nets [$net getName] eco_bank_hold_net_$bank_hold_cells
+}
+utl::info FLW 128 "$bank_hold_cells hold cells in front of bank inputs with under [expr {$hold_margin + $bank_hold_allowance}] ps of hold at FF"
+set eco_estimated_nets [lsort -unique $eco_estimated_nets]

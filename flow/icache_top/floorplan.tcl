@@ -364,6 +364,39 @@ foreach group [$block_db getGroups] {
     }
 }
 
+# Fill data from the south L2 pins
+# The inverter after each fill-data register of the south L2 port drives only fill RAMs, two in the stack
+# each, whose pin channel the south strip reaches from below. In the spine region, which starts above the
+# stack, the placer held these inverters at the region's south edge, so the line from the strip's west
+# end to them turned over bank 0 on M7, and the repairs could put no repeater on that 127 um span: the
+# second build of release 1.1 missed setup by 17.0 ps at SS there and broke the slew limit with 658.4 ps.
+# These inverters join the L2 port region with their registers, and the line then runs along the strip.
+set fill_inverters 0
+foreach inst [$l2_group getInsts] {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    foreach load [[$output getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {![string match INV* [[$load_inst getMaster] getName]] || [$load_inst getGroup] eq $l2_group} {
+            continue
+        }
+        set inverted [[$load_inst findITerm Y] getNet]
+        set rams_only 1
+        foreach far [$inverted getITerms] {
+            if {[$far isInputSignal] && ![string match fakeregfile* [[[$far getInst] getMaster] getName]]} {
+                set rams_only 0
+            }
+        }
+        if {$rams_only} {
+            move_to_group $l2_group $load_inst
+            incr fill_inverters
+        }
+    }
+}
+utl::info FLW 121 "$fill_inverters fill-data inverters of the south L2 registers join the L2 port region"
+
 # North pins
 # Each return bit leaves straight above the bank pin that feeds it. The north banks' lanes use M5 like
 # the bank pins below them, and the south banks' lanes, which cross the north banks on M7, use M7. Two

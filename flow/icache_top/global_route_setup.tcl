@@ -42,16 +42,22 @@ file delete $build/reports/global_route_congestion.rpt
 # spacing and end-of-line violations (net11938 and ring_data[16] beside banks 1 and 3, in the release run
 # and again in its ECO). The cut layers V4 to V6 are kept free of vias for 0.1 um outside each vertical
 # edge of a bank, which leaves the pins inside the edge and the tracks further out as they were.
+# The vertical layers M5 and M7 are kept free over the same strip as well. In the second build of release
+# 1.1 the detailed router still dropped vias from the first M5 and M7 tracks outside an edge (x = 168.06 and
+# 168.02 um beside banks 0 and 2) into the keep-out, and their landings on M4 and M6, 61 and 13 nm from the
+# bank, were the four spacing violations that sign-off read. Beside those banks the first M5 and M7 tracks
+# whose wires clear the strip lie 0.13 and 0.17 um from the edge. The bank pins on M4 and M6 are reached
+# as before.
 set via_keepout 100
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne "icache_bank"} {
         continue
     }
     set box [$inst getBBox]
-    foreach name {V4 V5 V6} {
-        set cut [$tech findLayer $name]
-        odb::dbObstruction_create $block_db $cut [expr {[$box xMin] - $via_keepout}] [$box yMin] [$box xMin] [$box yMax]
-        odb::dbObstruction_create $block_db $cut [$box xMax] [$box yMin] [expr {[$box xMax] + $via_keepout}] [$box yMax]
+    foreach name {V4 V5 V6 M5 M7} {
+        set layer [$tech findLayer $name]
+        odb::dbObstruction_create $block_db $layer [expr {[$box xMin] - $via_keepout}] [$box yMin] [$box xMin] [$box yMax]
+        odb::dbObstruction_create $block_db $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $via_keepout}] [$box yMax]
     }
 }
 
@@ -94,6 +100,13 @@ dict for {name entry} $strong_drivers {
 }
 utl::info FLW 101 "[dict size $strong_drivers] buffers that drive return registers over 100 um become BUFx6f"
 if {[dict size $strong_drivers]} {
+    detailed_placement
+    check_placement -verbose
+}
+
+# Lines of the spine's logic over a bank (flow/icache_top/crossings.tcl)
+source $root/flow/$block/crossings.tcl
+if {[llength [move_bank_crossings]]} {
     detailed_placement
     check_placement -verbose
 }
