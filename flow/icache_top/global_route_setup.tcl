@@ -42,19 +42,16 @@ file delete $build/reports/global_route_congestion.rpt
 # spacing and end-of-line violations (net11938 and ring_data[16] beside banks 1 and 3, in the release run
 # and again in its ECO). The cut layers V4 to V6 are kept free of vias for 0.1 um outside each vertical
 # edge of a bank, which leaves the pins inside the edge and the tracks further out as they were.
-# The vertical layers M5 and M7 are kept free over the same strip as well. In the second build of release
-# 1.1 the detailed router still dropped vias from the first M5 and M7 tracks outside an edge (x = 168.06 and
-# 168.02 um beside banks 0 and 2) into the keep-out, and their landings on M4 and M6, 61 and 13 nm from the
-# bank, were the four spacing violations that sign-off read. Beside those banks the first M5 and M7 tracks
-# whose wires clear the strip lie 0.13 and 0.17 um from the edge. The bank pins on M4 and M6 are reached
-# as before.
+# The routing layers M5 and M7 stay open over the strip: kept free there as well, they made the router reach
+# the bank's M6 pins from M7 over the bank, and those vias shorted to the bank's obstruction (5 shorts and
+# one short between two ring_data nets at bank 0 in sign-off, runs/release_1_1_crossings.rst).
 set via_keepout 100
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne "icache_bank"} {
         continue
     }
     set box [$inst getBBox]
-    foreach name {V4 V5 V6 M5 M7} {
+    foreach name {V4 V5 V6} {
         set layer [$tech findLayer $name]
         odb::dbObstruction_create $block_db $layer [expr {[$box xMin] - $via_keepout}] [$box yMin] [$box xMin] [$box yMax]
         odb::dbObstruction_create $block_db $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $via_keepout}] [$box yMax]
