@@ -649,3 +649,23 @@ in the first column.
      - 4 (sign-off routing)
      - 107,289 die
      - 37,175
+   * - release_1_1_crossings (third build, top, commit 2c65aea)
+     - top
+     - sign-off: SIGNOFF FAIL (routing, lvs; electrical open)
+     - +14.1 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 5 shorts with u_bank0 and 1 between two nets (sign-off routing)
+     - 107,289 die
+     - 36,250
+   * - release_1_1_crossings (fourth build, top, commit 0999fbb)
+     - top
+     - sign-off: SIGNOFF FAIL (slack, electrical, routing)
+     - -1.8 (sign-off, SS)
+     - -2.7
+     - +5.4 (sign-off, FF)
+     - 0
+     - 2 (sign-off routing)
+     - 107,289 die
+     - 36,626

@@ -41,13 +41,16 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   its ECO stage now moves a register that the tree builder left on a branch net of its H-tree to the
   nearest leaf net, and the bank built so says SIGNOFF PASS (28 checks, setup +18.1 ps at SS, hold +1.4 ps
   at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`), and it does so
-  again when built from an empty build folder (commit 14377ce). The top built on that bank's views from an
-  empty build folder (commit 9829a23) ran through all three ECO passes to GDS and says SIGNOFF FAIL: setup
-  -17.0 ps at SS on one net that crosses bank 0 from the south strip, 6 pins over the slew limit on that
-  kind of net (658.4 ps at most), and 4 router spacing violations at the west banks' east edge. Its hold
-  passes (+4.9 ps), and so do drc, lvs, equivalence, the bench and the gate-level simulations. Flat timing
-  fails in func mode (-17.0 ps setup at SS, -1.8 ps hold at FF into bank 2's fill registers), and passes in
-  scan_shift. So the top is not signed off on the mended bank, and each miss stands in `signoff/pending`.
+  again when built from an empty build folder (commit 14377ce). The top is not signed off on that bank.
+  Its latest build (commit 0999fbb, `runs/release_1_1_crossings.rst`) keeps the fill data of the south L2
+  port and other lines of the spine's logic off the banks, where only an unrepeated M7 span can cross, and
+  puts hold cells in front of bank inputs that flat timing reads worse than the bank's view. Its sign-off
+  says SIGNOFF FAIL with setup -1.8 ps at SS (two endpoints), one slew over the limit (556.4 ps, on a line
+  over bank 2 that a later repair made) and two router spacing violations at the west banks' east edge;
+  drc, lvs, equivalence, the bench and the gate-level simulations pass, and hold is +5.4 ps at FF. The
+  build before it (commit 2c65aea) met setup (+14.1 ps) and passed flat timing in both modes, but its
+  keep-out on M5 and M7 beside the banks left shorts at bank 0's pins, and it was undone. Each miss stands
+  in `signoff/pending`.
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
   check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
@@ -171,17 +174,20 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 ## Open
 
 - Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
-  since release 1.0. The top built from an empty build folder on the mended bank (commit 9829a23) fails
-  sign-off on one setup path, six slews and four router violations, and flat timing fails in func mode
-  (`runs/release_1_1_rebuild.rst`, section Second build). The hand-off was not run on it.
-- The slew split of the ECO passes puts its repeater off the banks, so a net that crosses a bank keeps its
-  whole span on its driver. Such a net runs from `u_miss_unit/fill_write_data[54]` in the south strip
-  across bank 0 to the fill buffer in the spine; the register's place is the cause, and it has no fix yet.
-- Bank 2 takes its longest pin line in the tree stage and runs 37 ps after the top's mean at SS on the
-  extracted wires. The first ECO pass lengthens only a line that runs early, and the fill bus into bank 2
-  misses hold by 1.8 ps at FF in flat timing.
+  since release 1.0. The top's latest build (commit 0999fbb) fails sign-off on setup (-1.8 ps at SS), one
+  slew and two router spacing violations (`runs/release_1_1_crossings.rst`, section Fourth build). Flat
+  timing, the top's target checks, its scan shift simulation and the hand-off were not run on it; flat
+  timing passed on the build before it (commit 2c65aea).
+- Lines over a bank: `flow/icache_top/crossings.tcl` moves the channel end of such a line to the spine
+  before the global route stage's repair and before the first ECO pass's repair, but not after them, and
+  not where two buffers stand in the channel. Each build kept one to three lines over bank 2 that a repair
+  had made, and their slew fails.
+- Bank 2 takes its longest pin line in the tree stage and runs 38 to 42 ps after the top's mean at SS on the
+  extracted wires. The first ECO pass puts hold cells in front of its inputs for flat timing (FLW-0128)
+  rather than shortening the line.
 - Router spacing violations remain where routes meet the west banks' east edge (x = 168.0 um), on M4 and
-  M6 beside the via keep-out.
+  M6: the bank's pins at that edge are 69 nm deep in its abstract. Keeping M5 and M7 free beside the edge
+  made shorts into the bank instead.
 - Bank hold at FF is +1.4 ps in sign-off (a scan hop behind the leaf that took a moved register), below the
   6 ps that the bank keeps for flat timing.
 - The pipeline model took 410 s on four threads beside layout runs, over its five minutes (235 s with
