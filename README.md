@@ -139,7 +139,8 @@ bank's views for that early run are written from its placement. From a clean clo
 11 min 21 s at commit 8f74fd4 beside an ECO route at low priority, 19 min 58 s at commit d4b9978
 beside the top's detailed route, 23 min 33 s at commit dcbf8eb at low priority beside the top's
 detailed route, 14 min 37 s at commit 133e7cd on a 15-core build machine beside the bank's build, and
-10 min 9 s at commit 616ccc6 on that machine with nothing else running.
+10 min 9 s at commit 616ccc6 on that machine with nothing else running, and 15 min 33 s at commit 0999fbb
+beside a sign-off run of the top.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
