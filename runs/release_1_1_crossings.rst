@@ -146,7 +146,9 @@ drc, lvs, equiv, bench, gatesim, mutants and ir among them):
 
 The slew pin is again a line over bank 2 from a buffer that the first ECO pass's electrical repair put in
 the channel (``u_miss_unit/wire20523`` at 113, 150 um) to the north strip, split at its north end by the
-third pass. ``runs/signoff.csv`` holds this run's figures.
+third pass. ``runs/signoff.csv`` holds this run's figures. In the main work tree, with the fourth build's
+databases and the locked limits in place, ``signoff run --only slack,electrical,routing`` says SIGNOFF
+PARTIAL with exactly these three open under the rows of ``signoff/pending`` and nothing else failing.
 
 .. image:: images/top_release_1_1_fourth_build.png
    :width: 480
