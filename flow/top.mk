@@ -1,6 +1,6 @@
 # Top level and the bank's views for it, included by the top Makefile after flow/flow.mk
 
-.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-eco top-eco-2 top-eco-3 \
+.PHONY: bank-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-eco top-eco-2 top-eco-3 top-eco-4 \
 	top-final top-gds top-trial-route top-image \
 	top-checks top-check-floorplan clean-top
 
@@ -122,11 +122,26 @@ $(TOP)/.inputs/eco_3: FORCE $(TOP)/5_4_eco_2.odb $(TOP_LATE) $(FLOW_LIB)/eco_3.t
 $(TOP)/5_5_eco_3.odb: $(TOP)/.inputs/eco_3
 	$(call openroad_stage,icache_top,eco_3,5_5_eco_3,$(TOP_SDC))
 
-$(TOP)/.inputs/final: FORCE $(TOP)/5_5_eco_3.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/clock_slew.tcl $(FLOW_LIB)/report.tcl
+# Fourth ECO pass, the last violations, on the third pass's routed database (flow/icache_top/eco_4.tcl); its
+# second step takes the M5 track obstructions of its route out of the database.
+TOP_ECO_4 := flow/icache_top/eco_4.tcl flow/icache_top/eco_4_keepouts.tcl flow/icache_top/crossing_chains.tcl \
+	flow/icache_top/eco_2.tcl $(FLOW_LIB)/eco_2_route.tcl $(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py \
+	$(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl
+$(TOP)/.inputs/eco_4: FORCE $(TOP)/5_5_eco_3.odb $(TOP_LATE) $(TOP_ECO_4)
+	$(input_stamp)
+
+$(TOP)/5_6_eco_4.odb: $(TOP)/.inputs/eco_4
+	@mkdir -p $(TOP)/logs
+	set -o pipefail; BLOCK=icache_top FLOW_SDC=$(TOP_SDC) openroad -no_init -no_splash -exit flow/icache_top/eco_4.tcl 2>&1 \
+		| tee $(TOP)/logs/5_6_eco_4.log
+	set -o pipefail; BLOCK=icache_top FLOW_SDC=$(TOP_SDC) openroad -no_init -no_splash -exit flow/icache_top/eco_4_keepouts.tcl 2>&1 \
+		| tee $(TOP)/logs/5_6_eco_4_keepouts.log
+
+$(TOP)/.inputs/final: FORCE $(TOP)/5_6_eco_4.odb $(TOP_LATE) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/clock_slew.tcl $(FLOW_LIB)/report.tcl
 	$(input_stamp)
 
 $(TOP)/6_final.odb: $(TOP)/.inputs/final
-	$(call openroad_stage,icache_top,final,6_final,$(TOP_SDC),ECO_STAGE=eco_3 ECO_DATABASE=5_5_eco_3)
+	$(call openroad_stage,icache_top,final,6_final,$(TOP_SDC),ECO_STAGE=eco_4 ECO_DATABASE=5_6_eco_4)
 
 # The banks' layout comes from their own GDS.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds
@@ -148,6 +163,7 @@ top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-eco-2: $(TOP)/5_4_eco_2.odb
 top-eco-3: $(TOP)/5_5_eco_3.odb
+top-eco-4: $(TOP)/5_6_eco_4.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
