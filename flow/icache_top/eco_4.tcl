@@ -14,6 +14,8 @@
 #   channel that pull those nets onto the edge move to the spine's side of it, the tracks of M5 and M7
 #   whose wires lie inside the keep-out are closed for this route, and the nets with wires on them are
 #   routed again with the nets that the last route named.
+# - flat timing 5.3 ps short on an input port's path through a hold cell that it does not need: a hold
+#   cell on a path under eco_4_hold_setup_floor becomes a faster cell where hold stays above the floor.
 # Nothing else is repaired or resized; the router may still reroute neighbours of the changed nets.
 
 source [file join [file dirname [info script]] .. lib common.tcl]
@@ -115,6 +117,53 @@ dict for {name wire} $long_nets {
         [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 utl::info FLW 131 "[dict size $long_nets] two-pin nets with over $eco_4_wire_limit ps of wire on paths under $eco_4_setup_floor ps, $repeaters repeaters"
+
+# Hold cells that a path near the setup limit carries with hold to spare
+# Flat timing measures the port budgets from the mean clock arrival of both levels' registers, which on
+# this top lies 19 ps after the top's own at SS, so a path from an input port has about 19 ps less setup
+# slack there than in the top's sign-off. In the first run of this pass, flat timing failed by 5.3 ps on
+# fetch_valid[2], whose input buffer follows a HB4xp67 (104.5 ps at SS) with 42.2 ps of hold at FF, while
+# the top's sign-off read +13.7 ps. A hold cell whose output has under eco_4_hold_setup_floor of setup
+# at SS becomes the fastest of a BUFx2 and the smaller hold cells that keeps the hold slack through it at
+# the block's margin plus the bank allowance of flat timing (12 ps, as in the first pass) or more; as a
+# BUFx2 that cell left 12.0 ps.
+set eco_4_hold_setup_floor 25.0
+set hold_floor [expr {$hold_margin + 12.0}]
+set swapped 0
+foreach inst [$block_db getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB\w+(_ASAP7_75t_\w+)$} $master -> suffix]} {
+        continue
+    }
+    set output [sta_pin [$inst findITerm Y]]
+    set setup [get_property $output slack_max]
+    if {$setup >= $eco_4_hold_setup_floor} {
+        continue
+    }
+    # The fastest of these that keeps hold above the floor takes the cell's place.
+    set taken ""
+    foreach name {BUFx2 HB1xp67 HB2xp67 HB3xp67} {
+        if {[string match $name* $master]} {
+            break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $name$suffix]
+        set hold [get_property $output slack_min]
+        if {$hold >= $hold_floor} {
+            set taken $name
+            break
+        }
+    }
+    if {$taken eq ""} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        utl::warn FLW 144 [format "hold cell %s (%.1f ps of setup) keeps its size: a faster cell leaves under %.1f ps of hold" \
+            [$inst getName] $setup $hold_floor]
+        continue
+    }
+    incr swapped
+    utl::info FLW 145 [format "hold cell %s %s with %.1f ps of setup becomes %s, %.1f ps of hold left" \
+        [$inst getName] $master $setup $taken $hold]
+}
+utl::info FLW 146 "$swapped hold cells under $eco_4_hold_setup_floor ps of setup become faster cells"
 
 # Chains of buffers in the channel that end in a line over a bank (crossing_chains.tcl)
 move_bank_crossing_chains
