@@ -669,3 +669,13 @@ in the first column.
      - 2 (sign-off routing)
      - 107,289 die
      - 36,626
+   * - release_1_1_crossings (fourth ECO pass on the fourth build, top, commit a2cbdce)
+     - top
+     - sign-off: SIGNOFF PASS, 29 checks
+     - +12.9 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 107,289 die
+     - 36,627

@@ -144,9 +144,10 @@ drc, lvs, equiv, bench, gatesim, mutants and ir among them):
    levels       fails because that work tree held no sign-off of the bank; the locked limits were
                 not copied into it either, so the lock check did not apply
 
-The slew pin is again a line over bank 2 from a buffer that the first ECO pass's electrical repair put in
-the channel (``u_miss_unit/wire20523`` at 113, 150 um) to the north strip, split at its north end by the
-third pass. ``runs/signoff.csv`` holds this run's figures. In the main work tree, with the fourth build's
+The slew pin is again a line over bank 2 from a buffer in the channel (``u_miss_unit/wire20523`` at 113,
+150 um) to the north strip, split at its north end by the third pass. That buffer is absent from the first
+pass's database and present in the second's, so the second pass's electrical repair made it, behind a
+second buffer of that repair in the channel (``wire19696`` at 120, 150 um). In the main work tree, with the fourth build's
 databases and the locked limits in place, ``signoff run --only slack,electrical,routing`` says SIGNOFF
 PARTIAL with exactly these three open under the rows of ``signoff/pending`` and nothing else failing.
 
@@ -155,17 +156,76 @@ PARTIAL with exactly these three open under the rows of ``signoff/pending`` and 
 
 The final top of the fourth build (banks blue, M5 red, M6 orange).
 
+Fourth ECO pass (commits 78d97d0 and a2cbdce)
+---------------------------------------------
+
+A fourth pass (``flow/icache_top/eco_4.tcl``, ``eco_4_keepouts.tcl`` and ``crossing_chains.tcl``, ``make
+top-eco-4``) works on the third pass's routed database and its SPEF; the final stage reads its database.
+Its rules, and what they did on the fourth build:
+
+* Chains in the channel. Each two-pin net of the spine's logic with pins below and above one bank, within
+  its width, is followed back from its channel pin through the buffers and inverters in the channel to a
+  net at the spine, and the whole chain moves onto the line's way along the spine's edge and the strip
+  (``move_bank_crossing_chains``). On this build it moved ``wire19696`` and ``wire20523``, the second
+  pass's chain behind the 556.4 ps slew (FLW-0137 and FLW-0138); the crossing probe then found no line of
+  the spine's logic over a bank.
+* Long two-pin nets on slow paths. A two-pin net on a path under 5 ps of setup at SS with more than 30 ps
+  of extracted wire gets a BUFx12f at its middle, if that lies outside the banks: one net,
+  ``u_miss_unit/net10135`` (60.1 ps of wire, 106 um along the south strip), on the -1.8 ps path (FLW-0130,
+  FLW-0131).
+* Spacing at the banks' east edge. The two violations were landings of vias that the router had put on
+  the first M5 track outside the edge, inside the vias' keep-out of the second pass: the M4 landing of a
+  via on M5's track at x = 168.060 um stands 61 nm from bank 2, under the 72 nm that wide metal needs. The
+  nets behind them, ``net9996`` and ``u_miss_unit/_00366_``, run from the spine to a cell in the channel
+  about 3 um west of the spine's edge, so their way up the spine takes the track nearest the edge. Each cell of
+  a net named against a bank in the last route's report that stands in the channel within 10 um of the
+  spine's edge moves to the spine's side (``place9996`` and ``u_miss_unit/place10090``, FLW-0142). For
+  this route only, every M5 and M7 track inside the vias' keep-out beside a bank's vertical edge is closed
+  by an obstruction of one track's width (36 tracks, FLW-0132), the nets with wires on them are routed
+  again, and the obstructions are removed from the routed database (FLW-0140).
+* Hold cells on slow paths. A hold cell whose output has under 25 ps of setup at SS becomes the fastest of
+  BUFx2, HB1xp67, HB2xp67 and HB3xp67 that leaves its hold at the margin plus 12 ps: ``hold20508`` (HB4xp67
+  on ``fetch_valid[2]``, 16.2 ps of setup) became an HB2xp67 with 22.0 ps of hold left (FLW-0145).
+
+The pass was run four times on the fourth build's third-pass database (12 threads). With M5's tracks alone closed and no cell moved, ``net9996`` went over bank 0 on M7 and shorted on
+M6 at x = 167.80 to 167.98 um. With the cells moved and M5 alone closed, ``u_miss_unit/net15751`` took M7's
+first track at x = 168.016 um and its M6 landing stood 13 nm from bank 2. With M5 and M7 closed, the route
+was clean; sign-off failed only because nothing failed any more under the top's three rows of
+``signoff/pending``, and flat timing failed by 5.3 ps of setup at SS in func
+from ``fetch_valid[2]`` to ``g_port[2].u_port/send_line[*]``: flat timing counts the port budgets from the
+mean register arrival of both levels, 565.6 ps at SS against the top's own 546.6 ps, and the path held a
+HB4xp67 that its hold did not need. The hold-cell rule came from that run. The fourth run, at commit
+a2cbdce, took 23 min (route 14 min 51 s, 12 threads):
+
+.. code-block:: text
+
+   before the pass (third pass's database)     -1.8 / +6.0 ps
+   nets routed again                           14, 1 router violation left (a cut spacing with the
+                                               temporary via keep-out, removed with it)
+   final stage                                 +12.9 / +6.0 ps, 36,627 cells, clock-pin slew 30.6 ps
+
+``signoff run signoff/icache_top.toml --record -j 12`` in the main work tree, with the bank's sign-off
+outputs and the locked limits in place, on that build: SIGNOFF PASS, 29 checks pass, and frozen, antenna,
+rebuilt, faults and record have nothing to judge. Setup +12.9 ps at SS, hold +5.4 ps at FF, wire length
+815,109 um, power on the workload 248.5 mW with the four banks. ``runs/signoff.csv`` holds this run's
+figures. The three rows of the top in ``signoff/pending`` were removed for it.
+
+Flat timing, ``make check-targets-top``, ``make scan-sim-top`` and the hand-off were not run on this build:
+its build folder was lost with the build machine before they ran. On the third run of the pass, ``make
+check-targets-top`` passed (widest channel 11.878 um, SLVT 1.5%) and ``make scan-sim-top`` passed.
+
+.. image:: images/top_release_1_1_eco_4.png
+   :width: 480
+
+The final top after the fourth ECO pass (banks blue, M5 red, M6 orange).
+
 Not run or open
 ---------------
 
-* The top is not signed off. Both builds leave lines over bank 2 that a repair made after the move, since
-  ``move_bank_crossings`` runs before each stage's repair and not after it, and it moves only a cell whose
-  other net lies at the spine (a chain of two buffers in the channel keeps its line). Running it after
-  every repair, chains included, is the next step; it has not been written or run.
 * Flat timing, ``make check-targets-top``, ``make scan-sim-top``, the bank budget check and the hand-off
-  were not run on the fourth build. Flat timing passed on the third build only.
-* The two spacing violations at x = 168.0 um remain. The bank's M6 and M4 pins at that edge are 69 nm
-  deep in its abstract; reaching them from outside leaves a landing near the bank's obstruction, and
-  reaching them from above shorts into it.
+  were not run on the build that passed sign-off. Flat timing passed on the third build, and failed by
+  5.3 ps on the third run of the fourth pass.
+* ``move_bank_crossings`` (``crossings.tcl``) still runs before each stage's repair and moves lone buffers
+  only; the fourth pass's chain rule runs once, after the last repair that can add a buffer in the channel.
 * Bank 2 still runs 38 to 42 ps after the top's mean at SS on the extracted wires (FLW-0106); the hold
   cells in front of its inputs stand in for a shorter pin line.

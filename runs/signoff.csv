@@ -50,7 +50,7 @@ icache_top,bench_resend_delay_single,35
 icache_top,bench_resend_rounds_slot_starvation,2
 icache_top,bench_steady_from_ns,852.9
 icache_top,bench_steady_to_ns,2263.2
-icache_top,cell_area_um2,5803.96
+icache_top,cell_area_um2,5804.2
 icache_top,core_area_um2,105866
 icache_top,die_area_um2,107289
 icache_top,die_aspect,1.3
@@ -59,11 +59,11 @@ icache_top,exceptions,30
 icache_top,hit_latency_bank1_offset,0
 icache_top,hit_latency_bank2_offset,0
 icache_top,hit_latency_bank3_offset,0
-icache_top,hold_slack_ns,0.005405
+icache_top,hold_slack_ns,0.005398
 icache_top,max_delays_ns,0.9434
 icache_top,period_ns,0.9434
-icache_top,power_mw,94.9087
-icache_top,setup_slack_ns,-0.001767
+icache_top,power_mw,248.496
+icache_top,setup_slack_ns,0.012947
 icache_top,synth_cells,23829
 icache_top,timed_endpoints,49670
-icache_top,wire_length_um,815282
+icache_top,wire_length_um,815109

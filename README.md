@@ -41,15 +41,17 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   its ECO stage now moves a register that the tree builder left on a branch net of its H-tree to the
   nearest leaf net, and the bank built so says SIGNOFF PASS (28 checks, setup +18.1 ps at SS, hold +1.4 ps
   at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`), and it does so
-  again when built from an empty build folder (commit 14377ce). The top is not signed off on that bank.
-  Its latest build (commit 0999fbb, `runs/release_1_1_crossings.rst`) keeps the fill data of the south L2
-  port and other lines of the spine's logic off the banks, where only an unrepeated M7 span can cross, and
-  puts hold cells in front of bank inputs that flat timing reads worse than the bank's view. Its sign-off
-  says SIGNOFF FAIL with setup -1.8 ps at SS (two endpoints), one slew over the limit (556.4 ps, on a line
-  over bank 2 that a later repair made) and two router spacing violations at the west banks' east edge;
-  drc, lvs, equivalence, the bench and the gate-level simulations pass, and hold is +5.4 ps at FF. The
-  build before it (commit 2c65aea) met setup (+14.1 ps) and passed flat timing in both modes, but its
-  keep-out on M5 and M7 beside the banks left shorts at bank 0's pins, and it was undone. Each miss stands
+  again when built from an empty build folder (commit 14377ce). The top built on that bank (fourth build,
+  commit 0999fbb, `runs/release_1_1_crossings.rst`) keeps the fill data of the south L2 port and other lines
+  of the spine's logic off the banks, where only an unrepeated M7 span can cross, and puts hold cells in
+  front of bank inputs that flat timing reads worse than the bank's view. Finished by a fourth ECO pass on
+  its routed database (commit a2cbdce: chains of buffers in the channel moved off the banks, a repeater on
+  one long two-pin net, the cells that pulled routes onto the west banks' east edge moved to the spine's
+  side, and M5 and M7 closed beside the banks for that route), the top says SIGNOFF PASS (29 checks, setup
+  +12.9 ps at SS, hold +5.4 ps at FF, 0 router violations). Flat timing, the top's target checks, its scan
+  shift simulation and the hand-off were not run on that build, whose build folder was lost; release 1.1 is
+  therefore not signed off, and the last finished layout with all of those is release 1.0 (commit 441c176),
+  whose bank has the old allocation rule (1.90 lines a cycle on the full-rate load). The misses stand
   in `signoff/pending`.
 
 - The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
@@ -161,6 +163,7 @@ Other targets:
 | `make bank-eco`, `top-eco` | the first ECO pass: repair at SS, TT and FF on the routed database's extracted parasitics, then a detailed route of the changed nets |
 | `make top-eco-2` | the top's second ECO pass: repair at SS, TT and FF on the first pass's routed database and its extracted parasitics, then a detailed route again |
 | `make top-eco-3` | the top's third ECO pass: slew alone, where it is over the limit on the second pass's routed database, then a detailed route of the changed nets |
+| `make top-eco-4` | the top's fourth ECO pass on the third pass's routed database: chains of buffers in the channel that feed a line over a bank move onto the spine's edge, a repeater on long two-pin nets of slow paths, faster hold cells on slow paths, and the cells that pull routes onto a bank's edge move to the spine's side, with M5 and M7 closed beside the banks for its route |
 | `make bank-trial-route`, `top-trial-route` | a global route of the placed level before its clock tree, to judge a floorplan |
 | `make handoff`, `handoff-check` | the hand-off views of both levels with a manifest and the bank's budget table (setup at SS, hold at SS and FF), and a fresh session that reads and times them |
 | `make scan-sim-bank`, `scan-sim-top` | shifts a pattern through every scan chain of the final (or, with `SCAN_STAGE=3_place`, placed) netlist |
@@ -175,20 +178,16 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 ## Open
 
 - Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
-  since release 1.0. The top's latest build (commit 0999fbb) fails sign-off on setup (-1.8 ps at SS), one
-  slew and two router spacing violations (`runs/release_1_1_crossings.rst`, section Fourth build). Flat
-  timing, the top's target checks, its scan shift simulation and the hand-off were not run on it; flat
-  timing passed on the build before it (commit 2c65aea).
+  since release 1.0. The top of commit a2cbdce passed sign-off, but flat timing, its target checks, its
+  scan shift simulation and the hand-off were not run on that build (`runs/release_1_1_crossings.rst`,
+  section Fourth ECO pass). On the run of the fourth pass before its hold-cell rule, flat timing failed by
+  5.3 ps of setup at SS on `fetch_valid[2]`.
 - Lines over a bank: `flow/icache_top/crossings.tcl` moves the channel end of such a line to the spine
-  before the global route stage's repair and before the first ECO pass's repair, but not after them, and
-  not where two buffers stand in the channel. Each build kept one to three lines over bank 2 that a repair
-  had made, and their slew fails.
+  before the global route stage's repair and before the first ECO pass's repair, lone buffers only; the
+  fourth pass moves whole chains of buffers in the channel once, after the last repair that adds them.
 - Bank 2 takes its longest pin line in the tree stage and runs 38 to 42 ps after the top's mean at SS on the
   extracted wires. The first ECO pass puts hold cells in front of its inputs for flat timing (FLW-0128)
   rather than shortening the line.
-- Router spacing violations remain where routes meet the west banks' east edge (x = 168.0 um), on M4 and
-  M6: the bank's pins at that edge are 69 nm deep in its abstract. Keeping M5 and M7 free beside the edge
-  made shorts into the bank instead.
 - Bank hold at FF is +1.4 ps in sign-off (a scan hop behind the leaf that took a moved register), below the
   6 ps that the bank keeps for flat timing.
 - The pipeline model took 410 s on four threads beside layout runs, over its five minutes (235 s with
