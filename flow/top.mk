@@ -123,7 +123,7 @@ $(TOP)/5_5_eco_3.odb: $(TOP)/.inputs/eco_3
 	$(call openroad_stage,icache_top,eco_3,5_5_eco_3,$(TOP_SDC))
 
 # Fourth ECO pass, the last violations, on the third pass's routed database (flow/icache_top/eco_4.tcl); its
-# second step takes the M5 track obstructions of its route out of the database.
+# second step takes the M5 and M7 track obstructions of its route out of the database.
 TOP_ECO_4 := flow/icache_top/eco_4.tcl flow/icache_top/eco_4_keepouts.tcl flow/icache_top/crossing_chains.tcl \
 	flow/icache_top/eco_2.tcl $(FLOW_LIB)/eco_2_route.tcl $(FLOW_LIB)/eco_procs.tcl scripts/route_hazards.py \
 	$(FLOW_LIB)/hold.tcl $(FLOW_LIB)/report.tcl

@@ -2,10 +2,8 @@
 # The top has only M7 over a bank, and no repeater can stand there. The electrical repair of an ECO pass
 # puts repeaters along a net's estimated way, and where that way runs west along the channel and then north
 # or south over a bank, the repeaters stand in the channel and the last of them drives an unbroken M7 span
-# over the bank: in the fourth build of release 1.1 two buffers of the second pass, 8 and 56 um west of
-# the spine in the channel between the bank rows, fed a line over bank 2 to the north strip that had
-# 556.4 ps of slew at SS at its load in sign-off. The rule of the earlier stages (crossings.tcl) moves one
-# buffer whose other net lies at the spine and leaves such chains.
+# over the bank, with several times the slew limit at its load. The rule of the earlier stages
+# (crossings.tcl) moves one buffer whose other net lies at the spine and leaves such chains.
 #
 # Here each two-pin net of the spine's logic whose pins lie below and above one bank, within its width,
 # is followed from its pin in the channel back through the buffers and inverters in the channel until a

@@ -2,8 +2,8 @@
 # The top has only M7 over a bank, and no repeater can stand there. A two-pin net of the spine's logic whose
 # pins lie below and above one bank, within its width, therefore crosses the bank in one unbroken M7 span.
 # Such nets come from buffers that the repairs put in the channel between the bank rows on the way from a
-# strip's west end to the spine: in the second build of release 1.1, repeaters that the ECO then put at the
-# channel end of five of them left 512 to 658 ps of slew at SS at their inputs, against the limit of 320.
+# strip's west end to the spine, and a repeater that a later repair puts at the channel end leaves the
+# whole span to one driver, several times the slew limit of 320 ps at SS on a span of about 130 um.
 # Where the pin in the channel belongs to a buffer or an inverter whose other net lies at the spine, that
 # cell moves to the spine's edge at the height of the net's other pin. The line then runs along the strip
 # and the spine, where the repairs can put repeaters on it. The caller legalizes.

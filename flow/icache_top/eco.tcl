@@ -208,10 +208,9 @@ source $root/flow/$block/crossings.tcl
 lappend eco_estimated_nets {*}[move_bank_crossings]
 
 # Hold into the banks, with the allowance of flat timing
-# In the second build of release 1.1, flat timing (both levels' netlists on their extracted wires) read the
-# worst hold into bank 2's fill registers at -1.8 ps at FF, while the top read its worst hold into bank 2's
-# fill inputs at +10.0 ps on the bank's fast view: bank 2 ran 25 ps behind the top's registers at FF there.
-# A bank input whose hold slack at FF is under the block's margin plus that allowance gets a hold cell in
+# Flat timing (both levels' netlists on their extracted wires) reads hold into a bank's registers worse
+# than the top does on the bank's fast view when the bank's registers run behind the top's, as bank 2's
+# do by about 25 ps at FF; bank_hold_allowance (ps) covers that difference. A bank input whose hold slack at FF is under the block's margin plus that allowance gets a hold cell in
 # front of it, unless its setup slack at SS is below bank_hold_setup_floor (ps). The hold repair below
 # keeps the block's margin.
 set bank_hold_allowance 12.0

@@ -1,21 +1,16 @@
 # Fourth ECO pass of the top: the last violations, on the third pass's routed database
-# The third pass of the fourth build of release 1.1 left three kinds of miss in sign-off, each on a few
-# nets that this pass changes alone:
-# - a line of the spine's logic over bank 2, from the second of two buffers that the second pass's
-#   electrical repair put in the channel, to the north strip (556.4 ps of slew at SS at its load). The
-#   crossing rule of the earlier stages (crossings.tcl) moves a lone buffer only; here the whole chain
-#   of buffers in the channel moves out, spread along the line's way up the spine and along the strip;
-# - -1.8 ps of setup at SS behind a 106 um two-pin line with one BUFx6f along the south strip (58.2 ps of
-#   wire): a two-pin net on a path under eco_4_setup_floor with more wire than eco_4_wire_limit gets a
-#   repeater at the middle of its way;
-# - two spacing violations between a via's landing and the abstract of bank 0 or 2 at its east edge: on
-#   M5's track nearest the edge, inside the vias' keep-out, the router put vias in the keep-out after
-#   every pass (nets u_miss_unit/_00366_ and net9996 in the second and third passes). The cells in the
-#   channel that pull those nets onto the edge move to the spine's side of it, the tracks of M5 and M7
-#   whose wires lie inside the keep-out are closed for this route, and the nets with wires on them are
-#   routed again with the nets that the last route named.
-# - flat timing 5.3 ps short on an input port's path through a hold cell that it does not need: a hold
-#   cell on a path under eco_4_hold_setup_floor becomes a faster cell where hold stays above the floor.
+# It changes a few nets, each by one rule:
+# - a chain of buffers in the channel that feeds a line of the spine's logic over a bank moves out, spread
+#   along the line's way up the spine and along the strip (crossing_chains.tcl). The earlier stages' rule
+#   (crossings.tcl) moves a lone buffer only, and runs before their repairs, which can add such chains;
+# - a two-pin net on a path under eco_4_setup_floor with more extracted wire delay than eco_4_wire_limit
+#   gets a repeater at the middle of its way;
+# - a cell in the channel near the spine's edge whose net the last route named against a bank's abstract
+#   moves to the spine's side of the edge, since it pulls that net's way onto the track nearest the edge,
+#   whose vias stand in the keep-out; for this route the tracks of M5 and M7 inside the vias' keep-out
+#   beside the banks are closed, and the nets with wires on them are routed again;
+# - a hold cell on a path under eco_4_hold_setup_floor becomes a faster cell where hold stays above the
+#   floor that flat timing needs.
 # Nothing else is repaired or resized; the router may still reroute neighbours of the changed nets.
 
 source [file join [file dirname [info script]] .. lib common.tcl]
@@ -120,13 +115,10 @@ utl::info FLW 131 "[dict size $long_nets] two-pin nets with over $eco_4_wire_lim
 
 # Hold cells that a path near the setup limit carries with hold to spare
 # Flat timing measures the port budgets from the mean clock arrival of both levels' registers, which on
-# this top lies 19 ps after the top's own at SS, so a path from an input port has about 19 ps less setup
-# slack there than in the top's sign-off. In the first run of this pass, flat timing failed by 5.3 ps on
-# fetch_valid[2], whose input buffer follows a HB4xp67 (104.5 ps at SS) with 42.2 ps of hold at FF, while
-# the top's sign-off read +13.7 ps. A hold cell whose output has under eco_4_hold_setup_floor of setup
-# at SS becomes the fastest of a BUFx2 and the smaller hold cells that keeps the hold slack through it at
-# the block's margin plus the bank allowance of flat timing (12 ps, as in the first pass) or more; as a
-# BUFx2 that cell left 12.0 ps.
+# this top lies about 19 ps after the top's own at SS, so a path from an input port has that much less
+# setup slack there than in the top's sign-off. A hold cell whose output has under eco_4_hold_setup_floor
+# of setup at SS becomes the fastest of a BUFx2 and the smaller hold cells that keeps the hold slack through
+# it at the block's margin plus the bank allowance of flat timing (12 ps, as in the first pass) or more.
 set eco_4_hold_setup_floor 25.0
 set hold_floor [expr {$hold_margin + 12.0}]
 set swapped 0
@@ -169,10 +161,9 @@ utl::info FLW 146 "$swapped hold cells under $eco_4_hold_setup_floor ps of setup
 move_bank_crossing_chains
 
 # Cells that pull a route onto a bank's vertical edge
-# Each net of the last route's violations against a bank's abstract runs from the spine to a cell in the
-# channel a few um west of the spine's edge (u_miss_unit/place10090 and place9996 at x = 165.0 and 164.7 um,
-# the edge at 168.0 um), so its way up or down the spine takes the track nearest the edge, whose vias stand
-# in the keep-out. Such a cell, in the channel within eco_4_edge_reach of the spine's edge, moves to the
+# A net of the last route's violations against a bank's abstract that runs from the spine to a cell in the
+# channel a few um beside the spine's edge takes the track nearest the edge on its way up or down the
+# spine, whose vias stand in the keep-out. Such a cell, in the channel within eco_4_edge_reach of the spine's edge, moves to the
 # spine's side of the edge at its height, and the net's way runs where its other pins stand.
 set eco_4_edge_reach 10.0
 set plan [bank_floorplan]
@@ -223,10 +214,9 @@ global_route -end_incremental -allow_congestion {*}[incremental_route_args] \
 
 # The vias' keep-outs of the second pass (eco_2.tcl), and the tracks of M5 and M7 inside them closed. Each
 # such track gets an obstruction of the layer's width on it, which keeps the next track free (a wider one
-# counts as wide metal, whose spacing of 72 nm closes the next two tracks as well: with M5 and M7 closed so
-# over 0.1 um in the third build of release 1.1, the router reached the banks' M6 pins from M7 over the
-# bank). With M5 alone closed, a route beside bank 2 took M7's first track and put its via in the keep-out
-# (u_miss_unit/net15751, 13 nm from the bank on M6).
+# counts as wide metal, whose spacing of 72 nm closes the next two tracks as well, and the router then
+# reaches the banks' M6 pins from M7 over the bank, whose vias short to its obstruction). With M5 alone
+# closed, a route beside a bank takes M7's first track and puts its via in the keep-out.
 source $root/flow/$block/eco_2.tcl
 set closed {}
 foreach layer_name {M5 M7} {

@@ -368,8 +368,8 @@ foreach group [$block_db getGroups] {
 # The inverter after each fill-data register of the south L2 port drives only fill RAMs, two in the stack
 # each, whose pin channel the south strip reaches from below. In the spine region, which starts above the
 # stack, the placer held these inverters at the region's south edge, so the line from the strip's west
-# end to them turned over bank 0 on M7, and the repairs could put no repeater on that 127 um span: the
-# second build of release 1.1 missed setup by 17.0 ps at SS there and broke the slew limit with 658.4 ps.
+# end to them turned over bank 0 on M7, and the repairs could put no repeater on that 127 um span, whose
+# delay and slew then exceed the period's share and the slew limit.
 # These inverters join the L2 port region with their registers, and the line then runs along the strip.
 set fill_inverters 0
 foreach inst [$l2_group getInsts] {

@@ -38,13 +38,12 @@ file delete $build/reports/global_route_congestion.rpt
 
 # Via keep-out beside the banks' vertical edges
 # A bank's abstract obstructs M1 to M6 up to its edge. A via from M7 down on the last track before the edge
-# leaves its landing on M6 21 nm from that obstruction, and the detailed router left such pairs as
-# spacing and end-of-line violations (net11938 and ring_data[16] beside banks 1 and 3, in the release run
-# and again in its ECO). The cut layers V4 to V6 are kept free of vias for 0.1 um outside each vertical
+# leaves its landing on M6 21 nm from that obstruction, and the detailed router leaves such pairs as
+# spacing and end-of-line violations. The cut layers V4 to V6 are kept free of vias for 0.1 um outside each vertical
 # edge of a bank, which leaves the pins inside the edge and the tracks further out as they were.
 # The routing layers M5 and M7 stay open over the strip: kept free there as well, they made the router reach
-# the bank's M6 pins from M7 over the bank, and those vias shorted to the bank's obstruction (5 shorts and
-# one short between two ring_data nets at bank 0 in sign-off, runs/release_1_1_crossings.rst).
+# the bank's M6 pins from M7 over the bank, and those vias short to the bank's obstruction. The fourth ECO
+# pass closes them for its own small route only (eco_4.tcl).
 set via_keepout 100
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne "icache_bank"} {
