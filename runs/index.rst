@@ -679,3 +679,23 @@ in the first column.
      - 0 (sign-off routing and drc pass)
      - 107,289 die
      - 36,627
+   * - release_1_1_crossings (both levels from an empty build folder, bank, commit 130d4da)
+     - bank
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +18.1 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,679 die
+     - 28,209
+   * - release_1_1_crossings (both levels from an empty build folder, top, commit 130d4da)
+     - top
+     - second ECO pass (stopped in the third)
+     - -2.3 (extracted, SS)
+     - not read
+     - -2.3
+     - 0
+     - 8 (router)
+     - 107,289 die
+     - 36,619

@@ -219,12 +219,55 @@ check-targets-top`` passed (widest channel 11.878 um, SLVT 1.5%) and ``make scan
 
 The final top after the fourth ECO pass (banks blue, M5 red, M6 orange).
 
+Both levels again, from an empty build folder (commit 130d4da)
+--------------------------------------------------------------
+
+The build folder of the signed-off top was lost with its build machine, so both levels were built again
+on a new one (15 cores at 2.0 GHz) from an empty build folder, with the committed scripts and no stamp set
+by hand: ``make bank-gds bank-views``, then ``make top-gds``. The flow scripts of commit 130d4da differ
+from those of commit a2cbdce only in comments. Every stage that finished repeated the earlier builds'
+figures exactly:
+
+.. code-block:: text
+
+   stage                   this build                                 earlier build
+   bank, final report      +17.9 / +1.4 ps, 28,209 cells, 0 router    the same (commit 14377ce)
+                           violations, clock-pin slew 31.2 ps, the
+                           same two clock pins moved (FLW-0116)
+   top, clock tree         -47.3 / +6.0 ps, 35,281 cells              the same (third build)
+   top, global route       -36.5 / -13.4 ps, 35,542 cells, overflow 0 the same (fourth build)
+   top, detailed route     26 violations; extracted -34.7 / -30.7 ps  the same (fourth build)
+   top, first ECO pass     5 lines moved (FLW-0126), 10 hold cells    the same (fourth build)
+                           before bank inputs (FLW-0128), 1,984 nets
+                           routed again, 14 violations; -33.6 / -2.5 ps
+   top, second ECO pass    8 violations; -2.3 / -2.3 ps               the same (fourth build)
+
+Wall times on this machine: the bank about 1 h 25 min (detailed route 40 min, beside a rehearsal of the
+landing checks), the top to its detailed route 1 h 58 min (clock tree 28 min, detailed route 1 h 12 min,
+12 threads), against 41 min for the same route in the fourth build; the first ECO pass took 1 h 2 min
+and the second about 50 min.
+
+On the rebuilt bank, ``signoff run signoff/icache_bank.toml --record -j 3`` says SIGNOFF PASS (28 checks,
+setup +18.1 ps at SS, hold +1.4 ps at FF, clock-pin slew 24.3 ps at TT, IR drop 0.67%, 38.40 mW on the
+workload, ``+test=full_rate`` 3.196 lines a cycle, hit latency 9 in every bank), and its figures left
+``runs/signoff.csv`` unchanged. ``make check-targets-bank`` (starting utilization 0.5189, SLVT 5.5%),
+``make scan-sim-bank`` (8 chains, 644 cycles) and ``make xprop`` pass.
+
+The top's build was stopped in its third ECO pass, about 4 h 10 min after it started, before the fourth pass, the
+final stage and the GDS: at this machine's pace the rest, the top's sign-off, flat timing and the hand-off
+would have needed about 1 h 45 min more. So the top of commit a2cbdce, which passed sign-off above, has
+not been built again to the end, and flat timing, ``make check-targets-top``, ``make scan-sim-top``,
+``make handoff`` and ``make handoff-check`` have not run on a top that passed sign-off. The stages that did
+run repeated the fourth build to the figure, so ``make signoff`` from a clean checkout is expected, but
+not shown, to rebuild that top; it takes about 6 h 30 min on this machine.
+
 Not run or open
 ---------------
 
 * Flat timing, ``make check-targets-top``, ``make scan-sim-top``, the bank budget check and the hand-off
-  were not run on the build that passed sign-off. Flat timing passed on the third build, and failed by
-  5.3 ps on the third run of the fourth pass.
+  were not run on the build that passed sign-off, and the build from an empty folder was stopped in its
+  third ECO pass. Flat timing passed on the third build, and failed by 5.3 ps on the third run of the
+  fourth pass.
 * ``move_bank_crossings`` (``crossings.tcl``) still runs before each stage's repair and moves lone buffers
   only; the fourth pass's chain rule runs once, after the last repair that can add a buffer in the channel.
 * Bank 2 still runs 38 to 42 ps after the top's mean at SS on the extracted wires (FLW-0106); the hold

@@ -49,7 +49,11 @@ the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clo
   one long two-pin net, the cells that pulled routes onto the west banks' east edge moved to the spine's
   side, and M5 and M7 closed beside the banks for that route), the top says SIGNOFF PASS (29 checks, setup
   +12.9 ps at SS, hold +5.4 ps at FF, 0 router violations). Flat timing, the top's target checks, its scan
-  shift simulation and the hand-off were not run on that build, whose build folder was lost; release 1.1 is
+  shift simulation and the hand-off were not run on that build, whose build folder was lost. Both levels
+  were built again from an empty build folder at commit 130d4da: the bank repeated its figures and says
+  SIGNOFF PASS again, and the top repeated the earlier build's figures at every stage through its second
+  ECO pass, but was stopped in its third before the end (`runs/release_1_1_crossings.rst`, section Both
+  levels again). Release 1.1 is
   therefore not signed off, and the last finished layout with all of those is release 1.0 (commit 441c176),
   whose bank has the old allocation rule (1.90 lines a cycle on the full-rate load). The misses stand
   in `signoff/pending`.
@@ -141,8 +145,9 @@ bank's views for that early run are written from its placement. From a clean clo
 11 min 21 s at commit 8f74fd4 beside an ECO route at low priority, 19 min 58 s at commit d4b9978
 beside the top's detailed route, 23 min 33 s at commit dcbf8eb at low priority beside the top's
 detailed route, 14 min 37 s at commit 133e7cd on a 15-core build machine beside the bank's build, and
-10 min 9 s at commit 616ccc6 on that machine with nothing else running, and 15 min 33 s at commit 0999fbb
-beside a sign-off run of the top.
+10 min 9 s at commit 616ccc6 on that machine with nothing else running, 15 min 33 s at commit 0999fbb
+beside a sign-off run of the top, and 17 min 27 s at commit adaba3e on a 15-core build machine at 2.0 GHz
+beside the bank's build.
 
 `make signoff` builds every level from the RTL to GDS, runs the sign-off command on both, and then the
 project's own checks: `check-targets-bank` and `check-targets-top` (starting utilization, channel widths, SLVT
@@ -180,7 +185,8 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 - Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
   since release 1.0. The top of commit a2cbdce passed sign-off, but flat timing, its target checks, its
   scan shift simulation and the hand-off were not run on that build (`runs/release_1_1_crossings.rst`,
-  section Fourth ECO pass). On the run of the fourth pass before its hold-cell rule, flat timing failed by
+  section Fourth ECO pass), and its rebuild from an empty folder at commit 130d4da was stopped in the
+  third ECO pass. A full `make signoff` takes about 6 h 30 min on a 15-core build machine at 2.0 GHz. On the run of the fourth pass before its hold-cell rule, flat timing failed by
   5.3 ps of setup at SS on `fetch_valid[2]`.
 - Lines over a bank: `flow/icache_top/crossings.tcl` moves the channel end of such a line to the spine
   before the global route stage's repair and before the first ECO pass's repair, lone buffers only; the
