@@ -253,7 +253,7 @@ workload, ``+test=full_rate`` 3.196 lines a cycle, hit latency 9 in every bank),
 ``runs/signoff.csv`` unchanged. ``make check-targets-bank`` (starting utilization 0.5189, SLVT 5.5%),
 ``make scan-sim-bank`` (8 chains, 644 cycles) and ``make xprop`` pass.
 
-The top's build was stopped in its third ECO pass, about 4 h 10 min after it started, before the fourth pass, the
+The top's build was stopped in its third ECO pass, at 04:11 and about 4 h 20 min after it started (its route in its last rounds), before the fourth pass, the
 final stage and the GDS: at this machine's pace the rest, the top's sign-off, flat timing and the hand-off
 would have needed about 1 h 45 min more. So the top of commit a2cbdce, which passed sign-off above, has
 not been built again to the end, and flat timing, ``make check-targets-top``, ``make scan-sim-top``,
