@@ -261,6 +261,18 @@ not been built again to the end, and flat timing, ``make check-targets-top``, ``
 run repeated the fourth build to the figure, so ``make signoff`` from a clean checkout is expected, but
 not shown, to rebuild that top; it takes about 6 h 30 min on this machine.
 
+The second ECO pass's report on this build (``build/icache_top/reports/eco_2_summary.txt``, first lines)::
+
+   wns_ps -2.3
+   hold_wns_ps -2.3
+   cells 36619
+
+.. image:: images/top_release_1_1_rebuild_eco_2.png
+   :width: 480
+
+The rebuilt top after its second ECO pass, the newest routed database of this build (banks blue, M5 red,
+M6 orange). The bank's layout is the one of ``runs/release_1_1_rebuild.rst``.
+
 Not run or open
 ---------------
 
