@@ -8,9 +8,10 @@ cycle, misses go to the cluster's L2, and a slow register ring configures the ca
 The top level (`icache_top`) holds the fetch ports, the return stage, the miss path with its fill buffer and
 the ring's top node.
 
-<img src="runs/images/top_eco_3_routed.png" width="360" alt="routed top level with its four banks">
+<img src="runs/images/top_release_1_1_eco_4.png" width="360" alt="routed top level with its four banks">
 
-The picture is the routed top with its four banks (blue), M5 in red and M6 in orange. The documents
+The picture is the routed top of commit a2cbdce after its fourth ECO pass, which passed sign-off, with its
+four banks (blue), M5 in red and M6 in orange. The documents
 are in `doc/`: the specification (`doc/specification.rst`), the port and register contract
 (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`) and the derivation of the bank's port budgets (`doc/budgets.rst`). Runs that
