@@ -699,3 +699,13 @@ in the first column.
      - 8 (router)
      - 107,289 die
      - 36,619
+   * - release_1_1_build (bank, commit 894649f, new build machine)
+     - bank
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +18.1 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,679 die
+     - 28,209
