@@ -19,68 +19,39 @@ decided something are recorded in `runs/`.
 
 ## Status
 
-Release 1.0 is signed off, and it is rebuilt by checking out commit 441c176 and running `make signoff`
-there. That run, from an empty build folder in a clean clone, rebuilt both levels from the RTL to GDS, and
-`signoff run --release` then passed on both levels (`runs/release_1_0.rst`). The bank partition says SIGNOFF
-PASS with setup +22.8 ps at SS and hold +2.2 ps at FF. The top, built on that bank's views and finished by
-three ECO passes on its routed database, says SIGNOFF PASS with setup +0.98 ps at SS, hold +5.0 ps at FF,
-0 router violations, shorts and opens, and no slew over the limit. Flat timing across both levels, the
-scan shift simulations of both levels, the four-state simulation and the target checks pass, and `make
-handoff` built every view.
+Release 1.0, commit 441c176, is the last layout that finished sign-off on both levels, flat timing and the
+hand-off. `make signoff` at that commit rebuilds it (`runs/release_1_0.rst`), and the table below gives its
+figures. Its bank stops all allocation while a reservation waits for its fetch's resend, so eight ports
+fetching cached lines of random banks at full rate read 1.90 lines a cycle. The scripts of that release's
+ECO passes are those of commit 441c176.
 
-Release 1.1 is in progress and not signed off. Since release 1.0 the main branch has changed the flow and
-the bank's allocation rule (`runs/release_1_1_rounds.rst`, `runs/release_1_1_clock.rst`,
-`runs/release_1_1_allocation.rst`):
+The main branch (release 1.1) is not signed off. Its bank keeps allocating under a reservation: an open
+reservation wins only the decisions in which its fetch needs an entry, and otherwise the bank allocates
+round-robin while two entries are free (*Getafe-IC interface*, section Rejection and resend). On the same
+load eight ports read 3.196 lines a cycle (`+test=full_rate`), the workload reads 4.000, and the hit latency
+is 9 cycles in every bank. Release 1.1 stands as follows:
 
-- A reservation no longer stops its bank while the reserved fetch waits for its resend. An open reservation
-  wins only the decisions in which its fetch needs an entry, the bank keeps one entry free for it and
-  allocates round-robin otherwise, a rejection at a closing entry counts toward a reservation, and a
-  reservation whose fetch is sent and not taken is closed until that fetch is taken (*Getafe-IC interface*,
-  section Rejection and resend). Eight ports fetching cached lines at full rate now read 3.196 lines a
-  cycle, against 1.901 before (`+test=full_rate`, bank sign-off run of commit 265c451). The bank built from
-  commit 265c451 missed one clock pin's slew at TT (64.0 ps against 60, `runs/release_1_1_allocation.rst`);
-  its ECO stage now moves a register that the tree builder left on a branch net of its H-tree to the
-  nearest leaf net, and the bank built so says SIGNOFF PASS (28 checks, setup +18.1 ps at SS, hold +1.4 ps
-  at FF, clock-pin slew 24.3 ps, build of commit 955aaae, `runs/release_1_1_rebuild.rst`), and it does so
-  again when built from an empty build folder (commit 14377ce). The top built on that bank (fourth build,
-  commit 0999fbb, `runs/release_1_1_crossings.rst`) keeps the fill data of the south L2 port and other lines
-  of the spine's logic off the banks, where only an unrepeated M7 span can cross, and puts hold cells in
-  front of bank inputs that flat timing reads worse than the bank's view. Finished by a fourth ECO pass on
-  its routed database (commit a2cbdce: chains of buffers in the channel moved off the banks, a repeater on
-  one long two-pin net, the cells that pulled routes onto the west banks' east edge moved to the spine's
-  side, and M5 and M7 closed beside the banks for that route), the top says SIGNOFF PASS (29 checks, setup
-  +12.9 ps at SS, hold +5.4 ps at FF, 0 router violations). Flat timing, the top's target checks, its scan
-  shift simulation and the hand-off were not run on that build, whose build folder was lost. Both levels
-  were built again from an empty build folder at commit 130d4da: the bank repeated its figures and says
-  SIGNOFF PASS again, and the top repeated the earlier build's figures at every stage through its second
-  ECO pass, but was stopped in its third before the end (`runs/release_1_1_crossings.rst`, section Both
-  levels again). Release 1.1 is
-  therefore not signed off, and the last finished layout with all of those is release 1.0 (commit 441c176),
-  whose bank has the old allocation rule (1.90 lines a cycle on the full-rate load). The misses stand
-  in `signoff/pending`.
+| Level or check | Result | Build and record |
+|---|---|---|
+| Bank | SIGNOFF PASS, 28 checks: setup +18.1 ps at SS, hold +1.4 ps at FF, clock-pin slew 24.3 ps at TT, IR drop 0.67%, 38.40 mW, 28,209 cells; `check-targets-bank`, `scan-sim-bank` and `xprop` pass | commit 894649f from an empty build folder (`runs/release_1_1_build.rst`); the builds of commits 955aaae, 14377ce and 130d4da gave the same figures |
+| Top | SIGNOFF PASS, 29 checks: setup +12.9 ps at SS, hold +5.4 ps at FF, 0 router violations, 815,109 um of wire, 248.5 mW with the four banks | commit a2cbdce, the fourth build finished by four ECO passes (`runs/release_1_1_crossings.rst`, section Fourth ECO pass) |
+| Top from an empty build folder | built through its clock tree; the run record gives each later stage as it ends | commit 894649f (`runs/release_1_1_build.rst`) |
+| Flat timing, `check-targets-top`, `scan-sim-top`, `make handoff`, `handoff-check` | not run on a top that passed sign-off; the build folder of commit a2cbdce was lost before they ran | |
 
-- The bank's port budgets come from the routed top with the extracted wires of both levels, and the budget
-  check gives hold at SS and FF beside setup (`doc/budgets.rst`, section Budgets of release 1.1). The bank's
-  SDC carries the first round's budgets (`req_*` 600, `rsp_*` 460, `miss_ready` 480, miss outputs 680, fill
-  inputs 390 and `scan_out[1:7]` 720 ps), with which the bank signs off (29 checks, +15.2 ps at SS, +4.9 ps
-  at FF, repeated from nothing on a new build machine, `runs/release_1_1_clock.rst`). Their hold side is open.
-- The top's clock tree balances its registers to the banks' mean register arrival, which the bank's view
-  step now writes beside each Liberty view, keeps each bank's pin line at its balanced length unless
-  another gains more than 1 ps, and runs the ring trunk along the channel and the spine. On the extracted
-  wires the four banks lie within 17 ps (SS) and 19 ps (FF) of the top's mean, and the ring outputs pass
-  hold at FF in flat timing by the clock, +13.1 ps with no hold cell.
-- The three ECO passes share one set of procedures and read their SPEF into every corner. Every pass splits
-  the nets that stay over 90% of the slew limit on the extracted wires, and the long nets of failing setup
-  paths; the nets that `scripts/route_hazards.py` lists are unrouted before each ECO route, and no ECO
-  route has stopped with DRT-1231 since. The first pass leaves a copy of the L2 request enable in the spine
-  for `stage_valid`, and the global route stage sizes up the south banks' long return drivers before the
-  first route. `join_block_clocks` is gone.
+The top is closed as follows:
 
-The top with the reworked tree (commit ff55881) and the ECO scripts of commit 431613e was built to
-sign-off once on the earlier bank (`runs/release_1_1_clock.rst`): SIGNOFF FAIL, with setup -5.1 ps and hold
--8.0 ps at SS open. In the build on the mended bank above, the third ECO pass's delay cell behind
-`scan_in[4]` clears that hold miss, and the misses of that build stand in `signoff/pending` with their
-figures.
+- The clock tree balances the top's registers to the banks' mean register arrival, which the bank's view
+  step writes beside each Liberty view. Each bank's pin line keeps its balanced length.
+- Lines of the spine's logic stay off the banks. Lone buffers in the channel move to the spine's edge
+  before the global route stage's repair and the first ECO pass's repair (`flow/icache_top/crossings.tcl`),
+  and the fourth ECO pass moves whole chains of channel buffers once (`flow/icache_top/crossing_chains.tcl`).
+- Four ECO passes work on the routed database and its extracted parasitics at SS, TT and FF. The first puts
+  hold cells in front of bank inputs that flat timing reads worse than the bank's view, the third repairs
+  slew alone, and the fourth adds repeaters on long two-pin nets of slow paths, makes hold cells on slow
+  paths faster and closes M5 and M7 beside the banks for its route (`runs/release_1_1_crossings.rst`).
+- The bank's SDC carries the first round's port budgets (`req_*` 600, `rsp_*` 460, `miss_ready` 480, miss
+  outputs 680, fill inputs 390 and `scan_out[1:7]` 720 ps). `make handoff` measures them against the routed
+  top with the extracted wires of both levels, setup at SS and hold at SS and FF (`doc/budgets.rst`).
 
 RTL freeze: commit 7953224 (the top's return and fill registers gated per 32-bit slice). After it, an RTL
 change needs a reason from a report, a review row or a failing test. The changes since are the bank's
@@ -93,7 +64,7 @@ over several commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 line reads per cycle | 4.000; 3.196 with eight ports at full rate on cached lines | bench `+test=workload` in the bank's sign-off run, release run; `+test=full_rate` in the bank's sign-off run of commit 265c451 |
+| Throughput | 4 line reads per cycle | 4.000 on the workload; 1.90 with eight ports at full rate on cached lines (3.196 on the main branch, whose bank allocates under a reservation) | bench `+test=workload` in the bank's sign-off run, release run; `+test=full_rate` in the bank's sign-off run of commit 894649f |
 | Hit latency, banks 0 to 3 | at most 10, equal in all banks | 9, 9, 9, 9 | same run |
 | Bank setup slack, routed, sign-off | not negative | +22.8 ps at SS, +135.0 ps at TT, +174.6 ps at FF | `signoff run --record` on the bank in `make signoff`, release run (same figures as run J) |
 | Bank hold slack, routed, sign-off | not negative | +2.2 ps at FF, both modes | same run |
@@ -183,15 +154,12 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 ## Open
 
-- Release 1.1 is not signed off, and no `make signoff` from a clean checkout of the main branch has passed
-  since release 1.0. The top of commit a2cbdce passed sign-off, but flat timing, its target checks, its
-  scan shift simulation and the hand-off were not run on that build (`runs/release_1_1_crossings.rst`,
-  section Fourth ECO pass), and its rebuild from an empty folder at commit 130d4da was stopped in the
-  third ECO pass. A full `make signoff` takes about 6 h 30 min on a 15-core build machine at 2.0 GHz. On the run of the fourth pass before its hold-cell rule, flat timing failed by
-  5.3 ps of setup at SS on `fetch_valid[2]`.
-- Lines over a bank: `flow/icache_top/crossings.tcl` moves the channel end of such a line to the spine
-  before the global route stage's repair and before the first ECO pass's repair, lone buffers only; the
-  fourth pass moves whole chains of buffers in the channel once, after the last repair that adds them.
+- Release 1.1 is not signed off (section Status). A full `make signoff` takes about 6 h 30 min on a
+  15-core build machine at 2.0 GHz, so its build folder must be kept until the top's sign-off, flat timing
+  and the hand-off have run on it.
+- Lines over a bank: the crossing moves of the global route stage and the first ECO pass take lone
+  buffers only. Chains of buffers that a later repair leaves in the channel are moved once, by the fourth
+  ECO pass.
 - Bank 2 takes its longest pin line in the tree stage and runs 38 to 42 ps after the top's mean at SS on the
   extracted wires. The first ECO pass puts hold cells in front of its inputs for flat timing (FLW-0128)
   rather than shortening the line.
@@ -199,17 +167,17 @@ machine's `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
   6 ps that the bank keeps for flat timing.
 - The pipeline model took 410 s on four threads beside layout runs, over its five minutes (235 s with
   less load).
-- Bank port budgets, hold side: on the reworked tree's routed top the returns still need the bank to hold
-  them past its mean arrival (earliest outside delay -75.8 ps at SS, -60.8 ps at FF), and the fill and scan
-  inputs less. The banks sat on the top's mean in that build; most of the figure is on-chip variation on the top's
-  390 ps clock path, which a hold check takes late at the return register and early at the bank. The
-  budgets that the rule gives from that top (`rsp_*` 500 / -100 ps, `scan_out[1:7]` 800 ps and seven more)
-  leave a bank built on them at -82.1 ps setup and -30.2 ps hold, so the SDC keeps the first round's
-  budgets (`doc/budgets.rst`, section Fourth measurement). The rule itself needs rework: two of its figures
-  come from paths that the top's ECO repairs after the measurement.
-- The south banks' return bits still cross a north bank unbuffered on M7: the main build's worst slew was
-  322.5 ps (limit 320 ps) at the north end of one of them, 132 um from a BUFx12f in the channel. The rerun
-  third pass passed sign-off's slew check.
+- Bank port budgets, hold side: on the reworked tree's routed top the returns need the bank to hold them
+  past its mean arrival (earliest outside delay -75.8 ps at SS, -60.8 ps at FF), and the fill and scan
+  inputs less. Most of the figure is on-chip variation on the top's 390 ps clock path, which a hold check
+  takes late at the return register and early at the bank. The budgets that the rule gives from that top
+  (`rsp_*` 500 / -100 ps, `scan_out[1:7]` 800 ps and seven more) leave a bank built on them at -82.1 ps
+  setup and -30.2 ps hold, so the SDC keeps the first round's budgets (`doc/budgets.rst`, section Fourth
+  measurement). The rule itself needs rework: two of its figures come from paths that the top's ECO
+  repairs after the measurement.
+- The south banks' return bits cross a north bank unrepeated on M7, close to the slew limit at their north
+  end: an earlier build of the main branch read 322.5 ps there against 320 ps, and sign-off's slew check
+  passes on the top of commit a2cbdce.
 - Two mutants survive at the top and have no better test: 24 (bit 40 of the tag word inverted at the tag
   SRAM's write data, a spare bit that nothing reads) and 101 (bank 2's merge decision register without its
   reset, which lasts one cycle inside a reset of at least 32 cycles, while everything it drives is still in
