@@ -32,3 +32,24 @@ change:
 The sign-off run took 41 min at ``-j 3`` beside the top's placement and clock tree. After it,
 ``make check-targets-bank`` (SLVT 1,563 of 28,209 cells, 5.5%), ``make scan-sim-bank`` (8 chains, 644
 cycles) and ``make xprop`` passed.
+
+Top
+---
+
+``make top-gds`` started on the bank's views at 07:55. Every stage so far repeats the fourth build of
+commit 0999fbb (``runs/release_1_1_crossings.rst``) and the rebuild of commit 130d4da, figure for figure:
+
+.. code-block:: text
+
+   stage                  figures (setup / hold at SS, flow's reports)                 ended   time
+   synthesis to placement +15.9 / -57.6 ps, 31,173 cells                                08:01   6 min
+   clock tree             -47.3 / +6.0 ps, 35,281 cells                                 08:36   35 min
+   global route           -36.5 / -13.4 ps after the repair, 35,542 cells, overflow 0   08:54   18 min
+   detailed route         26 violations (9 cut shorts and 9 Lef with the keep-out,      10:08   1 h 14 min
+                          5 spacing, 3 shorts), 12 threads
+   first ECO pass         5 cells of lines over a bank moved, 10 hold cells before      11:16   1 h 8 min
+                          bank inputs, 30 repeaters on 13 long nets of failing paths,
+                          14 violations; -33.6 / -2.5 ps, 36,469 cells
+
+The global route stage's figures are its own report after the repair; the ECO pass's are its final report
+on the routed database.
