@@ -53,3 +53,9 @@ commit 0999fbb (``runs/release_1_1_crossings.rst``) and the rebuild of commit 13
 
 The global route stage's figures are its own report after the repair; the ECO pass's are its final report
 on the routed database.
+
+.. image:: images/top_release_1_1_build_eco_1.png
+   :width: 480
+
+The top after its first ECO pass (banks blue, M5 red, M6 orange), drawn from ``5_3_eco.odb`` by
+``flow/lib/write_def.tcl`` and ``flow/lib/layout_image.py``.
