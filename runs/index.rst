@@ -709,3 +709,13 @@ in the first column.
      - 0
      - 20,679 die
      - 28,209
+   * - release_1_1_build (top, commit 894649f, new build machine)
+     - top
+     - second ECO pass (third pass running when recorded)
+     - -2.3 (flow's report, SS)
+     - -4.3
+     - -2.3
+     - 0
+     - 8 (router)
+     - 107,289 die
+     - 36,619

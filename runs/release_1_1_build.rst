@@ -50,7 +50,8 @@ commit 0999fbb (``runs/release_1_1_crossings.rst``) and the rebuild of commit 13
    first ECO pass         5 cells of lines over a bank moved, 10 hold cells before      11:16   1 h 8 min
                           bank inputs, 30 repeaters on 13 long nets of failing paths,
                           14 violations; -33.6 / -2.5 ps, 36,469 cells
-   second ECO pass        8 violations; -2.3 / -2.3 ps, 36,619 cells                    12:13   57 min
+   second ECO pass        8 violations (3 cut shorts, 2 Lef, 3 spacing); -2.3 / -2.3    12:13   57 min
+                          ps, 36,619 cells
 
 The global route stage's figures are its own report after the repair; the ECO pass's are its final report
 on the routed database.
@@ -64,3 +65,9 @@ The top after its first ECO pass (banks blue, M5 red, M6 orange), drawn from ``5
 The third ECO pass started at 12:13. The record ends there: this build had not reached the fourth pass,
 the GDS, the top's sign-off, flat timing, ``check-targets-top``, ``scan-sim-top`` or the hand-off when it
 was written, so none of them has a figure here.
+
+.. image:: images/top_release_1_1_build_eco_2.png
+   :width: 480
+
+The top after its second ECO pass, the newest routed database of this build, drawn in the same way from
+``5_4_eco_2.odb``. The file is byte for byte the picture of the second pass of the build of commit 130d4da.
