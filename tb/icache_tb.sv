@@ -2263,7 +2263,72 @@ module icache_tb;
     u_cores.set_all_idle();
     drain();
     counters_hold();
+    orphan_count_holds();
     check_merge_counts();
+  endtask
+
+  // At the top node only writes to CTRL and SNAPSHOT start a send. Reads,
+  // whatever their address or data byte, writes to read-only and unused
+  // addresses, and requests for the banks, which pass the top node first,
+  // start none: SYNC_BUSY stays 0 and ORPHAN_COUNT keeps the value of the last
+  // send while the core counts new beats. The data bytes 00 and 02, and the
+  // addresses of CTRL and SNAPSHOT in reads, are the node's two send
+  // addresses, so logic that decodes a send from the address or data alone
+  // shows here. The snapshot at the end shows the beats that were held back.
+  task automatic orphan_count_holds();
+    logic [7:0] held;
+    int taken;
+    int waited;
+    snapshot(NODE_TOP);
+    ring_read(NODE_TOP, REG_ORPHAN_COUNT, held);
+    taken = u_l2.orphans_taken;
+    if (int'(held) != ((taken > 255) ? 255 : taken))
+      fail($sformatf("ORPHAN_COUNT %0d after a snapshot, expected %0d", held, taken));
+    u_l2.send_orphans(3, 100);
+    waited = 0;
+    while (u_l2.orphans_to_send > 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    if (u_l2.orphans_taken != taken + 3)
+      fail($sformatf("%0d of 3 orphan beats sent", u_l2.orphans_taken - taken));
+
+    // reads
+    void'(u_ring.request(NODE_TOP, 0, REG_CTRL, 8'h00, 8'h01, 8'hff));
+    void'(u_ring.request(NODE_TOP, 0, REG_SNAPSHOT, 8'h02, 8'h00, 8'hff));
+    void'(u_ring.request(NODE_TOP, 0, REG_ID, 8'h00, ID_TOP, 8'hff));
+    orphan_count_unsent("reads", held);
+    // writes to read-only and unused addresses, answered with their data
+    ring_write(NODE_TOP, REG_STATUS, 8'h5b);
+    ring_write(NODE_TOP, REG_ORPHAN_COUNT, 8'h00);
+    ring_write(NODE_TOP, REG_ID, 8'h02);
+    ring_write(NODE_TOP, 4'h7, 8'h20);
+    ring_check(NODE_TOP, REG_ID, ID_TOP);
+    orphan_count_unsent("writes to read-only and unused addresses", held);
+    // requests for the banks
+    for (int b = 0; b < BANKS; b++) begin
+      void'(u_ring.request(1 + b, 0, REG_CTRL, 8'h00, 8'h01, 8'hff));
+      void'(u_ring.request(1 + b, 0, REG_ID, 8'h02, ID_BANK, 8'hff));
+    end
+    orphan_count_unsent("requests for the banks", held);
+
+    check_orphan_count(u_l2.orphans_taken);
+  endtask
+
+  // SYNC_BUSY and ORPHAN_COUNT of the top node once the ring has been idle
+  // for 40 ring cycles, long enough for a send to finish
+  task automatic orphan_count_unsent(string after, logic [7:0] held);
+    logic [7:0] status;
+    logic [7:0] count;
+    ring_drain();
+    u_ring.wait_edges(40);
+    u_ring.read(NODE_TOP, REG_STATUS, status);
+    u_ring.read(NODE_TOP, REG_ORPHAN_COUNT, count);
+    if (status[0])
+      fail($sformatf("top SYNC_BUSY set after %s, which start no send", after));
+    if (count != held)
+      fail($sformatf("top ORPHAN_COUNT %0d after %s, expected %0d from the last send", count, after, held));
   endtask
 
   // Counters read over the ring keep their value from the last send. Merges
