@@ -68,3 +68,9 @@ run (0.8 s of wall time on the sign-off bench).
 bench 16 of 16 items, coverage 3 of 3, mutants 2 of 2 items with the same two survivors as before the
 change (24, a tag write-data bit inverted at the tag SRAM of bank 0, and 101, a reset of bank 2's merge
 stage stuck at 0).
+
+``make check`` (the landing checks) from a clean clone of commit 72fa9f7 with an empty HOME passed in
+18 min 33 s. ``signoff run signoff/icache_top.toml --only gatesim`` in that clone, on the top netlist that
+``make check`` synthesizes, passed all 12 runs, ``+test=ring`` among them, on ``files.synth`` from three
+random starts and from all ones; its final-netlist item failed because no layout was built for that
+commit, so the runs on the final netlist were not made.
