@@ -719,3 +719,13 @@ in the first column.
      - 8 (router)
      - 107,289 die
      - 36,619
+   * - top_node_send_decode (bench, commit b72e898, the top node's send decode with and without a fault written in)
+     - top
+     - RTL simulation: ``+test=ring`` fails with the fault under 13 of 13 starts and passes without it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
