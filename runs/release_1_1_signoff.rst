@@ -1,0 +1,37 @@
+Release 1.1 to sign-off, from an empty build folder (commit 744a59a)
+=====================================================================
+
+Both levels of commit 744a59a were built by ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder on a 15-core build machine, with the locked limits copied in. The RTL, constraints and flow scripts
+of commit 744a59a are those of commit 130d4da, whose flow differs from commit a2cbdce only in comments.
+The build folder is kept for the top's sign-off, flat timing and the hand-off.
+
+Bank
+----
+
+``make bank-gds bank-views`` took 1 h 29 min (22:09 to 23:38). Every figure repeats the builds of commits
+955aaae, 14377ce, 130d4da and 894649f:
+
+.. code-block:: text
+
+   stage               ended   figures
+   synthesis to tree   22:17   8 min
+   global route        22:25   8 min
+   detailed route      23:05   40 min, 8 threads
+   ECO pass            23:34   29 min
+   final and GDS       23:36   final report: wns_ps 17.9, hold_wns_ps 1.4, cells 28209,
+                               route_violations 0, clock_pin_slew_ps 31.2
+   views               23:38   mean register arrival of clk 256.0 / 197.0 / 163.8 ps (SS / TT / FF)
+
+The ECO stage moved the same two register clock pins from branch nets to leaf nets as before (FLW-0116,
+``in_slot[14]`` and ``u_merge/fetch_slot[10]``). The picture drawn from this build's ``6_final.odb`` by
+``flow/lib/write_def.tcl`` and ``flow/lib/layout_image.py`` is byte for byte
+``images/bank_release_1_1_slew.png``.
+
+The bank's ``signoff run signoff/icache_bank.toml --record -j 3`` started at 23:38 beside the top's first
+stages.
+
+Top
+---
+
+``make top-gds`` (the next step of ``make signoff``) started on the bank's views at 23:38.
