@@ -28,8 +28,20 @@ The ECO stage moved the same two register clock pins from branch nets to leaf ne
 ``flow/lib/write_def.tcl`` and ``flow/lib/layout_image.py`` is byte for byte
 ``images/bank_release_1_1_slew.png``.
 
-The bank's ``signoff run signoff/icache_bank.toml --record -j 3`` started at 23:38 beside the top's first
-stages.
+The bank's ``signoff run signoff/icache_bank.toml --out build/signoff/icache_bank --record -j 3`` ran from
+23:38 to 00:09 beside the top's first stages and says SIGNOFF PASS, with the figures of the earlier builds,
+so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   SIGNOFF PASS icache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.018076 hold_slack_ns=0.001443 power_mw=38.397 wire_length_um=2.8551e+05
+   bench_full_rate_lines_per_cycle=3.196 bench_line_reads_per_cycle=4
+   bench_hit_latency_bank0=9 bench_hit_latency_bank1=9 bench_hit_latency_bank2=9 bench_hit_latency_bank3=9
+
+After it, ``make check-targets-bank`` (starting utilization 0.5189, SLVT 1,563 of 28,209 cells, 5.5%; the
+clock-slew item is not judged because no SDC of the bank sets a clock transition limit), ``make
+scan-sim-bank`` (8 chains, 644 cycles) and ``make xprop`` passed.
 
 Top
 ---
