@@ -46,4 +46,13 @@ scan-sim-bank`` (8 chains, 644 cycles) and ``make xprop`` passed.
 Top
 ---
 
-``make top-gds`` (the next step of ``make signoff``) started on the bank's views at 23:38.
+``make top-gds`` (the next step of ``make signoff``) started on the bank's views at 23:38. Each stage's
+figures are its own report (setup / hold at SS); every stage so far repeats the builds of commits 0999fbb,
+130d4da and 894649f figure for figure:
+
+.. code-block:: text
+
+   stage                  figures                                                       ended   time
+   synthesis to placement +15.9 / -57.6 ps, 31,173 cells                                23:43   5 min
+   clock tree             -47.3 / +6.0 ps, 35,281 cells                                 00:09   26 min
+   global route           -36.5 / -13.4 ps after the repair, 35,542 cells, overflow 0   00:22   13 min
