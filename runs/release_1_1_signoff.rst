@@ -56,3 +56,10 @@ figures are its own report (setup / hold at SS); every stage so far repeats the 
    synthesis to placement +15.9 / -57.6 ps, 31,173 cells                                23:43   5 min
    clock tree             -47.3 / +6.0 ps, 35,281 cells                                 00:09   26 min
    global route           -36.5 / -13.4 ps after the repair, 35,542 cells, overflow 0   00:22   13 min
+   detailed route         26 violations (9 cut shorts, 7 cut spacing, 5 spacing,        01:37   1 h 15 min
+                          3 shorts, 2 end of line), 12 threads; extracted -34.7 /
+                          -30.7 ps
+   first ECO pass         5 cells of lines over a bank moved, 10 hold cells before      02:37   1 h 0 min
+                          bank inputs, 30 repeaters on 13 long nets of failing paths,
+                          1,984 nets routed again, 14 violations; -33.6 / -2.5 ps,
+                          36,469 cells
