@@ -729,3 +729,23 @@ in the first column.
      - not run
      - not run
      - not run
+   * - release_1_1_signoff (bank, commit 744a59a, make signoff from an empty build folder)
+     - bank
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +18.1 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,679 die
+     - 28,209
+   * - release_1_1_signoff (top, commit 744a59a, make signoff from an empty build folder)
+     - top
+     - second ECO pass (stopped at the start of the third)
+     - -2.3 (flow's report, SS)
+     - -4.3
+     - -2.3
+     - 0
+     - 8 (router)
+     - 107,289 die
+     - 36,619

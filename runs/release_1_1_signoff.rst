@@ -63,3 +63,28 @@ figures are its own report (setup / hold at SS); every stage so far repeats the 
                           bank inputs, 30 repeaters on 13 long nets of failing paths,
                           1,984 nets routed again, 14 violations; -33.6 / -2.5 ps,
                           36,469 cells
+   second ECO pass        8 violations (3 cut shorts, 3 spacing, 1 cut spacing,         03:30   53 min
+                          1 end of line); -2.3 / -2.3 ps, 36,619 cells
+
+The second pass's report (``build/icache_top/reports/eco_2_summary.txt``, first lines)::
+
+   wns_ps -2.3
+   tns_ps -4.3
+   hold_wns_ps -2.3
+   hold_tns_ps -2.3
+   cells 36619
+
+The picture drawn from this build's ``5_4_eco_2.odb`` is byte for byte
+``images/top_release_1_1_build_eco_2.png``, the picture of the second pass of the builds of commits 130d4da
+and 894649f, so it is not committed again.
+
+Where the build stands
+----------------------
+
+The third ECO pass started at 03:30. The build was stopped with the session that wrote this record, so
+the third and fourth passes, the final stage and the GDS, the top's sign-off, flat timing, ``make
+check-targets-top``, ``make scan-sim-top``, ``make handoff`` and ``make handoff-check`` have not run on it.
+The build folder holds every finished stage of both levels and the bank's sign-off outputs
+(``build/signoff/icache_bank``), so ``make top-gds`` restarts at the top's third ECO pass, and the top's
+sign-off and flat timing can then run on the bank's outputs already in place. The fourth pass took 23 min
+on the fourth build.
