@@ -78,6 +78,39 @@ The picture drawn from this build's ``5_4_eco_2.odb`` is byte for byte
 ``images/top_release_1_1_build_eco_2.png``, the picture of the second pass of the builds of commits 130d4da
 and 894649f, so it is not committed again.
 
+Flat timing on the second pass
+------------------------------
+
+To see early whether flat timing finds misses that the top's own timing does not, flat timing was run
+on the second pass's database in a scratch folder: the database written as Verilog by OpenROAD, the flow's
+extracted ``5_4_eco_2.spef`` for both corners (ASAP7 has one set of RC rules), and the bank's sign-off
+netlist and parasitics, through a copy of ``scripts/flat_timing.tcl`` that also lists the port paths.
+Only mode func was run, at 2 threads beside the third ECO pass. It is a probe, not the project's flat
+timing check, which reads the top's sign-off parasitics.
+
+.. code-block:: text
+
+   func SS    setup -3.6 ps     hold +16.3 ps
+   func FF    setup +153.4 ps   hold +1.1 ps  (u_fill_bus slice word into u_bank3's fill register)
+
+The worst setup paths that flat timing adds are the one that the fourth pass's hold-cell rule was written
+for, on all of port 2's send registers: the flat mean register arrival is 563.9 ps, the top's own about
+18 ps earlier, and the path holds an HB4xp67 that its hold does not need.
+
+.. code-block:: text
+
+   fetch_valid[2] (in)                    380.0 after the mean arrival   947.6
+   hold20508/Y (HB4xp67_ASAP7_75t_R)       104.5                         1052.1
+   ...
+   g_port[2].u_port/send_line[2]/D                                       1391.2
+   slack (VIOLATED)                                                        -3.6
+
+The 30 input paths listed are all of port 2 behind ``hold20508``. The other setup misses,
+``u_miss_unit/orphan_count[6]`` (-2.3 ps) and ``u_fill_ram1`` and ``u_fill_ram2`` write addresses
+(-1.6 and -0.4 ps), are the top's own, with the same figures as its second pass report, and are left to
+the third and fourth passes. Whether the fourth pass leaves flat timing clean is known only when it has
+run.
+
 Where the build stands
 ----------------------
 
