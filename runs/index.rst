@@ -741,7 +741,7 @@ in the first column.
      - 28,209
    * - release_1_1_signoff (top, commit 744a59a, make signoff from an empty build folder)
      - top
-     - second ECO pass (stopped at the start of the third)
+     - second ECO pass (stopped in the third)
      - -2.3 (flow's report, SS)
      - -4.3
      - -2.3

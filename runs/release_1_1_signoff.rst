@@ -114,7 +114,8 @@ run.
 Where the build stands
 ----------------------
 
-The third ECO pass started at 03:30. The build was stopped with the session that wrote this record, so
+The third ECO pass started at 03:30, and its detailed route was in its first rounds (315 violations after
+the first) at 04:00, when the build was stopped with the session that wrote this record. So
 the third and fourth passes, the final stage and the GDS, the top's sign-off, flat timing, ``make
 check-targets-top``, ``make scan-sim-top``, ``make handoff`` and ``make handoff-check`` have not run on it.
 The build folder holds every finished stage of both levels and the bank's sign-off outputs

@@ -35,7 +35,7 @@ is 9 cycles in every bank. Release 1.1 stands as follows:
 |---|---|---|
 | Bank | SIGNOFF PASS, 28 checks: setup +18.1 ps at SS, hold +1.4 ps at FF, clock-pin slew 24.3 ps at TT, IR drop 0.67%, 38.40 mW, 28,209 cells; `check-targets-bank`, `scan-sim-bank` and `xprop` pass | commit 744a59a, `make signoff` from an empty build folder (`runs/release_1_1_signoff.rst`); the builds of commits 955aaae, 14377ce, 130d4da and 894649f gave the same figures |
 | Top | SIGNOFF PASS, 29 checks: setup +12.9 ps at SS, hold +5.4 ps at FF, 0 router violations, 815,109 um of wire, 248.5 mW with the four banks | commit a2cbdce, the fourth build finished by four ECO passes (`runs/release_1_1_crossings.rst`, section Fourth ECO pass) |
-| Top from an empty build folder | built through its second ECO pass (-2.3 / -2.3 ps, 8 router violations, 36,619 cells), the same figures as the fourth build; stopped at the start of its third ECO pass, so its fourth pass, GDS and sign-off have not run | commit 744a59a, `make signoff` (`runs/release_1_1_signoff.rst`); the builds of commits 130d4da and 894649f stopped at the same pass |
+| Top from an empty build folder | built through its second ECO pass (-2.3 / -2.3 ps, 8 router violations, 36,619 cells), the same figures as the fourth build; stopped in its third ECO pass, so its fourth pass, GDS and sign-off have not run | commit 744a59a, `make signoff` (`runs/release_1_1_signoff.rst`); the builds of commits 130d4da and 894649f stopped at the same pass |
 | Flat timing, `check-targets-top`, `scan-sim-top`, `make handoff`, `handoff-check` | not run on a top that passed sign-off; the build folder of commit a2cbdce was lost before they ran | |
 
 The top is closed as follows:
