@@ -749,3 +749,13 @@ in the first column.
      - 8 (router)
      - 107,289 die
      - 36,619
+   * - release_1_1_signoff (flat timing probe, commit 744a59a, second ECO pass's database, func only, flow's SPEF)
+     - both levels, flat
+     - second ECO pass
+     - -3.6 (SS; FF +153.4)
+     - not read
+     - +16.3 (SS), +1.1 (FF)
+     - not run
+     - not run
+     - not run
+     - not read
